@@ -1,0 +1,270 @@
+Volcano-PPU specification
+=========================
+
+Volcano-PPU paints lidar points with camera features. Every point on the input stream is routed by its azimuth code to the lane of each camera whose sector holds it, projected into that camera's feature map, sorted with other points by image tile, and given the bilinear-interpolated INT8 feature vector (32 channels) at its pixel position. The result leaves on one output stream, in any order.
+
+The block is built in ASAP7 at 1.06 GHz (943 ps) as one top level, ``volcano_ppu``, and one hardened lane, ``ppu_lane``, placed eight times (``u_lane0`` to ``u_lane7``). Lane ``u_laneK`` serves camera K. The ports, words and ordering rules seen from outside are in the interface document (Volcano-PPU interface). This document fixes the function, the arithmetic, the sizes and their derivation, the floorplan and the clocking.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - top
+     - ``volcano_ppu``
+     - 1
+     - 14,000
+     - none
+   * - lane
+     - ``ppu_lane``
+     - 8
+     - 26,000
+     - 8 ``fakeram7_64x256``, 2 ``fakeram_256x64``
+
+The sizing parameter is ``CHANNELS_PER_CYCLE`` in the package ``ppu_pkg``. It may be set from 4 to 8. Lanes are instantiated with no parameter override and no tie-off that tells them apart. A lane's camera number is its position on the configuration chain.
+
+Normal operation
+----------------
+
+We describe one point on its way through the block.
+
+1. ``ppu_input`` registers the word. A configuration word (``pt_in_cfg`` high) goes to ``ppu_config``. A point is matched against the eight sector ranges and sent to one or two lanes.
+2. ``ppu_point_bus`` carries the point east along the spine, one register stage in each of the four lane columns, with a valid for each lane.
+3. The lane writes the point into its input FIFO. ``lane_project`` multiplies (x, y, z, 1) by the camera matrix, takes the reciprocal of the depth term and computes the pixel position with a 4-bit fraction, the outside test, the tile and the tile-local position.
+4. ``lane_sort`` writes the projected point into the open batch of the staging memory and counts it in its tile's bin. When the batch closes, a scatter pass copies it into the sorted memory bin by bin.
+5. ``lane_prefetch`` walks the sorted batch bin by bin. For each bin it requests the tile into a free tile set, and it paints from the other set while the fill arrives.
+6. ``ppu_tile_arb`` grants the lanes' requests round-robin onto ``treq``. The feature source answers each request with 128 beats, which ``ppu_fill_bus`` steers to the lane at the head of its FIFO of granted lanes.
+7. ``lane_tile_buffer`` reads the 2x2 neighbourhood from four parity banks in one cycle into its capture register. ``lane_interp`` weights it, ``CHANNELS_PER_CYCLE`` channels a cycle.
+8. ``lane_result`` assembles the 32 channels, the index, the outside flag and the depth, and sends the result to the spine when it holds a credit. ``ppu_merge`` adds the camera number and merges the result stream from west to east onto ``res_out``.
+
+Sector routing
+--------------
+
+Each camera K has a sector register with a start code S and an end code E (8 bits each). The sector holds azimuth code A when
+
+- S <= E and S <= A <= E, or
+- S > E and (A >= S or A <= E), which is a sector through code 0.
+
+A point goes to every camera whose sector holds its code, at most two. Where more than two hold it, the two lowest camera numbers take it. A point that no sector holds is dropped and gives no result. Software must write sectors that cover the full circle with overlaps no wider than one neighbour, so in normal use a point goes to one camera or to two neighbours. Neighbouring cameras always differ in parity (7 and 0 too), which the write-back slot relies on (interface, Result word).
+
+After reset camera K's sector is S = 32K, E = 32K + 31, so the circle is split evenly with no overlap.
+
+Projection
+----------
+
+All arithmetic is on two's-complement integers and is exact. ``>>>`` is an arithmetic shift right (floor), ``>>`` a logical one, and ``min`` saturates.
+
+Inputs are the point's x, y and z (signed 12 bits) and the lane's registers: the matrix m[r][c] (rows 0 to 2, columns 0 to 3; columns 0 to 2 signed 24 bits, column 3 signed 32 bits), the image width IW and height IH in pixels.
+
+1. P_r = m[r][0] x + m[r][1] y + m[r][2] z + m[r][3] for r = 0, 1, 2, exactly (40 bits signed is enough). U = P_0, V = P_1, W = P_2.
+2. If W <= 0 the point is behind the camera. It is outside, with depth 0.
+3. Depth = min(255, W >> 15).
+4. Reciprocal of W. Let p = floor(log2 W), from 0 to 38.
+
+   - n = W >> (p - 15) when p >= 15, else W << (15 - p). So 32768 <= n <= 65535.
+   - t = (n >> 9) & 63, and r0 = floor(2^24 / (32768 + 512 t + 256)). The 64 values of r0 lie from 257 to 508.
+   - e = 2^25 - n r0, from 16,648,700 to 16,928,768.
+   - r1 = (r0 e) >> 15, from 131,072 to 262,128. This is 2^33 / n with a relative error below 9e-5.
+
+5. Un = U >>> (p - 15) when p >= 15, else U << (15 - p), then clamped to [-2^27, 2^27 - 1]. Vn is formed from V the same way.
+6. u = (Un r1) >>> 29 and v = (Vn r1) >>> 29. These are the pixel positions in units of 1/16 pixel.
+7. The point is inside when W > 0, 0 <= u < (IW - 1) 16 and 0 <= v < (IH - 1) 16. Otherwise it is outside. A clamp in step 5 can only happen for a point that is outside.
+8. For an inside point, x0 = u >> 4, fx = u & 15, y0 = v >> 4, fy = v & 15. The tile is tx = floor(x0 / 15), ty = floor(y0 / 15), and the tile-local position is lx = x0 - 15 tx, ly = y0 - 15 ty.
+
+IW ranges from 2 to 1921 and IH from 2 to 961, so tx fits in 7 bits and ty in 6. With an image size below 2 no point is inside. The RTL forms floor(x0 / 15) as (x0 4370) >> 16, which is exact for x0 below 2048.
+
+Tile geometry
+-------------
+
+A tile is 16 x 16 pixels. Tile (tx, ty) covers pixels 15 tx to 15 tx + 15 in x and 15 ty to 15 ty + 15 in y, so neighbouring tiles overlap by one pixel and every 2x2 neighbourhood (x0 and x0 + 1, y0 and y0 + 1) lies in the tile of (x0, y0), since lx and ly are at most 14.
+
+The lane holds two tile sets. Each set has four banks of 64 words of 256 bits, one pixel (32 channels) a word. Pixel (x, y) of a tile lives in bank (x mod 2, y mod 2) at word (y / 2) 8 + x / 2. The four pixels of a neighbourhood are therefore in four different banks and are read in one cycle.
+
+Interpolation
+-------------
+
+For channel c let a, b, c', d be the INT8 features of pixels (x0, y0), (x0 + 1, y0), (x0, y0 + 1) and (x0 + 1, y0 + 1). Then
+
+   acc = a (16 - fx)(16 - fy) + b fx (16 - fy) + c' (16 - fx) fy + d fx fy
+
+   feature = (acc + 128) >>> 8
+
+The four weights sum to 256, so acc / 256 is a weighted mean of INT8 values and the rounded feature always lies in [-128, 127]. No saturation stage is built, since it could never act. An outside point gets zero in every channel.
+
+Batches and bins
+----------------
+
+``lane_sort`` gathers projected points into batches of at most 128. The staging memory holds two batches, so one batch can fill while the previous one is scattered. The sorted memory holds two batches, so one can be scattered while the previous one is painted.
+
+A batch has 8 bins, each holding the inside points of one tile. An inside point joins the bin of its tile. If no bin has its tile, the next free bin is opened for it. Outside points take no bin and no tile load.
+
+A batch closes when one of these happens:
+
+- it holds 128 points;
+- an inside point needs a new bin and all 8 are open. That point then opens the next batch;
+- a flush request is pending and every point that reached the lane before the flush is in the batch (see below);
+- 4,096 cycles have passed since its first point entered it.
+
+The age limit bounds how long a result can be held while traffic for other lanes keeps the input busy. A lane's 128 points take 2,048 cycles at the sustained rate, so the limit never acts on a busy lane. Eight bins let a batch spread over the tiles that one azimuth sector of a dense sweep meets, and keep the tag match to eight 13-bit compares.
+
+The bins of a batch are painted in the order in which they were opened, and the points of one bin in the order in which they arrived. The tile of each bin is requested exactly once. Outside points give their results as the batch is painted, with no tile load.
+
+Flush
+-----
+
+The top raises ``pt_flush`` on the point bus for one cycle in two cases:
+
+- before a configuration word is passed on (see Configuration);
+- when ``pt_in_valid`` has been low for 64 cycles, once for each such gap.
+
+The top raises it only once every accepted point has left ``ppu_input``, so it follows every earlier point on the bus. A lane keeps the request pending and closes its open batch once its input FIFO and projector are empty. Points that arrive after the flush and reach the batch before that point are closed with it, which is harmless. A batch with no points is not closed. The flush therefore never overtakes a point, whether the lane is idle or backlogged.
+
+Configuration
+-------------
+
+A configuration word waits in ``ppu_input`` until every lane has drained:
+
+1. ``pt_flush`` is raised once every earlier point has left ``ppu_input``.
+2. The top waits until every credit counter is full, then for the ``busy`` round trip (the ``busy`` path is no longer than the credit path), then until every ``busy`` is low and no fill is outstanding.
+3. The word goes down its chain (top register, sector registers) or into the top's sector registers.
+4. Later points wait for the chain's fixed latency, so that the word is written in every lane before any later point reaches it.
+
+So a matrix never changes under a point in flight. A configuration word applies to every point accepted after it and to none accepted before it.
+
+The upper chain runs from the west end through lanes 0, 1, 2 and 3, the lower chain through lanes 7, 6, 5 and 4. A chain word carries a hop count. Each lane takes a word whose hop count is 0 or whose broadcast bit is set, and forwards it to the next lane one cycle later with the hop count decremented. The top sends a word for lane K on the upper chain with hop K when K < 4, and on the lower chain with hop 7 - K otherwise.
+
+Lane registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+   * - 0x00 to 0x0B
+     - matrix m[r][c] at 4 r + c
+     - columns 0 to 2: data[23:0] signed; column 3: data[31:0] signed
+     - 0
+   * - 0x10
+     - image width IW
+     - data[10:0]
+     - 0
+   * - 0x11
+     - image height IH
+     - data[9:0]
+     - 0
+
+A write to any other address is ignored. After reset the matrix is zero, so W is 0 and every point is outside with depth 0.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+   * - 0x00 to 0x07
+     - sector of camera K at K
+     - start data[7:0], end data[15:8]
+     - start 32K, end 32K + 31
+
+A write to any other top address is ignored.
+
+Sizes and margins
+-----------------
+
+Input FIFO depth
+   A credit returns to ``ppu_input`` about 12 cycles after the point left it for the east column: four point-bus stages, the lane's edge register, the FIFO, the credit register, the lane's output register, and four stages back west. A FIFO of 16 entries covers that loop, so a run of points to one lane is taken at one a cycle.
+
+Result credits
+   A lane paints at most one point every ``32 / CHANNELS_PER_CYCLE`` cycles (4 at 8 channels). The result credit returns within 4 cycles of the result reaching its column, so two slots a lane in ``ppu_merge`` keep the lane's result path full.
+
+Tile requests outstanding
+   A fill holds the feature stream for 128 cycles. With up to four requests outstanding, 512 cycles of fills are queued, which hides a source that answers within 256 cycles, so one fill can follow the last with no idle beat.
+
+Sustained rate
+   A fill serves one bin. With 64 points a bin, 128 cycles of feature stream give 64 results, which is 500 points per 1,000 cycles across the block. A lane paints those 64 points in 256 cycles, so two busy lanes suffice for the rate while the source answers within about 114 cycles, and eight busy lanes keep four requests outstanding.
+
+Flush timeout
+   64 idle cycles exceed the longest gap in a sustained stream and are short against a 2,048-cycle batch.
+
+Projector latency
+   ``lane_project`` is a fixed pipeline of ``PROJECT_LATENCY`` cycles (16). It never stalls: the FIFO issues a point only when ``lane_sort`` has room for every point in flight.
+
+Reset length
+   The reset pipeline is the free-clock sample at the west end (1 cycle), the gate enable and clock gate (2), the top's reset register (1), four column stages (4), the lane's edge register (1) and the lane's own reset stage (1), 10 cycles in all. ``rst_n`` must be held low for at least 16 cycles, which leaves every stage at least 6 cycles of asserted reset with the clock running. ``pt_in_ready`` rises within 16 cycles after ``rst_n`` rises.
+
+Lane port budgets
+   Every lane port is registered at the lane's edge, flop to flop across a channel in one cycle. We give 60% of the period outside the lane and 40% inside: an input arrives 566 ps after the clock at its port register's mean arrival, and an output must leave within 377 ps. In ``shift`` the budget is 40% of 10 ns at each side.
+
+Clocking
+--------
+
+There is one clock, ``clk``, in two modes: ``func`` at 943 ps and ``shift`` (scan shift) at 10 ns. There are no other clocks and no asynchronous inputs. ``rst_n`` is active low and synchronous. Flops have no asynchronous reset, because no ASAP7 scan flop has one.
+
+The clock pin at the centre of the north edge feeds a short trunk on M7 to the root at the centre of the spine. The root clock gate follows. A scripted H-tree on M6 and M7 reaches one tap for each lane, the lane's ``clk`` pin at the centre of its spine edge. The script reads lane and pin positions from the database.
+
+.. list-table:: Insertion delay budget at the slow corner
+   :header-rows: 1
+
+   * - part
+     - budget
+     - basis
+   * - trunk, its driver and the root gate
+     - 130 ps
+     - 185 um of M7
+   * - H-tree
+     - 185 ps
+     - about 370 um from root to tap, at about 45 ps for each 100 um of repeated M7 with LVT buffers
+   * - lane tree
+     - 240 ps
+     - built with the M5 clock RC and LVT buffers
+   * - margin
+     - 40 ps
+     - against the limit of 595 ps
+
+- The top's spine registers for a column are clocked from the H-tree node that feeds that column's lanes, and the lane-facing ones are balanced to the lanes' port-register arrival within 30 ps.
+- Every register on a top port path lies within 47 ps (5% of the period) of the mean arrival at every corner.
+- SRAM clock pins are clocked about 50 ps before the lane's registers, since the fakeram inputs need 50 ps of hold and the read path has over 500 ps of slack.
+- Skew across all lanes is 100 ps at most.
+
+Idle power
+~~~~~~~~~~
+
+The root gate stops the H-tree and every register behind it when there is no valid input and nothing is in flight. The wake-up registers and the gate's enable logic are the only registers on the free clock. ``pt_in_valid`` and ``rst_n`` are sampled at the west end by free-clock registers whose branch is built to the same latency as the gated port registers there, and the registered wake signal runs to the root.
+
+- The gate closes once ``pt_in_valid`` has been low long enough for the idle flush, every lane's ``busy`` is low, every credit is home, no fill is outstanding and no result is held. ``pt_in_ready`` falls one cycle before the gate closes.
+- A rising ``pt_in_valid`` opens the gate, and ``pt_in_ready`` rises once the clock runs again, so no transfer is taken while the clock is stopped.
+- A reset forces the gate on. While ``rst_n`` is low, and for the depth of the reset pipeline after it, the gate stays enabled and ``pt_in_ready`` stays low.
+
+Inside the lane, the wide register groups (fill, capture, result) are gated by ``clock_gate`` wrappers on the ASAP7 ICG cell. Every gate's test enable is ``scan_en``.
+
+Test
+----
+
+The lane has four scan chains and the top eight, each top chain passing through one lane's four chains and a share of the top's own registers. Scan flops replace plain flops after synthesis, and chains are stitched by location. In ``func`` ``scan_en`` is held at 0 by case analysis. In ``shift`` it is left free with its port budget, so shift paths are timed and hold-repaired.
+
+Floorplan
+---------
+
+- Lane: about 222 x 158 um, the long edge on the spine, at 52% utilization (standard cells plus macros over the core). Routing on M1 to M5, with the lane's grid ending in M5 straps.
+- Lane macros: the tile banks stand in two rows of four at the edge away from the spine, facing each other in pairs across two channels of about 20 um. The left bank of each pair is mirrored so that its pins face the channel. The two banks of one parity (set 0 and set 1) form a pair, so the set select and the capture register sit between them. The point memories stand near the sort logic in the spine half. The logic fills the band along the spine.
+- Lane pins: every spine port on the spine edge, the chain input on the west edge and the chain output on the east edge.
+- Top: the lanes stand in two rows of four about a horizontal spine of about 40 um. The upper row is placed as drawn (R0) and the lower row mirrored about the x axis (MX), so that both rows face the spine with the same pin order. Channels between lanes are 10 um (12 um at most). The die is about 930 x 370 um, routed up to M7, with M8 and M9 for power.
+- Top pins: point input and scan at the west end, feature input, tile request and result at the east end, the clock at the centre of the north edge.
+
+Power
+-----
+
+The top grid uses M6 to M9, with the main straps on M8 and M9. The lane's grid ends on M5 with its supply pins on M5 straps over the macros, and the top joins it from M6. The 3% IR-drop limit of each rail is shared out as 1.0% inside the lane and 2.0% in the top grid, since the drops add. Macro power is an estimate of 1.5 mW for each tile bank and 1.0 mW for each point memory, because the memory models carry no power. Every figure that rests on an SRAM model is marked as an estimate.
