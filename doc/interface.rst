@@ -170,7 +170,7 @@ A result is transferred in a cycle where ``res_out_valid`` and ``res_out_ready``
    * - 287:280
      - depth, min(255, W >> 15), 0 behind the camera
 
-Every point that is routed to a camera gives exactly one result from that camera's lane. Results leave in any order. The consumer writes each result to the slot (index, camera mod 2). A point in a sector overlap goes to two neighbouring cameras, whose numbers always differ in parity, so its two results never share a slot.
+Every point that is routed to a camera gives exactly one result from that camera's lane. Results leave in any order. A lane closes a batch at the latest 4,096 cycles after its first point, so a point's result is not held behind traffic for other lanes for longer than that and the time to paint its batch, while ``res_out_ready`` is high. The consumer writes each result to the slot (index, camera mod 2). A point in a sector overlap goes to two neighbouring cameras, whose numbers always differ in parity, so its two results never share a slot.
 
 Tile request and feature stream
 -------------------------------

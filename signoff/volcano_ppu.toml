@@ -1,0 +1,36 @@
+include = "signoff/volcano_ppu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/volcano_ppu/results/asap7/volcano_ppu/base/1_2_yosys.v"
+odb = "build/volcano_ppu/results/asap7/volcano_ppu/base/6_final.odb"
+gds = "build/volcano_ppu/results/asap7/volcano_ppu/base/6_final.gds"
+
+[[macro]]
+name = "ppu_lane"
+lef = "build/ppu_lane/views/ppu_lane.lef"
+gds = "build/ppu_lane/results/asap7/ppu_lane/base/6_final.gds"
+lib = { slow = "build/ppu_lane/views/ppu_lane_slow.lib", typical = "build/ppu_lane/views/ppu_lane_typical.lib", fast = "build/ppu_lane/views/ppu_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/volcano_ppu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/volcano_ppu.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
