@@ -213,7 +213,7 @@ Where requests meet
      - answers arrive in request order, and each goes whole to the lane of its request
    * - ``res_out``
      - results of several lanes
-     - any order. Each column's merge stage passes the result arriving from the west first, then its two lanes in turn, so no lane waits without bound while ``res_out_ready`` is high
+     - any order. Each column's merge stage always takes the result arriving from the west, and takes one of its two lanes in turn whenever it has room for both, so the west stream waits at most every other cycle and no lane waits without bound while ``res_out_ready`` is high
    * - configuration against points
      - a configuration word behind points
      - the word waits until every earlier point has its result, and no later point starts before the word is written
@@ -233,7 +233,7 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` low for at least 16 cycles resets the whole block: every lane, every credit, every pending request and the configuration registers. During reset and until ``pt_in_ready`` rises, ``pt_in_ready``, ``treq_valid`` and ``res_out_valid`` are low and feature beats are dropped. A word offered in the first cycle in which ``pt_in_ready`` is high is taken. Points, results and requests in flight when reset starts are lost.
+``rst_n`` low for at least 16 cycles resets the whole block: every lane, every credit, every pending request and the configuration registers. The reset travels a pipeline of 10 stages, so ``pt_in_ready`` is low from 2 cycles after ``rst_n`` falls, and ``treq_valid`` and ``res_out_valid`` from 10 cycles after it, until ``pt_in_ready`` rises. Feature beats are dropped over the same span. A word offered in the first cycle in which ``pt_in_ready`` is high is taken. Points, results and requests in flight when reset starts are lost.
 
 Lane ports
 ----------
