@@ -192,7 +192,7 @@ The feature source answers every request with exactly 128 beats on ``feat_in``, 
 Tile pixel (x, y) is image pixel (15 tx + x, 15 ty + y). Pixels beyond the image edge may hold any value, since no inside point reads them.
 
 - The block keeps at most four requests outstanding, counted from the transfer on ``treq`` to the last beat of its answer. It only requests a tile for a lane with a free tile set, so it accepts every beat.
-- The source must begin its answer within 256 cycles of the transfer, or of the end of the previous answer, whichever is later. The sustained rate holds under that bound.
+- The source must begin each answer no later than 256 cycles after its request's transfer or, where the previous answer is still running then, right after that answer's last beat. The sustained rate holds under that bound.
 - The source shares ``rst_n``. After a reset no beat of an earlier request arrives.
 - A beat that arrives with no request outstanding is dropped and changes no output.
 

@@ -162,7 +162,7 @@ Lane registers
      - data[9:0]
      - 0
 
-A write to any other address is ignored. After reset the matrix is zero, so W is 0 and every point is outside with depth 0.
+A write to any other address is ignored. After reset the matrix is zero, so W is 0 and every point is outside with depth 0. The width and height registers hold 11 and 10 bits, but software must keep to the ranges in Projection, since a larger image gives tile numbers that do not fit their fields.
 
 Top registers
 -------------
@@ -200,7 +200,7 @@ Flush timeout
    64 idle cycles exceed the longest gap in a sustained stream and are short against a 2,048-cycle batch.
 
 Projector latency
-   ``lane_project`` is a fixed pipeline of ``PROJECT_LATENCY`` cycles (16). It never stalls: the FIFO issues a point only when ``lane_sort`` has room for every point in flight.
+   ``lane_project`` is a fixed pipeline of ``PROJECT_LATENCY`` cycles (9): the products and their sum take two stages, the leading-one detect one, the normalisation and seed one, the Newton step two, the final products two and the tile arithmetic one. It never stalls: the FIFO issues a point only when ``lane_sort`` has room for every point in flight.
 
 Reset length
    The reset pipeline is the free-clock sample at the west end (1 cycle), the gate enable and clock gate (2), the top's reset register (1), four column stages (4), the lane's edge register (1) and the lane's own reset stage (1), 10 cycles in all. ``rst_n`` must be held low for at least 16 cycles, which leaves every stage at least 6 cycles of asserted reset with the clock running. ``pt_in_ready`` rises within 16 cycles after ``rst_n`` rises.
