@@ -37,7 +37,7 @@ package ppu_pkg;
   localparam int IDLE_FLUSH_CYCLES = 64;
 
   // PIPELINE
-  localparam int PROJECT_LATENCY = 16;              // lane_project, input to output register
+  localparam int PROJECT_LATENCY = 9;               // lane_project, input to output register
 
   // CREDITS
   localparam int POINT_FIFO_DEPTH = 16;
