@@ -2,9 +2,9 @@
 package ppu_pkg;
 
   // SIZING
-  localparam int CHANNELS_PER_CYCLE = 8;              // 4 to 8
+  localparam int CHANNELS_PER_CYCLE = 4;              // 4 to 8
   localparam int CHANNELS = 32;
-  localparam int PAINT_CYCLES = CHANNELS / CHANNELS_PER_CYCLE;
+  localparam int PAINT_CYCLES = (CHANNELS + CHANNELS_PER_CYCLE - 1) / CHANNELS_PER_CYCLE;
   localparam int LANES = 8;
 
   // POINT AND CONFIGURATION WORDS
