@@ -27,7 +27,7 @@ Levels
      - 26,000
      - 8 ``fakeram7_64x256``, 2 ``fakeram_256x64``
 
-The sizing parameter is ``CHANNELS_PER_CYCLE`` in the package ``ppu_pkg``. It may be set from 4 to 8. Lanes are instantiated with no parameter override and no tie-off that tells them apart. A lane's camera number is its position on the configuration chain.
+The sizing parameter is ``CHANNELS_PER_CYCLE`` in the package ``ppu_pkg``. It may be set from 4 to 8 and is set to 4, the value that comes nearest the planned lane size (runs, Lane size against CHANNELS_PER_CYCLE). Lanes are instantiated with no parameter override and no tie-off that tells them apart. A lane's camera number is its position on the configuration chain.
 
 Normal operation
 ----------------
@@ -100,7 +100,7 @@ The four weights sum to 256, so acc / 256 is a weighted mean of INT8 values and 
 Batches and bins
 ----------------
 
-``lane_sort`` gathers projected points into batches of at most 128. The staging memory holds two batches, so one batch can fill while the previous one is scattered. The sorted memory holds two batches, so one can be scattered while the previous one is painted.
+``lane_sort`` gathers projected points into batches of at most 128. The staging memory holds two batches as a ring of 256 slots, so one batch can fill while the previous one is scattered, and a batch that closes early leaves its unused slots to the next one. The sorted memory holds two batches, so one can be scattered while the previous one is painted.
 
 A batch has 8 bins, each holding the inside points of one tile. An inside point joins the bin of its tile. If no bin has its tile, the next free bin is opened for it. Outside points take no bin and no tile load.
 
@@ -188,13 +188,13 @@ Input FIFO depth
    A credit returns to ``ppu_input`` about 12 cycles after the point left it for the east column: four point-bus stages, the lane's edge register, the FIFO, the credit register, the lane's output register, and four stages back west. A FIFO of 16 entries covers that loop, so a run of points to one lane is taken at one a cycle.
 
 Result credits
-   A lane paints at most one point every ``32 / CHANNELS_PER_CYCLE`` cycles (4 at 8 channels). The result credit returns within 4 cycles of the result reaching its column, so two slots a lane in ``ppu_merge`` keep the lane's result path full.
+   A lane paints at most one point every ``32 / CHANNELS_PER_CYCLE`` cycles (8 at the chosen 4 channels, 4 at 8). The result credit returns within 4 cycles of the result reaching its column, so two slots a lane in ``ppu_merge`` keep the lane's result path full.
 
 Tile requests outstanding
    A fill holds the feature stream for 128 cycles. With up to four requests outstanding, 512 cycles of fills are queued, which hides a source that answers within 256 cycles, so one fill can follow the last with no idle beat.
 
 Sustained rate
-   A fill serves one bin. With 64 points a bin, 128 cycles of feature stream give 64 results, which is 500 points per 1,000 cycles across the block. A lane paints those 64 points in 256 cycles, so two busy lanes suffice for the rate while the source answers within about 114 cycles, and eight busy lanes keep four requests outstanding.
+   A fill serves one bin. With 64 points a bin, 128 cycles of feature stream give 64 results, which is 500 points per 1,000 cycles across the block. With ``CHANNELS_PER_CYCLE`` at 4 a lane paints those 64 points in 512 cycles, so four busy lanes are needed for the rate and two reach 250 points per 1,000 cycles. Eight busy lanes can paint a point a cycle and keep four requests outstanding, so the stream stays the limit. At 8 channels a cycle two lanes would suffice while the source answered within about 114 cycles.
 
 Flush timeout
    64 idle cycles exceed the longest gap in a sustained stream and are short against a 2,048-cycle batch.
