@@ -61,7 +61,16 @@ module lane_interp (
   end
 
   // STAGE CONTROL
+  // The channel select has a stage of its own, since the group counter fans out to every
+  // select and left no time for the sums behind it.
+  logic select_valid;
+  logic [2:0] select_group;
+  logic [4:0] select_weight_x;
+  logic [4:0] select_weight_y;
+  logic select_masked;
   logic row_valid;
+  logic column_valid;
+  logic [2:0] column_group;
   logic [2:0] row_group;
   logic [4:0] row_weight;
   logic row_masked;
@@ -70,21 +79,30 @@ module lane_interp (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select_valid <= 1'b0;
       row_valid <= 1'b0;
+      column_valid <= 1'b0;
       group_valid <= 1'b0;
     end else begin
-      row_valid <= active;
-      group_valid <= row_valid;
+      select_valid <= active;
+      row_valid <= select_valid;
+      column_valid <= row_valid;
+      group_valid <= column_valid;
     end
   end
 
   // The data stages load every cycle and only the valid bits are reset. When the lane is
   // idle their inputs hold still, so nothing toggles.
   always_ff @(posedge clk) begin
-    row_group <= group;
-    row_weight <= weight_y;
-    row_masked <= point_outside;
-    group_index <= row_group;
+    select_group <= group;
+    select_weight_x <= weight_x;
+    select_weight_y <= weight_y;
+    select_masked <= point_outside;
+    row_group <= select_group;
+    row_weight <= select_weight_y;
+    row_masked <= select_masked;
+    column_group <= row_group;
+    group_index <= column_group;
     column_weight <= row_weight[3:0];
     column_masked <= row_masked;
   end
@@ -115,6 +133,7 @@ module lane_interp (
 
   for (genvar j = 0; j < CHANNELS_PER_CYCLE; j++) begin : g_channel
     logic signed [12:0] value [4];
+    logic signed [12:0] value_q [4];
     logic signed [12:0] row [2];
     logic signed [12:0] row_q [2];
     logic signed [12:0] column_base;
@@ -123,6 +142,10 @@ module lane_interp (
 
     for (genvar k = 0; k < 4; k++) begin : g_bank
       assign value[k] = 13'($signed(select_channel(pixel[k], group, j)));
+
+      always_ff @(posedge clk) begin
+        value_q[k] <= value[k];
+      end
     end
 
     // HORIZONTAL STEP
@@ -130,8 +153,8 @@ module lane_interp (
     for (genvar py = 0; py < 2; py++) begin : g_row
       logic signed [16:0] full;
 
-      assign full = weighted_sum(17'(weight_x[4] ? value[2 * py + 1] : value[2 * py]),
-                                 17'(value[2 * py + 1] - value[2 * py]), weight_x[3:0]);
+      assign full = weighted_sum(17'(select_weight_x[4] ? value_q[2 * py + 1] : value_q[2 * py]),
+                                 17'(value_q[2 * py + 1] - value_q[2 * py]), select_weight_x[3:0]);
       assign row[py] = full[12:0];
     end
 
@@ -148,9 +171,12 @@ module lane_interp (
 
     // The four weights sum to 256, so the rounded feature always fits INT8.
     assign sum = weighted_sum(17'(column_base), 17'(column_difference), column_weight) + 17'sd128;
-    assign group_features[j] = column_masked ? 8'd0 : sum[15:8];
+
+    always_ff @(posedge clk) begin
+      group_features[j] <= column_masked ? 8'd0 : sum[15:8];
+    end
   end
 
-  assign busy = active || row_valid || group_valid;
+  assign busy = active || select_valid || row_valid || column_valid || group_valid;
 
 endmodule
