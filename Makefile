@@ -1,0 +1,164 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export TMPDIR = /tmp
+
+# The platform sets DONT_USE_CELLS unconditionally, so the whole list goes on the command line.
+# DFFHQx4 is added because synthesis picks it for every register and it has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-image lane-abstract
+.PHONY: top-synth top-floorplan top-place top-check top-image ci-flow clean FORCE
+
+# HASH STAMPS
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a
+# stage is redone when an input's content changes and never for its date alone.
+%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HASHED); echo '$(DONT_USE_CELLS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+# LANE
+LANE_BUILD = build/ppu_lane
+LANE_RESULTS = $(LANE_BUILD)/results/asap7/ppu_lane/base
+LANE_REPORTS = $(LANE_BUILD)/reports/asap7/ppu_lane/base
+LANE_CONFIG = flow/ppu_lane/config.mk
+LANE_RTL = rtl/ppu_pkg.sv rtl/clock_gate.sv rtl/sram_tile.sv rtl/sram_point.sv \
+  $(sort $(wildcard rtl/lane_*.sv)) rtl/ppu_lane.sv
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(CURDIR)/$(LANE_BUILD) \
+  VERILOG_FILES='$(addprefix $(CURDIR)/,$(LANE_RTL))'
+
+$(LANE_BUILD)/synth.hash: HASHED = $(LANE_RTL) $(LANE_CONFIG) constraints/ppu_lane.flow.sdc
+$(LANE_BUILD)/floorplan.hash: HASHED = $(LANE_CONFIG) $(addprefix flow/scripts/, \
+  scan_swap.tcl lane_macros.tcl tapcell.tcl lane_pdn.tcl lane_pins.tcl edge_pins.tcl)
+$(LANE_BUILD)/place.hash: HASHED = $(LANE_CONFIG) $(addprefix flow/scripts/, \
+  scan_stitch.tcl pre_detail_place.tcl)
+
+$(LANE_BUILD)/synth.done: $(LANE_BUILD)/synth.hash
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E "cells$$|Chip area" $(LANE_REPORTS)/synth_stat.txt
+	touch $@
+
+$(LANE_BUILD)/floorplan.done: $(LANE_BUILD)/floorplan.hash $(LANE_BUILD)/synth.done
+	$(LANE_ORFS) do-floorplan
+	touch $@
+
+$(LANE_BUILD)/place.done: $(LANE_BUILD)/place.hash $(LANE_BUILD)/floorplan.done
+	$(LANE_ORFS) do-place
+	touch $@
+
+# LANE CHECKS
+# The placed lane against the floorplan and scan plan, its placement and supply, and each of its
+# SDC files against the placed netlist. Placement is not done until they pass.
+CHECK_PLACEMENT = RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placement.tcl CHECK_ODB=3_place.odb
+CHECK_CONSTRAINTS = RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl CHECK_ODB=3_place.odb
+
+$(LANE_BUILD)/check.hash: HASHED = $(LANE_CONFIG) scripts/check_floorplan.tcl \
+  flow/scripts/check_placement.tcl flow/scripts/check_constraints.tcl constraints/ppu_lane.*.sdc
+
+$(LANE_BUILD)/check.done: $(LANE_BUILD)/check.hash $(LANE_BUILD)/place.done
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_STAGE=place
+	$(LANE_ORFS) run $(CHECK_PLACEMENT) RUN_LOG_NAME_STEM=check_placement
+	$(foreach mode,func shift flow,$(LANE_ORFS) run $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=check_$(mode) \
+	  CHECK_SDC=$(CURDIR)/constraints/ppu_lane.$(mode).sdc &&) true
+	touch $@
+
+lane-synth: $(LANE_BUILD)/synth.done
+lane-floorplan: $(LANE_BUILD)/floorplan.done
+lane-place: $(LANE_BUILD)/check.done
+lane-check: $(LANE_BUILD)/check.done
+
+# The floorplan check must catch a chain input on the wrong edge. The grid and pin step is rerun
+# on a copy of the lane with that setting, and the check has to fail for that reason.
+WRONG_BUILD = build/ppu_lane_wrong_side
+WRONG_RESULTS = $(WRONG_BUILD)/results/asap7/ppu_lane/base
+
+lane-check-fails: lane-floorplan
+	rm -rf $(WRONG_BUILD)
+	mkdir -p $(WRONG_RESULTS)
+	cp $(LANE_RESULTS)/2_3_floorplan_tapcell.odb $(LANE_RESULTS)/2_1_floorplan.sdc $(WRONG_RESULTS)
+	$(LANE_ORFS) WORK_HOME=$(CURDIR)/$(WRONG_BUILD) LANE_CHAIN_IN_EDGE=north do-2_4_floorplan_pdn do-2_floorplan
+	! $(LANE_ORFS) WORK_HOME=$(CURDIR)/$(WRONG_BUILD) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=floorplan
+	grep -q "FAIL: pin cfg_in_valid is not on the west edge" $(WRONG_BUILD)/logs/asap7/ppu_lane/base/check_floorplan.log
+	@echo "floorplan check caught the chain input on the north edge"
+
+# PICTURES
+lane-image: $(LANE_BUILD)/place.done
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placement_image.tcl RUN_LOG_NAME_STEM=image_floorplan \
+	  IMAGE_ODB=$(CURDIR)/$(LANE_RESULTS)/2_floorplan.odb IMAGE_FILE=$(CURDIR)/$(LANE_REPORTS)/2_floorplan.png
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placement_image.tcl RUN_LOG_NAME_STEM=image_place \
+	  IMAGE_ODB=$(CURDIR)/$(LANE_RESULTS)/3_place.odb IMAGE_FILE=$(CURDIR)/$(LANE_REPORTS)/3_place.png
+
+# LANE VIEWS
+# LEF and Liberty of the placed lane for the top, each corner in a session of its own, from the
+# functional SDC without its driving cells.
+LANE_VIEWS = $(LANE_BUILD)/abstract
+
+$(LANE_BUILD)/abstract.hash: HASHED = constraints/ppu_lane.func.sdc flow/scripts/lane_abstract.tcl
+
+$(LANE_BUILD)/abstract.done: $(LANE_BUILD)/abstract.hash $(LANE_BUILD)/place.done
+	mkdir -p $(LANE_VIEWS)
+	grep -v set_driving_cell constraints/ppu_lane.func.sdc > $(LANE_VIEWS)/ppu_lane.abstract.sdc
+	$(foreach corner,slow fast,$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) \
+	  ABSTRACT_SDC=$(CURDIR)/$(LANE_VIEWS)/ppu_lane.abstract.sdc &&) true
+	touch $@
+
+lane-abstract: $(LANE_BUILD)/abstract.done
+
+# TOP
+TOP_BUILD = build/volcano_ppu
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/volcano_ppu/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/volcano_ppu/base
+TOP_CONFIG = flow/volcano_ppu/config.mk
+TOP_RTL = rtl/ppu_pkg.sv rtl/clock_gate.sv \
+  $(filter-out rtl/ppu_pkg.sv rtl/ppu_lane.sv,$(sort $(wildcard rtl/ppu_*.sv))) rtl/volcano_ppu.sv
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+  VERILOG_FILES='$(addprefix $(CURDIR)/,$(TOP_RTL))' LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)
+
+$(TOP_BUILD)/synth.hash: HASHED = $(TOP_RTL) $(TOP_CONFIG) constraints/volcano_ppu.flow.sdc
+$(TOP_BUILD)/floorplan.hash: HASHED = $(TOP_CONFIG) $(addprefix flow/scripts/, \
+  top_lanes.tcl tapcell.tcl top_pdn.tcl top_pins.tcl edge_pins.tcl)
+$(TOP_BUILD)/place.hash: HASHED = $(TOP_CONFIG) flow/scripts/pre_detail_place.tcl
+
+$(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.hash $(LANE_BUILD)/abstract.done
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E "cells$$|Chip area" $(TOP_REPORTS)/synth_stat.txt
+	touch $@
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.hash $(TOP_BUILD)/synth.done
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/place.hash $(TOP_BUILD)/floorplan.done
+	$(TOP_ORFS) do-place
+	touch $@
+
+$(TOP_BUILD)/check.hash: HASHED = $(TOP_CONFIG) flow/scripts/check_placement.tcl \
+  flow/scripts/check_constraints.tcl constraints/volcano_ppu.*.sdc
+
+$(TOP_BUILD)/check.done: $(TOP_BUILD)/check.hash $(TOP_BUILD)/place.done
+	$(TOP_ORFS) run $(CHECK_PLACEMENT) RUN_LOG_NAME_STEM=check_placement
+	$(foreach mode,func shift flow,$(TOP_ORFS) run $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=check_$(mode) \
+	  CHECK_SDC=$(CURDIR)/constraints/volcano_ppu.$(mode).sdc &&) true
+	touch $@
+
+top-synth: $(TOP_BUILD)/synth.done
+top-floorplan: $(TOP_BUILD)/floorplan.done
+top-place: $(TOP_BUILD)/check.done
+top-check: $(TOP_BUILD)/check.done
+
+top-image: $(TOP_BUILD)/place.done
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placement_image.tcl RUN_LOG_NAME_STEM=image_place \
+	  IMAGE_ODB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(CURDIR)/$(TOP_REPORTS)/3_place.png \
+	  IMAGE_UM_PER_PIXEL=0.5
+
+# CI
+ci-flow: lane-place lane-check-fails lane-image
+
+clean:
+	rm -rf build/ppu_lane build/volcano_ppu build/ppu_lane_wrong_side

@@ -1,0 +1,38 @@
+# CLOCK
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# OCV
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# MODE
+# Scan shift is timed in its own mode, so the scan enable stays low in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# Delays outside the block, counted from the mean clock arrival at the top's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# point input, reset and scan at the west end
+set west_inputs [get_ports {rst_n pt_in_valid pt_in_cfg pt_in_data[*] scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 380 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+
+# feature input at the east end
+set_input_delay {*}$outside -max 470 [get_ports {feat_in_valid feat_in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {feat_in_valid feat_in_data[*]}]
+
+# tile request and result handshakes at the east end
+set_input_delay {*}$outside -max 420 [get_ports {treq_ready res_out_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {treq_ready res_out_ready}]
+
+# every output
+set_output_delay {*}$outside -max 420 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
