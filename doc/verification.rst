@@ -8,7 +8,9 @@ Reference model
 
 ``model/ppu_model.py`` is a bit-exact model of sector routing, projection (products, depth, reciprocal seed and Newton step, normalisation and clamp, u and v, the inside test, tile and local position), interpolation with its rounding, the register writes and the result word. It uses plain Python integers. ``python3 model/ppu_model.py --self-test`` checks a set of hand-worked cases and also confirms the ranges that the specification states for the reciprocal (r0 from 257 to 508, e and r1 within their bounds, relative error below 9e-5) and the tile divide by 4370.
 
-``model/gen_cases.py`` writes ``tests/cases/setups.hex`` and ``tests/cases/points.hex`` with a fixed seed. There are 16 camera setups and 665 points. The setups include pinhole cameras on every axis permutation, two rotated cameras, random matrices of full and reduced range, the extreme entries (-2^23, 2^23 - 1, -2^31 and 2^31 - 1), image sizes of 0, 1, 2 and the maximum, W below 2^15 (left shift) and up to 2^35, clamped U and V, depth at 255, and data bits above a register's width. Each point line holds the expected u, v, projected fields and the full 288-bit result word. The files are regenerated with ``python3 model/gen_cases.py`` and must not be edited by hand.
+``model/gen_cases.py`` writes ``tests/cases/setups.hex`` and ``tests/cases/points.hex`` with a fixed seed. There are 24 camera setups and 857 points. The setups include pinhole cameras on every axis permutation, two rotated cameras, random matrices of full and reduced range, the extreme entries (-2^23, 2^23 - 1, -2^31 and 2^31 - 1), image sizes of 0, 1, 2 and the maximum, W below 2^15 (left shift) and up to 2^35, clamped U and V, depth at 255, and data bits above a register's width. Each point line holds the expected u, v, projected fields and the full 288-bit result word. The files are regenerated with ``python3 model/gen_cases.py`` and must not be edited by hand.
+
+The third round gives every lane the same clamp setup, with W = x + 8 z + 49000, so that p = 15 and Un = U, Vn = V. Its 24 points have U or V beyond the clamp, from 2^27 to about 2^29 on both sides. Un and Vn are 28-bit fields, so a lost clamp leaves the low 28 bits, and the spread makes some of those wrapped values fall inside the image. Every such point must still come back outside.
 
 Testbench
 ---------
@@ -16,7 +18,7 @@ Testbench
 The bench runs one test per simulation, chosen by ``+test=NAME`` (and ``+seed=N`` where it matters). The clock follows ``+period_ns``, ``rst_n`` is held low for 20 cycles at the start (16 in ``resets``), and ``scan_en`` and ``scan_in`` stay at 0. A watchdog ends every run.
 
 - The point driver takes words from a queue, offers each with an optional idle gap before it and holds it until the transfer. Two copies of the registers are kept: the planned copy is updated as words are queued and is used to aim points, and the copy in force is updated at the transfer and is used for expected results. A configuration word therefore applies to exactly the points accepted after it.
-- The scoreboard keys every expected result by the slot (index, camera mod 2). A result must find its slot and match the whole word: camera, index, outside flag, depth and all 32 features. A slot is removed when written, so a second write is reported as unexpected.
+- The scoreboard keys every expected result by the slot (index, camera mod 2). A result must find its slot and match the whole word: camera, index, outside flag, depth and all 32 features. A slot is removed when written, so a second write is reported as unexpected. Each entry also records how many configuration words were accepted before its point.
 - The feature source answers each transferred request with 128 beats in request order. It starts an answer a set latency after the transfer or after the previous answer, whichever is later, and can add gaps between beats. It is reset with ``rst_n`` and drops every request it holds. A stray beat is sent only with no request outstanding, and ``treq_ready`` is held low in the cycle that could transfer a request at the same edge.
 - Points are aimed at a tile by solving the planned matrix for a pixel and a depth, and then checked with the exact projection, so every inside point lands in the tile the test asks for.
 
@@ -38,12 +40,13 @@ Checks in every run
 - Every point routed to a camera gives exactly one result from that camera, with the exact features, outside flag and depth, and no other result appears.
 - ``res_out_valid`` and ``res_out_data`` hold until ``res_out_ready``, and ``treq_valid`` and the request fields hold until ``treq_ready``.
 - No request is transferred while four are outstanding, counted from the transfer to the last beat of the answer, and every request is answered by the end of the run.
+- While ``res_out_ready`` is held high, no result of a point accepted after a configuration word leaves before every result of the points accepted before it. The word waits until every earlier point has its result, and a later point needs at least its projection and a batch close before it is painted, so the earlier results are long gone by then.
 - From the fifth cycle of a reset ``pt_in_ready`` is low, and from the eleventh ``treq_valid`` and ``res_out_valid`` are low, until ``pt_in_ready`` rises again. ``pt_in_ready`` must rise within 16 cycles after ``rst_n`` rises. The first cycles of a reset are not judged, since the reset pipeline is 10 stages deep, and no output is judged before the first reset has acted.
 
 Runs
 ----
 
-Eleven runs make up the bench. Cycles and wall time are for the current RTL, built with Verilator 5.046 on two threads. All runs together take about 10 s on a loaded machine.
+Eleven runs make up the bench. Cycles and wall time are from the sign-off bench run ``build/signoff-dev/h6-bench`` on the current RTL, built with Verilator 5.046. All runs together take about 7.5 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -66,31 +69,31 @@ Eleven runs make up the bench. Cycles and wall time are for the current RTL, bui
      - handshakes under backpressure
      -
    * - ``overlap``
-     - overlaps of eight codes at every neighbour pair including 7 and 0, points inside both images, inside one and off the other (both ways), outside and behind, then three sectors holding one code and a code that no sector holds
-     - results keyed by slot, the two lowest cameras take a code held by three, an unheld code gives no result
+     - overlaps of eight codes at every neighbour pair including 7 and 0, points inside both images, inside one and off the other (both ways), outside and behind, then three sectors holding one code and a code that no sector holds, then the sector map turned eight times so that each camera holds the sector from 240 to 15, with points at codes 240 to 12 and one point for each neighbour
+     - results keyed by slot, the two lowest cameras take a code held by three, an unheld code gives no result, every camera takes codes on both sides of 0
      - Design review R4
    * - ``frame_end``
      - three frames that end on partial batches, each followed by an idle gap, and a point offered while the root gate is closed
-     - every result arrives, ``pt_in_ready`` then falls within 400 cycles, no output moves while the gate is closed, the offered point wakes the block
+     - every result arrives, ``pt_in_ready`` then falls within 400 cycles, no output moves while the gate is closed, the offered point wakes the block and waits exactly 3 cycles (see below)
      - Design review R1
    * - ``config``
-     - a lane write one cycle behind a point for each lane, a broadcast behind points for all lanes, a sector move behind a point, ignored targets (9 to 14) and addresses, data bits above a register's width, a configuration word behind partial batches of 100 and 40 points
-     - each point is checked with the registers in force when it was accepted
+     - a lane write one cycle behind a point for each lane, then for each lane 48 points in one tile, a lane write, one point for the next lane and a second write (source latency 40), a broadcast behind points for all lanes, a sector move behind a point, ignored targets (9 to 14) and addresses, data bits above a register's width, a configuration word behind partial batches of 100 and 40 points
+     - each point is checked with the registers in force when it was accepted, the points ahead of the first writes have their results within 2,048 cycles, the next lane's result never overtakes the 48 points still being painted
      - Design review R1, R7
    * - ``one_lane``
-     - lane 3 alone: a full batch in five tiles, 100 points in eleven tiles with outside points, outside points only, a partial batch closed by the idle flush, then a run of 300 points offered one a cycle
-     - the lane's tile requests equal the bins of its batches in opening order, the first 256 points of the run are taken in consecutive cycles
+     - lane 3 alone: a full batch in five tiles, 100 points in eleven tiles with outside points, outside points only, a partial batch closed by the idle flush, then a run of 300 points offered one a cycle; then every lane alone with 64 points in four tiles
+     - the lane's tile requests equal the bins of its batches in opening order, the first 256 points of the run are taken in consecutive cycles, each lane paints one tile set while the other is filled
      - Design review R6, R9
    * - ``resets``
      - every reset 16 cycles long: in mid-fill with four requests outstanding, in mid-traffic with a point offered through the reset, while idle with the root gate closed and beats sent during the reset, then stray beats with nothing outstanding
      - reset values (zero matrix, even sectors), no stale beat or result afterwards, the offered point taken in the first cycle ``pt_in_ready`` is high, no output moves after a stray beat
      - Design review R2, R3
    * - ``batch_close``
-     - 12 points for lane 3, then points for other lanes with gaps below 64 cycles and no configuration word; then lane 5 backlogged behind held tile requests until the input stalls for 64 cycles, with a configuration word behind the backlog
-     - lane 3's results within 4,096 cycles of its first point plus 1,536 cycles for painting, and every result of the backlogged lane with the right matrix
+     - 12 points for lane 3, then points for other lanes with gaps below 64 cycles and no configuration word; then lane 5 backlogged behind held tile requests until the input stalls for 64 cycles, with a configuration word behind the backlog; then 24 points in three tiles for every lane behind a held ``treq_ready``; then, for each column in turn, 16 points for each of its two lanes with ``res_out_ready`` low for 1,000 cycles after the last point
+     - lane 3's results within 4,096 cycles of its first point plus 1,536 cycles for painting, every result of the backlogged lane with the right matrix, the 16 grants after the release go to the lanes in cyclic order, each column's results alternate between its lanes (see below)
      - Design review S1, S2
    * - ``cases``
-     - the generated setups, eight at a time, and their 665 points
+     - the generated setups, eight at a time, and their 857 points
      - the bench functions agree with the reference model on every case before the points are sent
      -
 
@@ -105,48 +108,76 @@ Results on the current RTL:
      - wall time
    * - ``workload``
      - pass, ``points_per_kcycle`` 500
-     - 12,282
-     - 0.6 s
+     - 12,541
+     - 0.35 s
    * - ``two_lanes``
-     - pass, ``points_per_kcycle_two_lanes`` 395
-     - 3,750
-     - 0.2 s
+     - pass, ``points_per_kcycle_two_lanes`` 250
+     - 5,393
+     - 0.22 s
    * - ``random`` seed 1
      - pass
-     - 26,995
-     - 1.4 s
+     - 26,811
+     - 0.79 s
    * - ``random`` seed 2
      - pass
-     - 29,483
-     - 1.5 s
+     - 29,546
+     - 0.74 s
    * - ``overlap``
      - pass
-     - 16,145
-     - 0.8 s
+     - 23,489
+     - 0.96 s
    * - ``frame_end``
      - pass
-     - 24,262
-     - 1.3 s
+     - 24,430
+     - 0.94 s
    * - ``config``
      - pass
-     - 17,642
-     - 1.0 s
+     - 25,042
+     - 0.63 s
    * - ``one_lane``
-     - fail: the run to one lane is taken one a cycle for 155 points, not 256
-     - 7,422
-     - 0.4 s
+     - pass
+     - 16,308
+     - 0.65 s
    * - ``resets``
      - pass
-     - 15,974
-     - 0.9 s
+     - 15,977
+     - 0.73 s
    * - ``batch_close``
      - pass
-     - 11,134
-     - 0.6 s
+     - 23,441
+     - 0.89 s
    * - ``cases``
      - pass
-     - 18,470
-     - 0.9 s
+     - 21,856
+     - 0.51 s
+
+Timing and order checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A few checks look at cycle counts or at the order of transfers. Each follows from a rule of the specification or the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - check
+     - rule
+     - what the bench measures
+   * - wake-up wait
+     - ``pt_in_valid`` is sampled by a free-clock register, and the registered wake signal drives the gate enable register of the root gate (Reset length, Idle power). ``pt_in_ready`` rises once the clock runs.
+     - a word offered to a sleeping block is held for exactly 3 cycles with ``pt_in_ready`` low and taken in the 4th. A block whose clock never stopped takes it one cycle sooner.
+   * - flush deadline
+     - a lane closes its open batch once its FIFO and projector are empty after a flush (Flush)
+     - results of points followed by a configuration word arrive within 2,048 cycles. A point can wait behind one earlier word in the input registers, so the bound covers two drains at source latency 256, and stays well below the 4,096-cycle age limit.
+   * - configuration order
+     - the word waits until every earlier point has its result (interface, Where requests meet)
+     - with ``res_out_ready`` high, results from before the word all leave before any result from after it
+   * - ``treq`` round robin
+     - grants go round the lanes with a request pending, starting after the lane granted last, and each lane holds at most two (interface, Where requests meet)
+     - with every lane holding two requests behind a held ``treq_ready``, the 16 grants after the release go to lanes K, K + 1, ... in cyclic order
+   * - merge turns
+     - a column takes one of its two lanes in turn (interface, Where requests meet)
+     - after a long stall of ``res_out_ready`` both lanes of the column hold two results at the merge. The lane whose fill came first has already filled the merge stages on its own, so from the other lane's first result on the column's next four results alternate.
 
 Figures
 ~~~~~~~
@@ -158,19 +189,97 @@ Building
 
 The bench is built with ``verilator --binary --timing``, compiling ``rtl/ppu_pkg.sv`` first, then the other ``rtl/*.sv``, ``sim/*.sv`` and ``tb/volcano_ppu_tb.sv``, and runs from the project's root, since it reads ``tests/cases`` with ``$readmemh``. Scratch builds go under ``build/bench``.
 
-Verilator inlines every task and function that reads the bench's state, and unrolls loops with constant bounds. The bench therefore marks its loops ``unroll_disable`` and its pure functions ``no_inline_task``. Without them the generated C++ grows past 140 MB and does not compile in reasonable time.
+Verilator unrolls loops with constant bounds, which copies every helper into the stimulus. The bench therefore marks its loops ``unroll_disable``. Without it the generated C++ grows past 140 MB and does not compile in reasonable time. Functions are left to inline, since ``no_inline_task`` breaks the build when the C++ is split into several files.
 
-Open findings
--------------
+Mutants
+-------
 
-- ``one_lane`` fails. A run of 300 points to an idle lane is taken one a cycle for the first 155 points, then at about 6 points in 11 cycles, although the lane paints far below that rate. The specification promises one point a cycle for a run to one lane (Sizes and margins, Input FIFO depth), and two staging batches plus the FIFO hold more than 256 points. The limit comes from the rule that the FIFO issues only when ``lane_sort`` has room for every point in flight (Sizes and margins, Projector latency). With tiles unknown before projection, every point in flight may need a new bin, so the room that can be promised is the open batch's free bins plus the bins of a free staging batch. With two bins open and the previous batch not yet scattered, that is 6 points against the 9 cycles of the projector. The two statements of the specification cannot both hold, and the bench keeps the first.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic at each level, and needs 26 and 14 of them caught. The lane level runs the same bench with the mutant in the ``ppu_lane`` module, so every lane carries it. The figures below are for the current RTL and bench, each from one run with 5 jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run folder
+     - all modules
+     - control logic
+     - time
+   * - top
+     - ``build/signoff-dev/h6-top-mut``
+     - 29 of 30
+     - 20 of 20
+     - 7 min
+   * - lane
+     - ``build/signoff-dev/h6-lane-mut``
+     - 28 of 30 (1 set aside)
+     - 19 of 20
+     - 3 min
+
+Before the checks of the previous section and the clamp setups, the top level caught 22 of 30. The new checks catch these mutants of that draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - mutant
+     - caught by
+     - how
+   * - root gate test enable inverted, so the root gate never stops the clock
+     - ``frame_end``
+     - the woken word waits 2 cycles, not 3
+   * - ``flush_pending`` cleared while points of the lane are still in the FIFO or projector
+     - ``config``
+     - the points behind the first writes wait for the age limit, over 5,000 cycles
+   * - set 1 bank 3 of a lane written on every fill beat of an odd row
+     - ``one_lane``
+     - the tile painted from set 1 is overwritten by the fill of set 0
+   * - column 3 turn kept on the lane taken last
+     - ``batch_close``
+     - lane 4 or lane 3 twice in a row
+   * - ``busy`` of lane 6 held low on the spine
+     - ``config``, ``resets``
+     - a configuration word passes while lane 6 still paints, and a later result overtakes
+   * - clamp of Un lost in lane 1
+     - ``cases``
+     - a clamp point whose low 28 bits fall inside the image comes back inside
+   * - sector through code 0 never matched
+     - ``overlap``
+     - the points at codes 240 to 12 give no result
+
+At the lane level the long ``res_out_ready`` stall of ``batch_close`` also catches the two mutants that act only on a result waiting in the assembly register (the assembly register dropping its result, and the clock gate of group 6 opening for every group).
+
+Survivors
+~~~~~~~~~
+
+No port behaviour tells these from the design, so no check is written for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - level
+     - mutant
+     - reason
+   * - top
+     - ``start_odd_x`` of lane 6 inverted (``rtl/lane_prefetch.sv`` line 196)
+     - The inverted register loads the inverse parity at the issue and then toggles in every cycle. The interpolator reads it exactly two cycles after the issue, after an even number of toggles, and the next issue comes at least 8 cycles later. Every result is therefore right. The prover gave up after its minute.
+   * - lane
+     - ``tile_req_y[1]`` stuck at 1 on the hold path (``rtl/lane_prefetch.sv`` line 94)
+     - The bit changes only in cycles without ``tile_req_valid``. The top's request pipes carry the tile with its valid and the arbiter reads a lane's tile only from a valid entry, so ``treq`` never shows it.
+   * - lane
+     - bit 2 of the first Booth multiple of the Newton step stuck at 1 (``rtl/lane_booth.sv`` line 61)
+     - It moves r0 e by 4 at most, up or down by the digit and the seed's low bits. We enumerated all 32,768 values of n with the seed table and none has r0 e within 4 of a multiple of 2^15 on the side that matters, so r1 never changes.
+   * - lane
+     - lost reset of ``read_stage`` in ``lane_sort`` (line 301)
+     - The stage shifts in the scatter read, which is 0 from the second cycle of any reset, so it clears itself within three cycles. A reset lasts at least 16 cycles at the port and at least 6 at the lane. Only a shorter reset, which the interface forbids, could show it.
 
 Not covered
 -----------
 
-- The arbitration order on ``treq`` is not checked, except with one lane requesting. Neither is the order of results on ``res_out``, which the interface leaves free.
+- The order of results on ``res_out`` is left free by the interface. Only the turns of a column after a stall and the order around a configuration word are checked.
+- The ``treq`` round robin is checked with every lane requesting, not with a changing set of lanes.
 - Scan shift and ``scan_out`` are not exercised (``scan_en`` stays at 0).
-- Channel counts other than ``CHANNELS_PER_CYCLE`` = 8 are not run.
+- Channel counts other than ``CHANNELS_PER_CYCLE`` = 4 are not run.
 - The 16-cycle reset is tested, but not shorter resets, and not a reset in each cycle of a transfer.
 - Image sizes beyond the ranges of the specification are not sent through the block, and the case setups keep to 1921 x 961.
 - The age limit is checked as an upper bound on the time to a result. A batch closed earlier than the specification allows is not detected.
