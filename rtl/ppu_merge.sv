@@ -177,14 +177,15 @@ module ppu_merge
       logic [RESULT_BITS-1:0] skid_data;
 
       // The west word and a lane's result can both be taken when the stage
-      // is free, one into the stage and one into the skid. The west stage
-      // then waits a cycle, so a busy stream from the west cannot starve
-      // this column's lanes.
+      // is free, the lane's into the stage and the west word into the skid.
+      // The west stage then waits a cycle, so a busy stream from the west
+      // cannot starve this column's lanes. Neither data select depends on
+      // the ready from the east, which reaches only the gate enables.
       assign accept = !skid_full;
       assign west_take = stage_valid[c-1] && accept;
       assign lane_take = lane_offer && accept && (stage_free || !west_take);
       assign new_valid = west_take || lane_take;
-      assign new_data = west_take ? stage_data[c-1] : (pick_upper ? upper_result : lower_result);
+      assign new_data = (west_take && !(lane_offer && accept)) ? stage_data[c-1] : (pick_upper ? upper_result : lower_result);
       assign stage_load = stage_free && (skid_full || new_valid);
       assign skid_load = !stage_free ? new_valid : (west_take && lane_take);
       assign skid_valid[c] = skid_full;
@@ -201,7 +202,7 @@ module ppu_merge
       end
 
       always_ff @(posedge skid_clk) begin
-        skid_data <= (west_take && !stage_free) ? stage_data[c-1] : (pick_upper ? upper_result : lower_result);
+        skid_data <= west_take ? stage_data[c-1] : (pick_upper ? upper_result : lower_result);
       end
 
       always_ff @(posedge clk) begin
