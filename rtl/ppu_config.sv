@@ -78,11 +78,20 @@ module ppu_config
   logic abort;
 
   assign drain_flush = state == DRAIN_IDLE && (config_waiting || idle_due);
-  assign lanes_quiet = lane_busy == '0 && !fill_busy;
   assign abort = input_seen && !config_waiting;
   assign config_taken = state == DRAIN_QUIET && lanes_quiet && config_waiting;
   assign issue_hold = state == DRAIN_CHAIN;
   assign drained = state == DRAIN_DONE;
+
+  // The busy bits come from every column, so their sum is registered before it
+  // steers the wide configuration registers. The busy round trip covers the cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_quiet <= 1'b0;
+    end else begin
+      lanes_quiet <= lane_busy == '0 && !fill_busy;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
