@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-image lane-abstract
-.PHONY: top-synth top-floorplan top-place top-check top-image ci-flow clean FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-image ci-flow test clean FORCE
 
 # HASH STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a
@@ -103,7 +103,7 @@ $(LANE_BUILD)/abstract.hash: HASHED = constraints/ppu_lane.func.sdc flow/scripts
 $(LANE_BUILD)/abstract.done: $(LANE_BUILD)/abstract.hash $(LANE_BUILD)/place.done
 	mkdir -p $(LANE_VIEWS)
 	grep -v set_driving_cell constraints/ppu_lane.func.sdc > $(LANE_VIEWS)/ppu_lane.abstract.sdc
-	$(foreach corner,slow fast,$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
+	$(foreach corner,slow typical fast,$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) \
 	  ABSTRACT_SDC=$(CURDIR)/$(LANE_VIEWS)/ppu_lane.abstract.sdc &&) true
 	touch $@
@@ -158,6 +158,10 @@ top-image: $(TOP_BUILD)/place.done
 	  IMAGE_UM_PER_PIXEL=0.5
 
 # CI
+# What every landing runs; its last line counts the passed and failed steps.
+test:
+	bash scripts/ci.sh
+
 ci-flow: lane-place lane-check-fails lane-image
 
 clean:

@@ -9,9 +9,9 @@ gds = "build/volcano_ppu/results/asap7/volcano_ppu/base/6_final.gds"
 
 [[macro]]
 name = "ppu_lane"
-lef = "build/ppu_lane/views/ppu_lane.lef"
+lef = "build/ppu_lane/abstract/ppu_lane.lef"
 gds = "build/ppu_lane/results/asap7/ppu_lane/base/6_final.gds"
-lib = { slow = "build/ppu_lane/views/ppu_lane_slow.lib", typical = "build/ppu_lane/views/ppu_lane_typical.lib", fast = "build/ppu_lane/views/ppu_lane_fast.lib" }
+lib = { slow = "build/ppu_lane/abstract/ppu_lane_slow.lib", typical = "build/ppu_lane/abstract/ppu_lane_typical.lib", fast = "build/ppu_lane/abstract/ppu_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -27,6 +27,7 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/ppu_lane_slow.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/ppu_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/ppu_lane_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/ppu_lane_typical.lib
 
 # FLOORPLAN
 # Four columns of 248.5 um lanes with 10 um channels between them, two rows of 179.3 um about a

@@ -1,0 +1,74 @@
+Runs
+====
+
+Setup figures are at the slow corner in ``func`` with placement parasitics and ideal clocks unless a record says otherwise. Hold, overflow and DRC columns stay empty until the clock tree and routing exist. Area is standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - channels 8, synthesis
+     - lane
+     - 353207f (working tree)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 20,541 (55,812 cells)
+     - lane_channels_per_cycle.rst
+   * - channels 4, synthesis
+     - lane
+     - 353207f (working tree)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 19,842 (49,635 cells)
+     - lane_channels_per_cycle.rst
+   * - first placement
+     - lane
+     - before 353207f
+     - detailed placement
+     - -178
+     - -21,954
+     -
+     -
+     -
+     - 21,915
+     - lane_place_first.rst
+   * - channels 4
+     - lane
+     - 2ddfe7e
+     - detailed placement
+     - -171
+     - -8,485
+     -
+     -
+     -
+     - 20,975
+     - lane_place_interp_stages.rst
+   * - interpolator stages
+     - lane
+     - 750c57b
+     - detailed placement
+     - +35
+     - 0
+     -
+     -
+     -
+     - 20,744
+     - lane_place_interp_stages.rst
