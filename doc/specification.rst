@@ -258,10 +258,10 @@ The lane has four scan chains and the top eight, each top chain passing through 
 Floorplan
 ---------
 
-- Lane: about 222 x 158 um, the long edge on the spine, at 52% utilization (standard cells plus macros over the core). Routing on M1 to M5, with the lane's grid ending in M5 straps.
+- Lane: 248.5 x 179.3 um (1.39 to 1), the long edge on the spine, sized for 52% final utilization (standard cells plus macros over the core). The plan's 222 x 158 um assumed 26,000 cells; the first syntheses gave about 47,000, with 6,800 um2 of standard cells beside 13,480 um2 of macros, and the die was sized again from them. Routing on M1 to M5, with the lane's grid ending in M5 straps.
 - Lane macros: the tile banks stand in two rows of four at the edge away from the spine, facing each other in pairs across two channels of about 20 um. The left bank of each pair is mirrored so that its pins face the channel. The two banks of one parity (set 0 and set 1) form a pair, so the set select and the capture register sit between them. The point memories stand near the sort logic in the spine half. The logic fills the band along the spine.
 - Lane pins: every spine port on the spine edge, the chain input on the west edge and the chain output on the east edge.
-- Top: the lanes stand in two rows of four about a horizontal spine of about 40 um. The upper row is placed as drawn (R0) and the lower row mirrored about the x axis (MX), so that both rows face the spine with the same pin order. Channels between lanes are 10 um (12 um at most). The die is about 930 x 370 um, routed up to M7, with M8 and M9 for power.
+- Top: the lanes stand in two rows of four about a horizontal spine of about 40 um. The upper row is placed as drawn (R0) and the lower row mirrored about the x axis (MX), so that both rows face the spine with the same pin order. Channels between lanes are 10 um (12 um at most). The die is 1034.8 x 409.4 um (the plan's 930 x 370 um grew with the lane), routed up to M7, with M8 and M9 for power.
 - Top pins: point input and scan at the west end, feature input, tile request and result at the east end, the clock at the centre of the north edge.
 
 Power

@@ -72,3 +72,25 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      - 20,744
      - lane_place_interp_stages.rst
+   * - merge fix
+     - top
+     - 3d12e3c
+     - detailed placement
+     - -331 (scan inputs), -61 functional
+     - -4,624
+     -
+     -
+     -
+     - 361,682 (lanes included)
+     - top_place.rst
+   * - drain fix
+     - top
+     - 512a1a6
+     - detailed placement
+     - -312 (scan inputs), +35 functional
+     - -765
+     - +17.9
+     -
+     -
+     - 361,682 (lanes included)
+     - top_place.rst

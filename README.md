@@ -4,7 +4,9 @@ Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sen
 
 ![Placed lane](runs/ppu_lane_place.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and the lane is placed; routing, clock trees and the full sign-off run are still open (see Status).
+The design is **not signed off**. Both levels are synthesized at full size and placed; clock trees, routing and the full sign-off run are still open (see Status).
+
+![Placed top](runs/volcano_ppu_place.png)
 
 ## Targets and measured results
 
@@ -16,8 +18,9 @@ The design is **not signed off**. Both levels are synthesized at full size and t
 | lane cells | planned 52,000 (locked), 26,000 in the plan | 47,267 at synthesis | runs/lane_place_interp_stages.rst | 750c57b |
 | top cells | planned 28,000 (locked), 14,000 in the plan | 27,087 at synthesis (lanes as blocks) | flow `top-synth` | 640d4a1 |
 | lane utilization | 52% | 48% after placement | runs/lane_place_interp_stages.rst | 750c57b |
-| mutants, lane | 26 of 30, 14 of 20 in control | passed | `signoff --only mutants` | 353207f |
-| mutants, top | 26 of 30, 14 of 20 in control | 22 of 30 (open) | `signoff --only mutants` | 2ddfe7e |
+| mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make test` (CI script) | d2c883b |
+| mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make test` (CI script) | d2c883b |
+| top placed, func at SS | WNS within -47 ps | functional paths +35 ps; four unstitched scan-input paths -312 ps | runs/top_place.rst | 512a1a6 |
 | insertion delay, skew, IR drop, idle power, SLVT share, hold buffers | see doc/specification.rst | not measured yet | | |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
@@ -55,13 +58,16 @@ Closed:
 
 - Specification, interface, design review and verification plan.
 - Full RTL of both levels, reference model, eleven bench runs, all passing; `workload` gives 500 points per 1,000 cycles.
+- Mutants at both levels meet the bars; the survivors left are explained in doc/verification.rst.
+- `make test` passes on a clean clone in 18 minutes (commit d2c883b).
 - `CHANNELS_PER_CYCLE` set to 4, the value nearest the planned lane size (runs/lane_channels_per_cycle.rst).
-- Lane placed on the planned floorplan with setup met at the slow corner in `func`.
+- Lane placed on the planned floorplan with setup met at the slow corner in `func`; top placed with every functional path met.
 
 Open:
 
-- Top-level mutants: 22 of 30 caught against a bar of 26.
+- The top's scan inputs reach the lanes' first scan flops straight across the spine, since the top's own chains are not stitched yet; these paths miss setup at the slow corner in `func` (runs/top_place.rst).
 - Clock trees, routing, GDS, hand-off views and the full sign-off run at both levels.
 - The project's own checks for flat timing, insertion delay and skew, hold-buffer area, SLVT share, idle-power ratio, the four-state simulation and the scan shift simulation.
 - Coverage is not yet part of CI.
-- The lane is about 1.8 times the plan's 26,000 cells, mostly the projector's multipliers; the floorplan was enlarged to 242.7 x 174.2 um to keep 52% utilization.
+- The lane is about 1.8 times the plan's 26,000 cells, mostly the projector's multipliers; the lane die grew to 248.5 x 179.3 um to keep 52% final utilization, and the top die to 1034.8 x 409.4 um.
+- The placer's congestion estimate for the lane, which routes on M2 to M5 only, shows about 30% of its tiles overflowed; no global route has been run yet.
