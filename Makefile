@@ -10,7 +10,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-image lane-abstract
+.PHONY: lane-cts lane-grt lane-route lane-final
 .PHONY: top-synth top-floorplan top-place top-check top-image ci-flow test clean FORCE
+.PHONY: top-cts top-grt top-route top-final
 
 # HASH STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a
@@ -48,6 +50,39 @@ $(LANE_BUILD)/floorplan.done: $(LANE_BUILD)/floorplan.hash $(LANE_BUILD)/synth.d
 $(LANE_BUILD)/place.done: $(LANE_BUILD)/place.hash $(LANE_BUILD)/floorplan.done
 	$(LANE_ORFS) do-place
 	touch $@
+
+# LANE CLOCK TREE AND ROUTING
+# These stages read flow/ppu_lane/backend.mk, which includes config.mk and adds their settings.
+LANE_BACKEND = flow/ppu_lane/backend.mk
+LANE_BACK_ORFS = $(LANE_ORFS) DESIGN_CONFIG=$(CURDIR)/$(LANE_BACKEND)
+
+$(LANE_BUILD)/cts.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) flow/scripts/lane_cts_pre.tcl \
+  flow/scripts/lane_cts_post.tcl constraints/ppu_lane.flow.sdc
+$(LANE_BUILD)/grt.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND)
+$(LANE_BUILD)/route.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND)
+$(LANE_BUILD)/final.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) flow/scripts/top_layer_rc.tcl
+
+$(LANE_BUILD)/cts.done: $(LANE_BUILD)/cts.hash $(LANE_BUILD)/check.done
+	$(LANE_BACK_ORFS) do-cts
+	touch $@
+
+$(LANE_BUILD)/grt.done: $(LANE_BUILD)/grt.hash $(LANE_BUILD)/cts.done
+	$(LANE_BACK_ORFS) do-grt
+	touch $@
+
+$(LANE_BUILD)/route.done: $(LANE_BUILD)/route.hash $(LANE_BUILD)/grt.done
+	$(LANE_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(LANE_BUILD)/final.done: $(LANE_BUILD)/final.hash $(LANE_BUILD)/route.done
+	$(LANE_BACK_ORFS) do-finish
+	$(LANE_BACK_ORFS) do-gds
+	touch $@
+
+lane-cts: $(LANE_BUILD)/cts.done
+lane-grt: $(LANE_BUILD)/grt.done
+lane-route: $(LANE_BUILD)/route.done
+lane-final: $(LANE_BUILD)/final.done
 
 # LANE CHECKS
 # The placed lane against the floorplan and scan plan, its placement and supply, and each of its
@@ -100,7 +135,7 @@ LANE_VIEWS = $(LANE_BUILD)/abstract
 
 $(LANE_BUILD)/abstract.hash: HASHED = constraints/ppu_lane.func.sdc flow/scripts/lane_abstract.tcl
 
-$(LANE_BUILD)/abstract.done: $(LANE_BUILD)/abstract.hash $(LANE_BUILD)/place.done
+$(LANE_BUILD)/abstract.done: $(LANE_BUILD)/abstract.hash $(LANE_BUILD)/final.done
 	mkdir -p $(LANE_VIEWS)
 	grep -v set_driving_cell constraints/ppu_lane.func.sdc > $(LANE_VIEWS)/ppu_lane.abstract.sdc
 	$(foreach corner,slow typical fast,$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
@@ -122,8 +157,9 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(T
 
 $(TOP_BUILD)/synth.hash: HASHED = $(TOP_RTL) $(TOP_CONFIG) constraints/volcano_ppu.flow.sdc
 $(TOP_BUILD)/floorplan.hash: HASHED = $(TOP_CONFIG) $(addprefix flow/scripts/, \
-  top_lanes.tcl tapcell.tcl top_pdn.tcl top_pins.tcl edge_pins.tcl)
-$(TOP_BUILD)/place.hash: HASHED = $(TOP_CONFIG) flow/scripts/pre_detail_place.tcl
+  top_lanes.tcl tapcell.tcl top_pdn.tcl top_pins.tcl edge_pins.tcl scan_swap.tcl)
+$(TOP_BUILD)/place.hash: HASHED = $(TOP_CONFIG) flow/scripts/pre_detail_place.tcl \
+  flow/scripts/top_scan_stitch.tcl
 
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.hash $(LANE_BUILD)/abstract.done
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -147,6 +183,38 @@ $(TOP_BUILD)/check.done: $(TOP_BUILD)/check.hash $(TOP_BUILD)/place.done
 	  CHECK_SDC=$(CURDIR)/constraints/volcano_ppu.$(mode).sdc &&) true
 	touch $@
 
+# TOP CLOCK TREE AND ROUTING
+TOP_BACKEND = flow/volcano_ppu/backend.mk
+TOP_BACK_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND)
+
+$(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_cts_pre.tcl \
+  flow/scripts/top_cts_post.tcl constraints/volcano_ppu.flow.sdc
+$(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
+$(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
+$(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/check.done
+	$(TOP_BACK_ORFS) do-cts
+	touch $@
+
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/grt.hash $(TOP_BUILD)/cts.done
+	$(TOP_BACK_ORFS) do-grt
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.done
+	$(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.done
+	$(TOP_BACK_ORFS) do-finish
+	$(TOP_BACK_ORFS) do-gds
+	touch $@
+
+top-cts: $(TOP_BUILD)/cts.done
+top-grt: $(TOP_BUILD)/grt.done
+top-route: $(TOP_BUILD)/route.done
+top-final: $(TOP_BUILD)/final.done
+
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place: $(TOP_BUILD)/check.done
@@ -166,3 +234,7 @@ ci-flow: lane-place lane-check-fails lane-image
 
 clean:
 	rm -rf build/ppu_lane build/volcano_ppu build/ppu_lane_wrong_side
+
+# PROJECT CHECKS
+# Checks of the project's own, one file each, which may use the variables above.
+-include $(sort $(wildcard mk/*.mk))

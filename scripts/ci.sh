@@ -1,5 +1,6 @@
 #!/bin/bash
 # Checks run on every landing: function at both levels, the lane through placement, early sign-off.
+# The top is synthesised from the routed lane's views, so its flow is left to make signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,11 +25,11 @@ step() {
 }
 
 # FUNCTION AND FLOW, SIDE BY SIDE
-step lane_function signoff run signoff/ppu_lane.toml --only lock,design,bench,mutants -j 5 --out "$out/signoff_lane" &
+step lane_function signoff run signoff/ppu_lane.toml --only lock,design,bench,coverage,mutants -j 5 --out "$out/signoff_lane" &
 lane_function=$!
-step top_function signoff run signoff/volcano_ppu.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_top" &
+step top_function signoff run signoff/volcano_ppu.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_top" &
 top_function=$!
-step flow make --no-print-directory ci-flow top-synth NUM_CORES=4
+step flow make --no-print-directory ci-flow NUM_CORES=4
 wait $lane_function $top_function
 
 # The background steps ran in subshells, so their verdicts are read from their logs.
@@ -38,7 +39,6 @@ done
 
 # EARLY SIGN-OFF
 step lane_early signoff run signoff/ppu_lane.toml --early build/ppu_lane/results/asap7/ppu_lane/base/3_place.odb -j 4 --out "$out/early_lane"
-step top_early signoff run signoff/volcano_ppu.toml --early build/volcano_ppu/results/asap7/volcano_ppu/base/1_2_yosys.v -j 4 --out "$out/early_top"
 
 for name in "${passed[@]}"; do echo "passed: $name"; done
 for name in "${failed[@]}"; do echo "failed: $name"; done

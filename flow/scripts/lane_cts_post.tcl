@@ -1,0 +1,186 @@
+# CLOCK TREE, AFTER THE BUILD
+# 1. Each SRAM clock pin joins the tree net whose arrival, at the SRAM, lies nearest to 50 ps
+#    before the mean arrival at the registers (the early SRAM clock of the clocking plan).
+# 2. The SDC is read again with the tree built, so the port budgets count from the registers'
+#    mean arrival, and timing is repaired (the flow's own repair is skipped for that reason).
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set SRAM_LEAD 50.0
+
+# Slow-corner arrival of a rising clock at a pin, in ps, by the sign-off SDC helper's reckoning
+# (midway between early and late).
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get $found clk slow] * 1e12}]
+}
+
+# Mean arrival at the register clock pins, at the slow corner.
+set sum 0.0
+set count 0
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set sum [expr {$sum + [dict get $corners slow] * 1e12}]
+  incr count
+}
+set mean [expr {$sum / $count}]
+set target [expr {$mean - $SRAM_LEAD}]
+puts [format "clock tree: %d registers, mean arrival %.1f ps, SRAM target %.1f ps" $count $mean $target]
+
+# Each SRAM may only join the tree below its own clock net (the free clock or a gated one), so
+# the candidates are that net and every tree net beneath it, with their driver's arrival and place.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[string match sram_clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[tree_nets $output]
+    }
+  }
+  return $found
+}
+
+proc driver_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    set pin [$inst getName]/[[$driver getMTerm] getName]
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set pin [$bterm getName]
+  }
+  return [list $pin $x $y]
+}
+
+# Each SRAM clock pin gets a short chain of buffers of its own beside the pin, fed from an upper
+# tree net of its own clock (the free clock or a gated one), the nearest one that arrives no more
+# than 170 ps before the target and, with its stub, at least 50 ps before it. The chain's length sets the arrival, at about 16 ps a buffer
+# at the slow corner, and is corrected twice from the measured arrival.
+set dbu [$block getDbUnitsPerMicron]
+set ::chain_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set STAGE_DELAY 16.0
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  set inst_box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {abs($x - [$inst_box xMin]) < abs([$inst_box xMax] - $x)} {
+    set x [expr {[$inst_box xMin] - $margin}]
+  } else {
+    set x [expr {[$inst_box xMax] + $margin}]
+  }
+  return [list $x $y]
+}
+
+# The nearest tree net whose driver's arrival lies in the window, with that arrival and distance.
+proc source_net {root target sx sy} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_distance inf
+  set best_arrival 0
+  foreach net [tree_nets $root] {
+    if {[$net getFirstOutput] eq "NULL"} continue
+    lassign [driver_point $net] pin x y
+    set arrival [slow_arrival $pin]
+    set distance [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
+    if {$arrival < $target - 170 || $arrival + 0.25 * $distance > $target - 50} continue
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_arrival $arrival
+    }
+  }
+  return [list $best $best_arrival $best_distance]
+}
+
+# Replaces the chain of SRAM number index with one of the given length, fed from net.
+proc build_chain {index inst net length sx sy} {
+  set block [ord::get_db_block]
+  foreach old [$block getInsts] {
+    if {[string match sram_clkbuf_${index}_* [$old getName]]} {
+      odb::dbInst_destroy $old
+    }
+  }
+  foreach old [$block getNets] {
+    if {[string match sram_clk_${index}_* [$old getName]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  set data $net
+  set pitch [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+  for {set stage 0} {$stage < $length} {incr stage} {
+    set buffer [odb::dbInst_create $block $::chain_master sram_clkbuf_${index}_$stage]
+    $buffer setLocation $sx [expr {$sy + ($stage - $length + 1) * $pitch}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block sram_clk_${index}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $data
+    [$buffer findITerm Y] connect $output
+    set data $output
+  }
+  [$inst findITerm clk] connect $data
+}
+
+set chains {}
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    error "clock net $net_name of $inst_name is gone after the tree"
+  }
+  lassign [pin_point [$inst findITerm clk]] sx sy
+  lassign [source_net $root $target $sx $sy] net arrival distance
+  if {$net eq ""} {
+    error "no tree net of $net_name arrives 50 to 170 ps before $target ps"
+  }
+  set length [expr {max(1, round(($target - $arrival - 0.25 * $distance) / $STAGE_DELAY))}]
+  build_chain $index $inst $net $length $sx $sy
+  lappend chains [list $index $inst_name $net $length $sx $sy]
+  incr index
+}
+
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set worst 0.0
+  set updated {}
+  foreach chain $chains {
+    lassign $chain index inst_name net length sx sy
+    set arrival [slow_arrival $inst_name/clk]
+    set error [expr {$arrival - $target}]
+    set worst [expr {max($worst, abs($error))}]
+    puts [format "clock tree: round %d, %s clk arrival %.1f ps, %.1f ps before the registers' mean, %d buffers from %s" \
+      $round $inst_name $arrival [expr {$mean - $arrival}] $length [$net getName]]
+    set change [expr {round($error / $STAGE_DELAY)}]
+    if {$round < 3 && $change != 0 && $length > 1} {
+      set length [expr {max(1, $length - $change)}]
+      build_chain $index [$block findInst $inst_name] $net $length $sx $sy
+    }
+    lappend updated [list $index $inst_name $net $length $sx $sy]
+  }
+  set chains $updated
+  if {$worst <= 10} break
+}
+
+# Repair with the tree in place, then legalise what repair moved.
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
