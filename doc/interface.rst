@@ -235,6 +235,8 @@ Reset
 
 ``rst_n`` low for at least 16 cycles resets the whole block: every lane, every credit, every pending request and the configuration registers. The reset travels a pipeline of 10 stages, so ``pt_in_ready`` is low from 2 cycles after ``rst_n`` falls, and ``treq_valid`` and ``res_out_valid`` from 10 cycles after it, until ``pt_in_ready`` rises. Feature beats are dropped over the same span. A word offered in the first cycle in which ``pt_in_ready`` is high is taken. Points, results and requests in flight when reset starts are lost.
 
+At power-up the root gate's enable register holds no value until the free clock has sampled ``rst_n`` twice, so the gated clock's second edge is unknown. ``pt_in_ready`` is then low from the third cycle of the first reset, and the other outputs from the same cycles as above.
+
 Lane ports
 ----------
 

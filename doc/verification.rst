@@ -273,12 +273,70 @@ No port behaviour tells these from the design, so no check is written for them.
      - lost reset of ``read_stage`` in ``lane_sort`` (line 301)
      - The stage shifts in the scatter read, which is 0 from the second cycle of any reset, so it clears itself within three cycles. A reset lasts at least 16 cycles at the port and at least 6 at the lane. Only a shorter reset, which the interface forbids, could show it.
 
+Netlist and layout checks
+-------------------------
+
+These checks are the project's own and stand beside the sign-off command. Each prints its figures as ``FIGURE name value`` lines with the limit, fails when a figure misses it or an input is missing, and has a ``-fails`` target that feeds it a bad input and passes only when the check fails for that reason. ``make signoff`` runs them after the sign-off command at both levels.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make fourstate`` checks that no control output is unknown after reset (Design review R2). Icarus Verilog 13 does not accept the packed array parameters of the projector (``sorry: packed array parameters are not supported yet``), so the bench ``fourstate_tb`` drives the synthesised netlists of the lane and the top with the kit's RVT cell models and our fakeram models. The netlists use LVT and SLVT cells as well, and the script maps each to the RVT cell of the same name in a copy, which keeps function and pins. Every register starts at X and no initial randomisation is used.
+
+- Every input is held at a defined value and ``rst_n`` is held low for 16 cycles.
+- Five configuration words and eleven points are sent, and the source answers the tile request with 128 beats.
+- Once the root gate has closed, the block is reset again for 16 cycles while asleep, then woken with eight points and left to go idle.
+- In every cycle ``pt_in_ready`` is checked from the third cycle, and ``treq_valid``, ``res_out_valid``, ``scan_out`` and the lanes' ``pt_credit``, ``tile_req_valid``, ``res_valid``, ``busy`` and ``cfg_out_valid`` from the tenth. Request fields and result headers are checked while valid.
+
+``pt_in_ready`` is judged from the third cycle because the root gate's enable register has no reset, so the second gated edge after power-up is unknown (Volcano-PPU interface, Reset). ``make fourstate-fails`` runs the same bench with ``rst_n`` never asserted and must stop on an unknown ``pt_in_ready`` at cycle 3. By hand, power-up resets of 1, 2 and 3 cycles also failed and 4 cycles passed.
+
+The simulation has zero delays and no SDF. In the synthesised netlist ``scan_out`` is still tied low, so that part of the check is trivial there.
+
+Cell mix and layout shape
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-cells`` and ``make check-shape`` read the routed databases of both levels with the OpenDB API (``6_final.odb`` by default, or ``PHYSICAL_LANE_ODB`` and ``PHYSICAL_TOP_ODB``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - what is counted
+   * - ``lane_``/``top_hold_buffer_area_pct``
+     - below 10
+     - cells named ``hold<N>`` over the logic-cell area, without macros, taps, end caps, fillers and decaps
+   * - ``lane_``/``top_``/``all_slvt_cell_pct``
+     - 28 at most
+     - ``*_ASAP7_75t_SL`` logic cells, with the whole block as the top plus eight lanes
+   * - ``lane_utilization_pct``
+     - 49 to 55
+     - every instance except class CORE SPACER over the core, as ``report_design_area`` counts it
+   * - ``lane_aspect_ratio``
+     - 1.3 to 1.5
+     - die width over height
+   * - ``top_lane_channel_um``
+     - 12 at most
+     - gaps between neighbouring lanes in each of two rows of four (the spine is not a channel)
+   * - ``lane_``/``top_signal_layer_max``
+     - M5 / M7
+     - wires, vias and special wires of every net that is not a supply net
+
+Hold repair names its buffers ``hold<N>``. On the lane's clock-tree database the check finds 5,509 of them, the count in the repair log. A level with no hold buffer fails, because it has not been through hold repair, and a buffer renamed after repair is not counted. ``make check-physical-fails`` feeds each check a damaged copy: cells renamed ``hold<N>`` (12.0%), cells swapped to SLVT (35.0%, 32.4% for the block), three added tile banks (58.2%), a 30% wider die (1.80), ``u_lane1`` moved 6 um (15.97 um), ``u_lane7`` removed (a row of three), and a segment on M6 in a routed lane and on M8 in a routed top (a small routed design stands in for both, in ``build/h_phys``).
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain in simulation on the flow's netlists (``scripts/scan_shift.py``). The script first traces each chain from ``scan_in[k]`` through the SI pins and QN outputs of the scan flops, and through buffers and inverters, to ``scan_out[k]``. At the top a lane's chains count with their own traced length and inversion. The trace fails if a chain forks, stops, ends at another output or meets a flop twice, if any flop is on no chain, or if the number of chains is not 4 for the lane or 8 for the top. The netlist then runs with ``scan_en`` and ``rst_n`` at 1 and a 10 ns clock, for the longest chain plus 64 cycles of a pseudo-random pattern on every input. A chain passes when its output repeats its input delayed by exactly the traced length, with the traced inversion, bit for bit and with no X. Combinational cells use the kit's models in place, and flops are modelled by their function, because the kit's flop models race in a zero-delay netlist. The lane runs in Icarus. The top runs in Verilator, which took five minutes where Icarus took an hour on a trial netlist, and is two-state, so an unknown on a chain shows there as a wrong bit. The check covers shift only, with no capture cycle and no timing.
+
+On the placed lane the chains hold 1,680, 1,680, 1,680 and 1,681 flops, and all four pass in about 1.5 minutes. ``make scan-shift-fails`` must see the check fail twice on copies of the lane netlist. With the SI nets of two flops in chains 0 and 1 swapped, the trace finds chain 0 ending at ``scan_out[1]``. With SE tied low on flop 841 of chain 2, that chain comes out 13 flops short (a delay of 1,667 against 1,680) and the other three pass.
+
 Not covered
 -----------
 
 - The order of results on ``res_out`` is left free by the interface. Only the turns of a column after a stall and the order around a configuration word are checked.
 - The ``treq`` round robin is checked with every lane requesting, not with a changing set of lanes.
-- Scan shift and ``scan_out`` are not exercised (``scan_en`` stays at 0).
+- Scan shift and ``scan_out`` are not exercised by this bench (``scan_en`` stays at 0); the scan shift simulation of the netlists covers them.
 - Channel counts other than ``CHANNELS_PER_CYCLE`` = 4 are not run.
 - The 16-cycle reset is tested, but not shorter resets, and not a reset in each cycle of a transfer.
 - Image sizes beyond the ranges of the specification are not sent through the block, and the case setups keep to 1921 x 961.
