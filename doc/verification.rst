@@ -331,6 +331,27 @@ Scan shift
 
 On the placed lane the chains hold 1,680, 1,680, 1,680 and 1,681 flops, and all four pass in about 1.5 minutes. ``make scan-shift-fails`` must see the check fail twice on copies of the lane netlist. With the SI nets of two flops in chains 0 and 1 swapped, the trace finds chain 0 ending at ``scan_out[1]``. With SE tied low on flop 841 of chain 2, that chain comes out 13 flops short (a delay of 1,667 against 1,680) and the other three pass.
 
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` times both levels as one netlist. The top's final netlist and SPEF are read with the lane's final netlist, and the lane's SPEF is read once under each of ``u_lane0`` to ``u_lane7``. Each mode is timed at SS, TT and FF, one corner to an OpenSTA session, with the kit's LVT, RVT and SLVT libraries and the typical fakeram views at every corner. The top's SDC is read with the clock tree marked as built, so its port budgets count from the mean arrival over every register, which flat is set by the lanes' registers. The lane's SDC is not sourced. Its fakeram derates are set by library cell and are applied as written, then measured on one SRAM arc (0.90 early, 1.10 late). Its case analysis on ``scan_en`` is checked to reach every lane from the top. A run stops if a SPEF names the wrong design, a driven net has no parasitics or a cell has no Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - setup and hold WNS and TNS
+     - not negative
+   * - clock insertion, late arrival from ``clk`` at any register or SRAM clock pin
+     - 595 ps (Volcano-PPU specification, Clocking)
+   * - lane skew, spread of late arrival over the registers of all eight lanes, SRAMs excluded
+     - 100 ps
+   * - spread over the top's own registers, clock-pin slew
+     - reported only
+
+The insertion figure is the late arrival, so it carries the 5% late derate, which the budget does not. No SDC sets a slew limit on clock paths, so clock-pin slew is reported and not judged here (sign-off judges it at the typical corner). ``make flat-timing-fails`` cuts the period of both functional SDCs to 500 ps, and that run must fail setup with a WNS exactly 443 ps below the 943 ps run, with hold unchanged. It also gives the top's SPEF in place of the lane's, which must be refused.
+
 Not covered
 -----------
 
