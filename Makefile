@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-image lane-abstract
 .PHONY: lane-cts lane-grt lane-route lane-final
 .PHONY: top-synth top-floorplan top-place top-check top-image ci-flow test clean FORCE
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-final signoff
 
 # HASH STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a
@@ -52,15 +52,18 @@ $(LANE_BUILD)/place.done: $(LANE_BUILD)/place.hash $(LANE_BUILD)/floorplan.done
 	touch $@
 
 # LANE CLOCK TREE AND ROUTING
-# These stages read flow/ppu_lane/backend.mk, which includes config.mk and adds their settings.
+# These stages read flow/ppu_lane/route.mk, which includes backend.mk (the clock tree's settings)
+# and config.mk, so that each stage is redone only when the settings it reads change.
 LANE_BACKEND = flow/ppu_lane/backend.mk
-LANE_BACK_ORFS = $(LANE_ORFS) DESIGN_CONFIG=$(CURDIR)/$(LANE_BACKEND)
+LANE_ROUTE = flow/ppu_lane/route.mk
+LANE_BACK_ORFS = $(LANE_ORFS) DESIGN_CONFIG=$(CURDIR)/$(LANE_ROUTE)
 
 $(LANE_BUILD)/cts.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) flow/scripts/lane_cts_pre.tcl \
   flow/scripts/lane_cts_post.tcl constraints/ppu_lane.flow.sdc
-$(LANE_BUILD)/grt.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND)
-$(LANE_BUILD)/route.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND)
-$(LANE_BUILD)/final.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) flow/scripts/top_layer_rc.tcl
+$(LANE_BUILD)/grt.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) $(LANE_ROUTE) \
+  flow/scripts/grt_repair.tcl flow/scripts/lane_grt_layers.tcl
+$(LANE_BUILD)/route.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) $(LANE_ROUTE)
+$(LANE_BUILD)/final.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) $(LANE_ROUTE) flow/scripts/top_layer_rc.tcl
 
 $(LANE_BUILD)/cts.done: $(LANE_BUILD)/cts.hash $(LANE_BUILD)/check.done
 	$(LANE_BACK_ORFS) do-cts
@@ -74,9 +77,12 @@ $(LANE_BUILD)/route.done: $(LANE_BUILD)/route.hash $(LANE_BUILD)/grt.done
 	$(LANE_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The fakeram macros come with no layout, so their cells stay empty in the GDS.
+GDS_EMPTY = GDS_ALLOW_EMPTY='fakeram.*'
+
 $(LANE_BUILD)/final.done: $(LANE_BUILD)/final.hash $(LANE_BUILD)/route.done
 	$(LANE_BACK_ORFS) do-finish
-	$(LANE_BACK_ORFS) do-gds
+	$(LANE_BACK_ORFS) $(GDS_EMPTY) do-gds
 	touch $@
 
 lane-cts: $(LANE_BUILD)/cts.done
@@ -189,7 +195,7 @@ TOP_BACK_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND)
 
 $(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_cts_pre.tcl \
   flow/scripts/top_cts_post.tcl constraints/volcano_ppu.flow.sdc
-$(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
+$(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl
 $(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
 $(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl
 
@@ -207,7 +213,7 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.done
 
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.done
 	$(TOP_BACK_ORFS) do-finish
-	$(TOP_BACK_ORFS) do-gds
+	$(TOP_BACK_ORFS) $(GDS_EMPTY) do-gds
 	touch $@
 
 top-cts: $(TOP_BUILD)/cts.done
@@ -229,6 +235,11 @@ top-image: $(TOP_BUILD)/place.done
 # What every landing runs; its last line counts the passed and failed steps.
 test:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from RTL to GDS, the signoff command at each level, then the project's own checks.
+signoff: lane-final lane-abstract top-final
+	bash scripts/signoff.sh
 
 ci-flow: lane-place lane-check-fails lane-image
 

@@ -1,0 +1,248 @@
+# CLOCK TREE, AFTER THE BUILD
+# The clock gates' branches are first brought to the ungated registers' mean. In each column the
+# lanes then join the tap, and a delay chain ahead of the lanes or ahead of the column's register
+# tree, whichever is early, brings the lanes' port registers (the lane's clk pin plus the latency
+# its views report) to the mean arrival at the column's registers. Last, the free-clock registers
+# at the west end are brought to the mean of all the top's registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_wire_rc -clock -layer M6
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The trunk and the column tree are left to the builder's repair of long clock wires, before any
+# arrival is measured.
+repair_clock_nets
+estimate_parasitics -placement
+
+set STAGE_DELAY 16.0
+set ::stage_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set root_gate [$block findInst u_clock.u_root_gate.u_icg]
+
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e12}]
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Slow-corner arrival at every register of the top, with its clock pin.
+proc top_arrivals {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies ppu_lane] clk] {
+    lappend found [list [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e12}]]
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc add_buffer {master name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Puts a chain of the given length between net and the loads, replacing any chain of that name.
+# The stages stand evenly spaced from the source point to (x, y), so no stage drives a long wire.
+proc delay_chain {prefix net loads length x y {source_x ""} {source_y ""}} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach old [$block getNets] {
+    if {[string match ${prefix}_*_clk [$old getName]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  if {$source_x eq ""} {
+    set source_x $x
+    set source_y $y
+  }
+  set data $net
+  for {set stage 0} {$stage < $length} {incr stage} {
+    set share [expr {$length > 1 ? double($stage) / ($length - 1) : 1.0}]
+    set stage_x [expr {$source_x + $share * ($x - $source_x)}]
+    set stage_y [expr {$source_y + $share * ($y - $source_y)}]
+    set data [add_buffer $::stage_master ${prefix}_$stage $stage_x $stage_y $data]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $data
+  }
+}
+
+# The first cell up the clock path of a pin that is a column tap or not a buffer or an inverter.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match column_tap_* [$inst getName]]} {
+      return $inst
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# LANE LATENCY
+set file [open $::env(LANE_VIEWS)/ppu_lane_slow.latency]
+if {![regexp {port_register_latency_ps ([0-9.]+)} [read $file] -> lane_latency]} {
+  error "no port register latency in $::env(LANE_VIEWS)/ppu_lane_slow.latency"
+}
+close $file
+
+# GATED BRANCHES
+# The tree builder leaves the gated branches unbalanced. Each gate gets a delay chain ahead of its
+# clock pin that brings its registers to the mean arrival of the ungated registers.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $root_gate} {
+    lappend gates $inst
+  }
+}
+set gate_lengths {}
+set gate_nets {}
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set by_source {}
+  set ungated {}
+  foreach entry [top_arrivals] {
+    lassign $entry iterm arrival
+    set source [clock_source $iterm]
+    if {$source eq ""} continue
+    if {[string match column_tap_* [$source getName]]} {
+      lappend ungated $arrival
+    } else {
+      dict lappend by_source [$source getName] $arrival
+    }
+  }
+  set ungated_mean [mean_of $ungated]
+  set worst 0.0
+  set index 0
+  foreach gate $gates {
+    set name [$gate getName]
+    incr index
+    if {![dict exists $by_source $name]} continue
+    set error [expr {[mean_of [dict get $by_source $name]] - $ungated_mean}]
+    set worst [expr {max($worst, abs($error))}]
+    set length [expr {[dict exists $gate_lengths $name] ? [dict get $gate_lengths $name] : 0}]
+    if {$round < 3 && abs($error) > 10} {
+      set clock_pin [$gate findITerm CLK]
+      if {![dict exists $gate_nets $name]} {
+        dict set gate_nets $name [$clock_pin getNet]
+      }
+      set length [expr {max(0, $length - round($error / $STAGE_DELAY))}]
+      lassign [$gate getLocation] x y
+      delay_chain gate_delay_$index [dict get $gate_nets $name] [list $clock_pin] $length $x $y
+      dict set gate_lengths $name $length
+    }
+  }
+  puts [format "clock tree: round %d, ungated registers %.1f ps, worst gated branch %.1f ps off, %d stages" \
+    $round $ungated_mean $worst [tcl::mathop::+ 0 {*}[dict values $gate_lengths]]]
+  if {$worst <= 10} break
+}
+
+# LANES
+# The column's register tree hangs from the tap through top_delay_c and its lanes through
+# lane_delay_c, whichever side is early getting the stages.
+for {set column 0} {$column < 4} {incr column} {
+  set tap [$block findInst column_tap_$column]
+  set tap_net [[$tap findITerm Y] getNet]
+  set register_loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set lanes [list [dict get $::lane_clock_pins $column] [dict get $::lane_clock_pins [expr {7 - $column}]]]
+  foreach iterm $lanes {
+    $iterm connect $tap_net
+  }
+  lassign [$tap getLocation] tap_x tap_y
+  set lane_length 0
+  set top_length 0
+  foreach round {1 2 3 4} {
+    estimate_parasitics -placement
+    set registers {}
+    foreach entry [top_arrivals] {
+      lassign $entry iterm arrival
+      set source [clock_source $iterm]
+      if {$source ne "" && [$source getName] eq "column_tap_$column"} {
+        lappend registers $arrival
+      }
+    }
+    set top [mean_of $registers]
+    set lane [expr {[mean_of [lmap iterm $lanes {slow_arrival [[$iterm getInst] getName]/clk}]] + $lane_latency}]
+    set error [expr {$lane - $top}]
+    puts [format "clock tree: column %d, round %d, registers %.1f ps, lane port registers %.1f ps (pins + %.1f), %d lane and %d register stages" \
+      $column $round $top $lane $lane_latency $lane_length $top_length]
+    if {abs($error) <= 10 || $round == 4} break
+    set change [expr {round(abs($error) / $STAGE_DELAY)}]
+    if {$error < 0} {
+      if {$top_length > 0} {
+        set top_length [expr {max(0, $top_length - $change)}]
+      } else {
+        incr lane_length $change
+      }
+    } else {
+      if {$lane_length > 0} {
+        set lane_length [expr {max(0, $lane_length - $change)}]
+      } else {
+        incr top_length $change
+      }
+    }
+    delay_chain lane_delay_$column $tap_net $lanes $lane_length $tap_x $tap_y
+    delay_chain top_delay_$column $tap_net $register_loads $top_length $tap_x [expr {$tap_y - 2 * $dbu}]
+  }
+}
+
+# FREE BRANCH
+# The wake-up registers at the west end hang from the trunk at the root gate through a chain that
+# brings them to the mean arrival at the top's registers, its stages spread from the gate to them.
+set free_loads $::free_clock_pins
+set free_net [[$root_gate findITerm CLK] getNet]
+lassign [iterm_centre [$root_gate findITerm CLK]] gate_x gate_y
+lassign [iterm_centre [lindex $free_loads 0]] free_x free_y
+estimate_parasitics -placement
+set top [mean_of [lmap entry [top_arrivals] {lindex $entry 1}]]
+set free_length [expr {max(1, round(($top - [slow_arrival [$root_gate getName]/CLK]) / 25.0))}]
+foreach round {1 2 3 4} {
+  delay_chain free_delay $free_net $free_loads $free_length $free_x $free_y $gate_x $gate_y
+  estimate_parasitics -placement
+  set top [mean_of [lmap entry [top_arrivals] {lindex $entry 1}]]
+  set free [mean_of [lmap iterm $free_loads {slow_arrival [[$iterm getInst] getName]/CLK}]]
+  puts [format "clock tree: round %d, free-clock registers %.1f ps, top registers %.1f ps, %d stages" \
+    $round $free $top $free_length]
+  set change [expr {round(($top - $free) / $STAGE_DELAY)}]
+  if {abs($top - $free) <= 10 || $round == 4 || $free_length + $change < 1} break
+  incr free_length $change
+}
+
+# REPAIR
+# The SDC is read again, so that the port budgets count from the balanced trees.
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,27 @@
+# Settings of the clock tree, routing and finishing stages of the top. The flow reads this file
+# from the clock tree on; it includes the top's config.mk, so that a change here reruns only the
+# stages that read it.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# The tree builder makes the register tree of the top with the lanes held off it; the lane tree
+# and the balance between the two are scripted after it. Timing is repaired in the hook, after
+# the SDC is read again with the tree in place.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# Hold between the spine and the lanes is judged flat, where it reads a few ps worse.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
+# GDS
+# The lanes' layout is merged from the routed lane.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ppu_lane/results/asap7/ppu_lane/base/6_final.gds
+
+# ROUTING AND REPORTS
+# Repair after global routing runs in the project's hook, which legalises with a wider window.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+export SKIP_REPORT_METRICS = 1
