@@ -10,9 +10,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-image lane-abstract
-.PHONY: lane-cts lane-grt lane-route lane-final
+.PHONY: lane-cts lane-grt lane-route lane-final lane-final-image
 .PHONY: top-synth top-floorplan top-place top-check top-image ci-flow test clean FORCE
-.PHONY: top-cts top-grt top-route top-final signoff
+.PHONY: top-cts top-grt top-route top-final top-final-image signoff
 
 # HASH STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a
@@ -84,6 +84,13 @@ $(LANE_BUILD)/final.done: $(LANE_BUILD)/final.hash $(LANE_BUILD)/route.done
 	$(LANE_BACK_ORFS) do-finish
 	$(LANE_BACK_ORFS) $(GDS_EMPTY) do-gds
 	touch $@
+
+# Picture of the routed lane from its GDS, for the run records.
+GDS_IMAGE = klayout -zz -r flow/scripts/gds_image.py -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+lane-final-image: $(LANE_BUILD)/final.done
+	$(GDS_IMAGE) -rd gds=$(LANE_RESULTS)/6_final.gds -rd png=$(LANE_REPORTS)/6_final.png \
+	  -rd width=1600 -rd height=1160
 
 lane-cts: $(LANE_BUILD)/cts.done
 lane-grt: $(LANE_BUILD)/grt.done
@@ -215,6 +222,10 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.done
 	$(TOP_BACK_ORFS) do-finish
 	$(TOP_BACK_ORFS) $(GDS_EMPTY) do-gds
 	touch $@
+
+top-final-image: $(TOP_BUILD)/final.done
+	$(GDS_IMAGE) -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=$(TOP_REPORTS)/6_final.png \
+	  -rd width=2000 -rd height=800
 
 top-cts: $(TOP_BUILD)/cts.done
 top-grt: $(TOP_BUILD)/grt.done

@@ -45,3 +45,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["pt_data[36]", "pt_data[37]", "pt_data[38]", "pt_data[39]", "pt_data[40]", "pt_data[41]", "pt_data[42]", "pt_data[43]"]
+reason = "the spine carries the whole point word, and its azimuth code (bits 43 to 36) is read only by the top's sector routing"

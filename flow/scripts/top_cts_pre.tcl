@@ -50,6 +50,24 @@ $root_gate setLocation $centre_x $centre_y
 $root_gate setPlacementStatus PLACED
 set gated [[$root_gate findITerm GCLK] getNet]
 
+# TRUNK
+# The SDC drives clk with a BUFx2, which gave 200 ps of slew into the trunk. A large buffer stands
+# at the pin and drives the trunk instead.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set box [$clock_port getBBox]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+set head [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_trunk_head]
+$head setLocation [$box xMin] [expr {[$box yMin] - 6 * $dbu}]
+$head setPlacementStatus PLACED
+[$head findITerm A] connect $port_net
+[$head findITerm Y] connect $trunk_net
+
 # FREE BRANCH
 # The wake-up registers at the west end, which sample rst_n and pt_in_valid and hold the root
 # gate's enable, come off the free clock too. The tree builder would make one tree of them and the
@@ -59,7 +77,7 @@ set ::free_clock_pins {}
 set free_clock [[$root_gate findITerm CLK] getNet]
 foreach iterm [$free_clock getITerms] {
   set inst [$iterm getInst]
-  if {$inst eq $root_gate} continue
+  if {$inst eq $root_gate || [$iterm isOutputSignal]} continue
   if {![[$inst getMaster] isSequential]} {
     error "[$inst getName] on the free clock is not a register"
   }
