@@ -1,0 +1,54 @@
+Top clock tree
+==============
+
+The top was taken through its clock tree with the views of the routed lane (port-register latency 266.5 ps at SS from the lane's clk pin) and, before that, in a trial work folder with views of the lane's clock-tree database. Arrivals are at the slow corner with placement parasitics and the M6 clock RC, reckoned as the sign-off SDC helper does, and include the BUFx2 that the SDC puts on ``clk``.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - top registers (ps)
+     - lanes' port registers (ps)
+     - hold endpoints before repair
+   * - builder's tree from the root gate, lane tree scripted after it, global balance
+     - mean 648, one merge register 806 against its neighbour at 631
+     - 3,282 (pins 3,277, views from placement with a 2 pF clock pin)
+     - 9,603, repair stopped at its buffer limit (RSZ-0060)
+   * - the same with the wake-up registers and the gate's enable register off the builder's tree
+     - mean 586
+     - 678
+     - not measured
+   * - the same with a delay chain ahead of each merge gate
+     - mean 610
+     - 676
+     - 3,364
+   * - column taps: the builder's trees below four column taps and below each gate, balance by column
+     - 662 / 684 / 706 (min, mean, max)
+     - 676 to 688
+     - 588
+
+With one builder tree from the root gate, the registers of the merge sat behind their gates on short branches, while their ungated neighbours hung from a tree that spans the whole 1,000 um spine through five buffers in series. Scan hops between such neighbours missed hold by up to 155 ps, and repair ran out of buffers. With a tap for each lane column, each builder tree covers a quarter of the spine, and the spread of the top's registers fell to 44 ps.
+
+The first trials also clocked the root gate's enable register from the trunk at the gate while the wake-up registers that feed it were on the late free branch, which left the enable's input path from the west end with about 370 ps; the enable register now sits with the wake-up registers on the free branch, and the enable net crosses half the spine to the gate.
+
+Build
+-----
+
+.. code-block:: text
+
+   clock tree: column taps carry 596 620 1764 1040 sinks
+   clock tree: column 0, round 3, registers 654.9 ps, lane port registers 653.9 ps (pins + 266.5), 0 lane and 3 register stages
+   clock tree: column 3, round 3, registers 629.6 ps, lane port registers 626.8 ps (pins + 266.5), 0 lane and 4 register stages
+   clock tree: round 2, free-clock registers 651.5 ps, top registers 653.3 ps, 18 stages
+
+The lanes' port registers meet the column's registers within 7 ps in every column, and the wake-up registers meet the top's mean within 2 ps. One merge gate's branch stays 53 ps later than the ungated registers, which a chain cannot correct.
+
+Open points
+-----------
+
+- The SDC's BUFx2 drives the pin of ``clk`` into about 180 um of trunk, since no row stands in the channel below the pin, and the buffer meant to stand by the pin was legalised to the spine's edge. The port alone takes 195 ps at SS, against the 130 ps that the clocking budget gives the trunk, its driver and the root gate together.
+- Register arrivals of about 650 ps at SS leave the flat insertion over its 595 ps budget. Flat timing gives the figure.
+- The enable of the root gate misses its gating check by 460 ps before global routing, as a 500 um net without repeaters; repair after global routing buffers it.
