@@ -268,3 +268,8 @@ Power
 -----
 
 The top grid uses M6 to M9, with the main straps on M8 and M9. The lane's grid ends on M5 with its supply pins on M5 straps over the macros, and the top joins it from M6. The 3% IR-drop limit of each rail is shared out as 1.0% inside the lane and 2.0% in the top grid, since the drops add. Macro power is an estimate of 1.5 mW for each tile bank and 1.0 mW for each point memory, because the memory models carry no power. Every figure that rests on an SRAM model is marked as an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 993baea, the RTL from which both levels were routed and signed off for the first time. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and names it in its commit. The first such change is known: the sign-off rtl check cannot pair the registers of the unpacked arrays ``closed_tags`` and ``scatter_tags`` of ``lane_sort``, which the next lane build declares packed.
