@@ -329,7 +329,7 @@ Scan shift
 
 ``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain in simulation on the flow's netlists (``scripts/scan_shift.py``). The script first traces each chain from ``scan_in[k]`` through the SI pins and QN outputs of the scan flops, and through buffers and inverters, to ``scan_out[k]``. At the top a lane's chains count with their own traced length and inversion. The trace fails if a chain forks, stops, ends at another output or meets a flop twice, if any flop is on no chain, or if the number of chains is not 4 for the lane or 8 for the top. The netlist then runs with ``scan_en`` and ``rst_n`` at 1 and a 10 ns clock, for the longest chain plus 64 cycles of a pseudo-random pattern on every input. A chain passes when its output repeats its input delayed by exactly the traced length, with the traced inversion, bit for bit and with no X. Combinational cells use the kit's models in place, and flops are modelled by their function, because the kit's flop models race in a zero-delay netlist. The lane runs in Icarus. The top runs in Verilator, which took five minutes where Icarus took an hour on a trial netlist, and is two-state, so an unknown on a chain shows there as a wrong bit. The check covers shift only, with no capture cycle and no timing.
 
-On the placed lane the chains hold 1,680, 1,680, 1,680 and 1,681 flops, and all four pass in about 1.5 minutes. ``make scan-shift-fails`` must see the check fail twice on copies of the lane netlist. With the SI nets of two flops in chains 0 and 1 swapped, the trace finds chain 0 ending at ``scan_out[1]``. With SE tied low on flop 841 of chain 2, that chain comes out 13 flops short (a delay of 1,667 against 1,680) and the other three pass.
+On the routed lane of commit dbf830a the chains hold 1,680, 1,680, 1,680 and 1,681 flops, and all four pass in about 1.5 minutes (the placed lane gave the same). ``make scan-shift-fails`` must see the check fail twice on copies of the lane netlist. With the SI nets of two flops in chains 0 and 1 swapped, the trace finds chain 0 ending at ``scan_out[1]``. With SE tied low on flop 841 of chain 2, that chain comes out 13 flops short (a delay of 1,667 against 1,680) and the other three pass.
 
 Flat timing
 ~~~~~~~~~~~

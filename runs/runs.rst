@@ -94,3 +94,69 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      - 361,682 (lanes included)
      - top_place.rst
+   * - clock tree, x4 LVT gates, SRAM chains
+     - lane
+     - 4b2c027
+     - clock tree
+     - +4.5 (margin 10)
+     -
+     - +15 (margin met)
+     -
+     -
+     -
+     - lane_clock_tree.rst
+   * - global route at 0.25
+     - lane
+     - 4b2c027
+     - global route (stopped)
+     -
+     -
+     -
+     - 27
+     -
+     -
+     - lane_clock_tree.rst
+   * - global route at 0.15, own repair hook
+     - lane
+     - dbf830a
+     - global route
+     - +11.3
+     -
+     - +8.9
+     - 0
+     -
+     -
+     - lane_clock_tree.rst
+   * - routed and signed off (first run)
+     - lane
+     - dbf830a
+     - GDS, signoff run
+     - +6.2 (extracted, every corner)
+     - 0
+     - +1.1
+     - 0
+     - 4 router markers, 0 DRC
+     - 21,268 (7,415 cells)
+     - lane_signoff.rst
+   * - one builder tree from the root gate
+     - top
+     - trial, not committed
+     - clock tree
+     - -903 (root gate enable)
+     -
+     - -155 (9,603 endpoints)
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - column taps, balanced by column
+     - top
+     - 993baea
+     - global route
+     - -297 (scan outputs)
+     -
+     - +1.2
+     - 0
+     -
+     -
+     - top_clock_tree.rst

@@ -2,26 +2,41 @@
 
 Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sensor-fusion chip. It routes each lidar point by azimuth to the lanes of the one or two cameras that see it, projects it through the camera's 3x4 matrix, sorts points by image tile, and returns the bilinear-interpolated INT8 feature vector (32 channels) at the point's pixel. It is built in ASAP7 at 1.06 GHz (943 ps) as one top level, `volcano_ppu`, and one hardened lane, `ppu_lane`, placed eight times.
 
-![Placed lane](runs/ppu_lane_place.png)
+The design is **not signed off**. The lane is routed to GDS and has had a full `signoff run`, whose three misses stand in `signoff/pending`. The top is through its clock tree and global routing; its detailed routing, GDS and sign-off run are still open. RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze).
 
-The design is **not signed off**. Both levels are synthesized at full size and placed; clock trees, routing and the full sign-off run are still open (see Status).
+![Routed lane, M2 to M7](runs/ppu_lane_final.png)
 
 ![Placed top](runs/volcano_ppu_place.png)
 
 ## Targets and measured results
 
+Figures are from the runs named. The lane's come from its sign-off run on the routed lane of commit dbf830a (runs/lane_signoff.rst). The top's come from its global-route database of commit 993baea, with global-route parasitics, and are not sign-off figures.
+
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| clock, func | 943 ps at SS | lane placed: WNS +35 ps, TNS 0 (ideal clocks) | runs/lane_place_interp_stages.rst | 750c57b |
-| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload`, `signoff --only bench` | 750c57b |
-| rate with two lanes busy | no goal | 250 | bench `two_lanes` | 750c57b |
-| lane cells | planned 52,000 (locked), 26,000 in the plan | 47,267 at synthesis | runs/lane_place_interp_stages.rst | 750c57b |
-| top cells | planned 28,000 (locked), 14,000 in the plan | 27,087 at synthesis (lanes as blocks) | flow `top-synth` | 640d4a1 |
-| lane utilization | 52% | 48% after placement | runs/lane_place_interp_stages.rst | 750c57b |
-| mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make test` (CI script) | d2c883b |
-| mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make test` (CI script) | d2c883b |
-| top placed, func at SS | WNS within -47 ps | functional paths +35 ps; four unstitched scan-input paths -312 ps | runs/top_place.rst | 512a1a6 |
-| insertion delay, skew, IR drop, idle power, SLVT share, hold buffers | see doc/specification.rst | not measured yet | | |
+| lane setup and hold, every mode and corner | not negative | setup +6.2 ps (func SS), hold +1.1 ps (FF) | runs/lane_signoff.rst | dbf830a |
+| top setup and hold after global route | not negative | setup -297 ps (scan outputs in `func`), hold +1.2 ps | runs/top_clock_tree.rst | 993baea |
+| top clock tree | lane port registers within 30 ps of the spine registers | within 7 ps in every column at SS; top registers 662 to 706 ps in a trial of the same tree | runs/top_clock_tree.rst | 993baea |
+| clock insertion, flat | 595 ps at SS | top registers about 650 ps at SS (estimate); flat figure see below | runs/top_clock_tree.rst | 993baea |
+| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | dbf830a |
+| rate with two lanes busy | no goal | 250 | bench `two_lanes` | dbf830a |
+| lane cells | planned 52,000 (locked), 26,000 in the plan | 47,257 at synthesis, 54,609 placed | runs/lane_signoff.rst | dbf830a |
+| lane utilization, aspect | 52%, about 1.4:1 | 49.1%, 1.39 | runs/lane_signoff.rst | dbf830a |
+| lane clock | 240 ps in the lane | 340 ps mean at SS with the SDC's BUFx2 on `clk`, 266.5 ps at the port registers from the pin | runs/lane_clock_tree.rst | dbf830a |
+| SRAM clock lead | about 50 ps | 30 to 55 ps | runs/lane_clock_tree.rst | dbf830a |
+| lane clock-pin slew at TT | 60 ps | 47 ps | runs/lane_signoff.rst | dbf830a |
+| lane IR drop | 2% | 0.92% | runs/lane_signoff.rst | dbf830a |
+| lane power on the workload | no limit | 51.1 mW, of which 39.3 mW SRAM (estimate) | runs/lane_signoff.rst | dbf830a |
+| coverage | 90% lines and branches | lane 100% / 100%, top 99.6% / 99.5% | `signoff --only coverage` | e4bae2b |
+| mutants, lane | 85% of 30, 70% of 20 in control | 93%, 95% | runs/lane_signoff.rst | dbf830a |
+| four-state simulation after reset | no unknown control output | 1,924 cycles, none unknown (synthesised netlists) | `make fourstate` | 800834e |
+| scan shift, lane | every chain | 4 of 4 (1,680, 1,680, 1,680, 1,681 flops), final netlist | `make scan-shift-lane` | dbf830a |
+| hold-buffer area | under 10% at each level | lane 6.0% (routed), top 12.6% (global route, 2,555 hold buffers) | `make check-cells` | 993baea |
+| SLVT share | 28% at most | lane 9.6%, top 2.9%, whole block 9.0% | `make check-cells` | 993baea |
+| channels between lanes | 12 um at most | 10.02 um | `make check-shape` | 993baea |
+| routing layers | lane M1 to M5 | lane M5 at most; the top is not routed | `make check-shape` | 993baea |
+| idle power ratio | 15% | 5.05% on the synthesised netlists (not the sign-off figure) | `make power-ratio POWER_FROM=synth` | 993baea |
+| flat timing, both levels | setup and hold not negative, insertion 595 ps, lane skew 100 ps | estimate with the lane's extracted SPEF and the top's global-route database with placement-estimate parasitics (clock wires at the platform's 51 ohm/um): func SS setup -407 ps, hold -0.4 ps; func FF hold -104 ps (TNS -14,039 ps, from the wake-up registers into the gated ones); insertion 1,074 ps at SS; lane skew 148 ps. Not sign-off figures | `make flat-timing` with `FLAT_TOP_NETLIST`/`FLAT_TOP_SPEF` from `5_1_grt.odb` | 993baea |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
 
@@ -31,43 +46,48 @@ Every SRAM-based timing and power figure rests on the fakeram views, which are t
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ppu_pkg` holds the sizes |
 | `sim/` | the project's behavioural models of the two SRAM macros and of the clock gate cell |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench, the four-state bench and the power-window helpers |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases (see `model/gen_cases.py`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | OpenROAD-flow-scripts configuration by level and stage, and the project's Tcl hooks |
+| `mk/` | make targets of the project's own checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification plan |
-| `runs/` | run table, run records and layout pictures |
-| `scripts/` | the project's own checks and the CI script |
+| `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
+| `scripts/` | the project's own checks, the CI script and the sign-off script |
 
 ## Tools
 
-The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator 5.046, Icarus Verilog, OpenSTA, KLayout and the ASAP7 platform of the flow. Sign-off is the installed `signoff` command, which the project needs and does not copy; only SIGNOFF PASS counts as signed off.
+The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), OpenSTA, Verilator 5.046, Icarus Verilog 13, KLayout and the ASAP7 platform of the flow. Sign-off is the installed `signoff` command, which the project needs and does not copy; only SIGNOFF PASS counts as signed off.
 
 ## Building and testing
 
-`build/` may be a link to a cache folder; a fresh checkout creates it as a plain folder.
+`build/` may be a link to a cache folder; a fresh checkout creates it as a plain folder. Every stage is redone when the content of its inputs changes, and each level reads `config.mk` up to placement, `backend.mk` for the clock tree and (the lane) `route.mk` for routing.
 
-- `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants` at both levels, the lane through global and detailed placement with its floorplan and constraint checks, top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`.
-- `make lane-place`, `make top-place` build each level through placement; every stage is redone when the content of its inputs changes.
+- `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its floorplan and constraint checks, and `signoff run --early` on the placed lane. It ends with a line `N passed, N failed`. The top's flow needs the routed lane's views, so it is left out of CI.
+- `make signoff` builds both levels to GDS and their views, runs `signoff run` at the lane and at the top, then the project's own checks (`scripts/signoff.sh`), and ends with `N passed, N failed`.
+- `make lane-final`, `make lane-abstract`, `make top-final` build the levels; `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing` and `power-ratio` run the own checks, each with a `-fails` target that feeds it a bad input.
+
+Hand-off views: GDS, netlist, SPEF and SDC of each level in `build/<level>/results/asap7/<level>/base/6_final.*`, the lane's LEF and Liberty for SS, TT and FF in `build/ppu_lane/abstract/`, each written in a session of its own from an SDC without driving cells, with its port-register latency.
 
 ## Status
 
 Closed:
 
-- Specification, interface, design review and verification plan.
-- Full RTL of both levels, reference model, eleven bench runs, all passing; `workload` gives 500 points per 1,000 cycles.
-- Mutants at both levels meet the bars; the survivors left are explained in doc/verification.rst.
-- `make test` passes on a clean clone in 18 minutes (commit d2c883b).
-- `CHANNELS_PER_CYCLE` set to 4, the value nearest the planned lane size (runs/lane_channels_per_cycle.rst).
-- Lane placed on the planned floorplan with setup met at the slow corner in `func`; top placed with every functional path met.
+- Specification, interface, design review and verification plan; eleven bench runs pass; `workload` gives 500 points per 1,000 cycles.
+- Mutants and coverage meet their bars at both levels, and coverage is part of CI.
+- Lane: clock tree (x4 LVT clock gates, SRAM clocks 30 to 55 ps early), global routing with no overflow, detailed routing, GDS, views for SS, TT and FF with the port-register latency, and a full `signoff run`: 24 checks pass, including setup and hold in both modes at every corner, clocks, DRC, LVS, equivalence, the gate-level bench and IR drop (runs/lane_signoff.rst).
+- Top: eight scan chains stitched through a share of the top's flops into each lane; the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps), the lanes balanced to the spine registers within 7 ps and the wake-up registers to the top's mean (runs/top_clock_tree.rst); global routing with no overflow.
+- Own checks written, each with a failing-input target: four-state simulation (passes, 1,924 cycles), scan shift (lane 4 of 4 chains on the routed netlist), cell mix and layout shape, flat timing, idle power ratio.
+- `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 993baea).
+- RTL freeze at commit 993baea.
 
 Open:
 
-- The top's scan inputs reach the lanes' first scan flops straight across the spine, since the top's own chains are not stitched yet; these paths miss setup at the slow corner in `func` (runs/top_place.rst).
-- Clock trees, routing, GDS, hand-off views and the full sign-off run at both levels.
-- The project's own checks for flat timing, insertion delay and skew, hold-buffer area, SLVT share, idle-power ratio, the four-state simulation and the scan shift simulation.
-- Coverage is not yet part of CI.
-- The lane is about 1.8 times the plan's 26,000 cells, mostly the projector's multipliers; the lane die grew to 248.5 x 179.3 um to keep 52% final utilization, and the top die to 1034.8 x 409.4 um.
-- The placer's congestion estimate for the lane, which routes on M2 to M5 only, shows about 30% of its tiles overflowed; no global route has been run yet.
+- Top: detailed routing, GDS and the full `signoff run`, and so the flat timing, insertion and skew figures, the top's scan shift and layer checks, and the idle power ratio on the final netlists. Until then `make signoff` has not run to its end.
+- Lane misses on the pending list: the rtl check cannot pair 39 registers of `lane_sort`'s unpacked arrays (outputs all proved equal; the arrays will be declared packed), 4 M4 spacing markers between the macro rows (needs a wider row gap), and 24 to 40 pins over the 320 ps slew limit after routing (needs an ECO on the routed lane).
+- Top after global route: the scan outputs miss setup in `func` by up to 297 ps, because each chain ends at a lane's last flop across the spine from its pin at the west end; ending each chain at a top flop by the pin is the planned fix. The top's hold buffers are 12.6% of its cell area against 10%.
+- Clock insertion is over budget: the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer (195 ps at SS for the port alone).
+- Lane utilization ends at 49.1% against the planned 52%.
+- The `lane_sort` assertion that uses the lane's pipelined reset can fire at time 0 from a random start in RTL simulation; netlist runs carry no assertions.
