@@ -52,3 +52,24 @@ Open points
 - The SDC's BUFx2 drives the pin of ``clk`` into about 180 um of trunk, since no row stands in the channel below the pin, and the buffer meant to stand by the pin was legalised to the spine's edge. The port alone takes 195 ps at SS, against the 130 ps that the clocking budget gives the trunk, its driver and the root gate together.
 - Register arrivals of about 650 ps at SS leave the flat insertion over its 595 ps budget. Flat timing gives the figure.
 - The enable of the root gate misses its gating check by 460 ps before global routing, as a 500 um net without repeaters; repair after global routing buffers it.
+
+Global route and first flat estimate
+------------------------------------
+
+Global routing left no overflow (11.2% of the tracks used). Repair then met setup on every path but the scan outputs and inserted 2,555 hold buffers, which is 12.6% of the top's cell area (``make check-cells`` on ``5_1_grt.odb``).
+
+.. code-block:: text
+
+   worst slack max -296.91    (scan_out[3], func, SS)
+   worst slack min 1.20
+   FIGURE top_hold_buffer_area_pct 12.6 (limit 10)
+
+Flat timing was run on the top's global-route database, with placement-estimate parasitics for the top and the lane's extracted SPEF (``make flat-timing FLAT_TOP_NETLIST=build/h_flat/grt/volcano_ppu.v FLAT_TOP_SPEF=build/h_flat/grt/volcano_ppu.spef FLAT_CORNERS="SS FF"``). The estimate takes clock wires at the platform's 51 ohm/um, not the 12 to 19 ohm/um of M5 to M7, so its clock figures are high. The shift runs did not finish before this record.
+
+.. code-block:: text
+
+   func SS: setup_wns -406.85  hold_wns -0.42    clock_insertion_max 1073.85  lane_skew 147.52
+   func FF: setup_wns -271.68  hold_wns -103.59  clock_insertion_max  793.31  lane_skew 135.54
+   worst FF hold: u_clock.gate_enable -> u_config.idle_count[2], u_clock.reset_sample -> u_clock.top_rst_n
+
+At FF the wake-up registers' delay chain, balanced at SS, runs ahead of the gated tree, so their paths into the gated registers miss hold. The detailed route of the top was still running when this record was written.
