@@ -14,7 +14,11 @@ Lane sign-off, first full run
    PASS  clocks, corners, parasitics, sdc, constrained, exceptions, equiv, gatesim, bench, coverage, mutants,
          crossings, placement, macros, grid, ir, power, drc, lvs, design, size, lock
 
-The unread inputs are the azimuth code of the point word, which only the top reads, and are now listed under ``[[allow]]`` with that reason. The second run, with ``--record``, failed only rtl, routing and electrical, which stand in ``signoff/pending``.
+The unread inputs are the azimuth code of the point word, which only the top reads, and are now listed under ``[[allow]]`` with that reason. The second run, with ``--record``, failed only rtl, routing and electrical, which now stand in ``signoff/pending``. The third run, with the pending list, ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ppu_lane (not signed off): 25 passed; open: rtl, routing, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1

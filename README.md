@@ -2,7 +2,7 @@
 
 Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sensor-fusion chip. It routes each lidar point by azimuth to the lanes of the one or two cameras that see it, projects it through the camera's 3x4 matrix, sorts points by image tile, and returns the bilinear-interpolated INT8 feature vector (32 channels) at the point's pixel. It is built in ASAP7 at 1.06 GHz (943 ps) as one top level, `volcano_ppu`, and one hardened lane, `ppu_lane`, placed eight times.
 
-The design is **not signed off**. The lane is routed to GDS and has had a full `signoff run`, whose three misses stand in `signoff/pending`. The top is through its clock tree and global routing; its detailed routing, GDS and sign-off run are still open. RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze).
+The design is **not signed off**. The lane is routed to GDS and its full `signoff run` ends SIGNOFF OPEN (25 checks pass; rtl, routing and electrical stand in `signoff/pending`). The top is through its clock tree and global routing; its detailed routing, GDS and sign-off run are still open. RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze).
 
 ![Routed lane, M2 to M7](runs/ppu_lane_final.png)
 
