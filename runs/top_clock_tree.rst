@@ -73,3 +73,22 @@ Flat timing was run on the top's global-route database, with placement-estimate 
    worst FF hold: u_clock.gate_enable -> u_config.idle_count[2], u_clock.reset_sample -> u_clock.top_rst_n
 
 At FF the wake-up registers' delay chain, balanced at SS, runs ahead of the gated tree, so their paths into the gated registers miss hold. The detailed route of the top was still running when this record was written.
+
+Routed top
+----------
+
+Detailed routing ended with no marker in 62 minutes on eight threads. ``signoff run signoff/volcano_ppu.toml --only timing`` (lanes by their views) and ``make flat-timing FLAT_MODES=func FLAT_CORNERS="SS FF"`` (extracted SPEF of both levels) gave:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.29113 ns, u_lane3/scan_out[3] to scan_out[3]; 5 of 315 endpoints miss
+   fail setup/func/SS: -0.21852 ns, scan_in[4] to u_fill_bus.data_stage[3][147]$_DFF_P_/SI; 6 of 26271 endpoints miss
+   fail hold/func/FF: -0.012666 ns, u_fill_bus.data_stage[0][123]$_DFF_P_/QN to u_merge.g_column[0].stage_word[278]$_DFF_P_/SI
+   fail setup/shift/SS: -4.8585 ns, scan_en to u_merge.res_out_data[253]$_DFF_P_/SE; 5023 of 36867 endpoints miss
+   fail slew/func/SS: 180 pins over; worst u_fill_bus.data_stage[3][147]$_DFF_P_/SI 0.5116 ns (at most 0.32)
+
+   mode   corner   setup WNS   setup TNS   hold WNS   hold TNS  insertion  lane skew  top spread  clk slew
+   func   SS         -284.81    -1226.65       9.25       0.00     888.81     168.90      114.16    194.55
+   func   FF         -114.12     -323.75     -13.04     -35.17     621.05     153.36      155.07    190.30
+
+Flat, the functional paths that miss are the root gate's enable (-62.6 ps), ``res_out_ready`` (-3.7 ps) and one merge stage (-0.7 ps); the rest are scan ports. The mean register arrival is 742 ps at SS, of which 88 ps is the SDC's driver and the port wire. ``make scan-shift-top`` passed on the final netlists: 8 of 8 chains of 8,042 flops. ``make check-shape`` reads M7 as the top's highest signal layer and 10.02 um channels; ``make check-cells`` 12.6% hold-buffer area at the top.

@@ -2,22 +2,21 @@
 
 Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sensor-fusion chip. It routes each lidar point by azimuth to the lanes of the one or two cameras that see it, projects it through the camera's 3x4 matrix, sorts points by image tile, and returns the bilinear-interpolated INT8 feature vector (32 channels) at the point's pixel. It is built in ASAP7 at 1.06 GHz (943 ps) as one top level, `volcano_ppu`, and one hardened lane, `ppu_lane`, placed eight times.
 
-The design is **not signed off**. The lane is routed to GDS and its full `signoff run` ends SIGNOFF OPEN (25 checks pass; rtl, routing and electrical stand in `signoff/pending`). The top is through its clock tree and global routing; its detailed routing, GDS and sign-off run are still open. RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze).
+The design is **not signed off**. The lane is routed to GDS and its full `signoff run` ends SIGNOFF OPEN (25 checks pass; rtl, routing and electrical stand in `signoff/pending`). The top is routed to GDS (no router marker) and timed by `signoff run --only timing`; its full sign-off run is still open. RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze).
 
 ![Routed lane, M2 to M7](runs/ppu_lane_final.png)
 
-![Placed top](runs/volcano_ppu_place.png)
+![Routed top, M2 to M7](runs/volcano_ppu_final.png)
 
 ## Targets and measured results
 
-Figures are from the runs named. The lane's come from its sign-off run on the routed lane of commit dbf830a (runs/lane_signoff.rst). The top's come from its global-route database of commit 993baea, with global-route parasitics, and are not sign-off figures.
+Figures are from the runs named. The lane's come from its sign-off run on the routed lane of commit dbf830a (runs/lane_signoff.rst). The top's come from its routed database of commit 993baea: timing from `signoff run --only timing` (lanes by their Liberty views), flat timing from `make flat-timing` with the extracted SPEF of both levels in `func` at SS and FF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | lane setup and hold, every mode and corner | not negative | setup +6.2 ps (func SS), hold +1.1 ps (FF) | runs/lane_signoff.rst | dbf830a |
-| top setup and hold after global route | not negative | setup -297 ps (scan outputs in `func`), hold +1.2 ps | runs/top_clock_tree.rst | 993baea |
+| top setup and hold, lanes as views | not negative | func: only scan ports miss setup (scan_out -291 ps, scan_in -219 ps at SS), hold -12.7 ps at FF (37 scan hops); shift: scan_en setup -4.86 ns at SS | `signoff run --only timing` | 993baea |
 | top clock tree | lane port registers within 30 ps of the spine registers | within 7 ps in every column at SS; top registers 662 to 706 ps in a trial of the same tree | runs/top_clock_tree.rst | 993baea |
-| clock insertion, flat | 595 ps at SS | top registers about 650 ps at SS (estimate); flat figure see below | runs/top_clock_tree.rst | 993baea |
 | sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | dbf830a |
 | rate with two lanes busy | no goal | 250 | bench `two_lanes` | dbf830a |
 | lane cells | planned 52,000 (locked), 26,000 in the plan | 47,257 at synthesis, 54,609 placed | runs/lane_signoff.rst | dbf830a |
@@ -31,12 +30,13 @@ Figures are from the runs named. The lane's come from its sign-off run on the ro
 | mutants, lane | 85% of 30, 70% of 20 in control | 93%, 95% | runs/lane_signoff.rst | dbf830a |
 | four-state simulation after reset | no unknown control output | 1,924 cycles, none unknown (synthesised netlists) | `make fourstate` | 800834e |
 | scan shift, lane | every chain | 4 of 4 (1,680, 1,680, 1,680, 1,681 flops), final netlist | `make scan-shift-lane` | dbf830a |
-| hold-buffer area | under 10% at each level | lane 6.0% (routed), top 12.6% (global route, 2,555 hold buffers) | `make check-cells` | 993baea |
+| scan shift, top | every chain | 8 of 8 chains of 8,042 flops (1,321 or 1,322 top flops and the lane's four chains), final netlists, Verilator | `make scan-shift-top` | 993baea |
+| hold-buffer area | under 10% at each level | lane 6.0%, top 12.6% (2,555 hold buffers), both routed | `make check-cells` | 993baea |
 | SLVT share | 28% at most | lane 9.6%, top 2.9%, whole block 9.0% | `make check-cells` | 993baea |
 | channels between lanes | 12 um at most | 10.02 um | `make check-shape` | 993baea |
-| routing layers | lane M1 to M5 | lane M5 at most; the top is not routed | `make check-shape` | 993baea |
+| routing layers | lane M1 to M5, top to M7 | lane M5, top M7 | `make check-shape` | 993baea |
 | idle power ratio | 15% | 5.05% on the synthesised netlists (not the sign-off figure) | `make power-ratio POWER_FROM=synth` | 993baea |
-| flat timing, both levels | setup and hold not negative, insertion 595 ps, lane skew 100 ps | estimate with the lane's extracted SPEF and the top's global-route database with placement-estimate parasitics (clock wires at the platform's 51 ohm/um): func SS setup -407 ps, hold -0.4 ps; func FF hold -104 ps (TNS -14,039 ps, from the wake-up registers into the gated ones); insertion 1,074 ps at SS; lane skew 148 ps. Not sign-off figures | `make flat-timing` with `FLAT_TOP_NETLIST`/`FLAT_TOP_SPEF` from `5_1_grt.odb` | 993baea |
+| flat timing, both levels, func | setup and hold not negative, insertion 595 ps, lane skew 100 ps | SS: setup -285 ps (scan ports; functional worst: root gate enable -63 ps, res_out_ready -4 ps), hold +9.3 ps, insertion 889 ps, lane skew 169 ps; FF: hold -13.0 ps, insertion 621 ps. Shift mode and TT not run | `make flat-timing FLAT_MODES=func FLAT_CORNERS="SS FF"` | 993baea |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
 
@@ -78,16 +78,16 @@ Closed:
 - Specification, interface, design review and verification plan; eleven bench runs pass; `workload` gives 500 points per 1,000 cycles.
 - Mutants and coverage meet their bars at both levels, and coverage is part of CI.
 - Lane: clock tree (x4 LVT clock gates, SRAM clocks 30 to 55 ps early), global routing with no overflow, detailed routing, GDS, views for SS, TT and FF with the port-register latency, and a full `signoff run`: 24 checks pass, including setup and hold in both modes at every corner, clocks, DRC, LVS, equivalence, the gate-level bench and IR drop (runs/lane_signoff.rst).
-- Top: eight scan chains stitched through a share of the top's flops into each lane; the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps), the lanes balanced to the spine registers within 7 ps and the wake-up registers to the top's mean (runs/top_clock_tree.rst); global routing with no overflow.
+- Top: eight scan chains stitched through a share of the top's flops into each lane (all eight shift correctly on the final netlists); the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps), the lanes balanced to the spine registers within 7 ps and the wake-up registers to the top's mean (runs/top_clock_tree.rst); global routing with no overflow; detailed routing with no marker (62 min); GDS.
 - Own checks written, each with a failing-input target: four-state simulation (passes, 1,924 cycles), scan shift (lane 4 of 4 chains on the routed netlist), cell mix and layout shape, flat timing, idle power ratio.
 - `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 993baea).
 - RTL freeze at commit 993baea.
 
 Open:
 
-- Top: detailed routing, GDS and the full `signoff run`, and so the flat timing, insertion and skew figures, the top's scan shift and layer checks, and the idle power ratio on the final netlists. Until then `make signoff` has not run to its end.
+- Top: the full `signoff run` (only its timing group ran), flat timing in `shift` and at TT, and the idle power ratio on the final netlists (its 27-minute gate-level build did not fit). `make signoff` has not run to its end. The top's misses seen so far stand in `signoff/pending`.
 - Lane misses on the pending list: the rtl check cannot pair 39 registers of `lane_sort`'s unpacked arrays (outputs all proved equal; the arrays will be declared packed), 4 M4 spacing markers between the macro rows (needs a wider row gap), and 24 to 40 pins over the 320 ps slew limit after routing (needs an ECO on the routed lane).
-- Top after global route: the scan outputs miss setup in `func` by up to 297 ps, because each chain ends at a lane's last flop across the spine from its pin at the west end; ending each chain at a top flop by the pin is the planned fix. The top's hold buffers are 12.6% of its cell area against 10%.
-- Clock insertion is over budget: the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer (195 ps at SS for the port alone).
+- Top timing: the scan ports miss setup in `func` (scan_out up to 291 ps, because each chain ends at a lane's last flop across the spine from its west-end pin; scan_in up to 219 ps into shares at the east); `scan_en` misses its shift budget by 4.86 ns because the flow's SDC keeps its setup out of repair; 37 scan hops miss hold at FF by up to 12.7 ps; 45 to 180 pins are over the slew limit. Flat, the root gate's enable misses by 63 ps at SS and 13 ps of hold is missing at FF. The top's hold buffers are 12.6% of its cell area against 10%.
+- Clock insertion is over budget, 889 ps flat at SS against 595 ps, and lane skew is 169 ps against 100 ps: the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer (195 ps at SS for the port alone).
 - Lane utilization ends at 49.1% against the planned 52%.
 - The `lane_sort` assertion that uses the lane's pipelined reset can fire at time 0 from a random start in RTL simulation; netlist runs carry no assertions.
