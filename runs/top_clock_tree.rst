@@ -90,5 +90,7 @@ Detailed routing ended with no marker in 62 minutes on eight threads. ``signoff 
    mode   corner   setup WNS   setup TNS   hold WNS   hold TNS  insertion  lane skew  top spread  clk slew
    func   SS         -284.81    -1226.65       9.25       0.00     888.81     168.90      114.16    194.55
    func   FF         -114.12     -323.75     -13.04     -35.17     621.05     153.36      155.07    190.30
+   shift  SS        -7752.68  -137902607.64    9.25       0.00     888.81     168.90      114.16    194.55
+   shift  FF        -2579.21   -22033935.33  -13.04     -35.17     621.05     153.36      155.07    190.30
 
-Flat, the functional paths that miss are the root gate's enable (-62.6 ps), ``res_out_ready`` (-3.7 ps) and one merge stage (-0.7 ps); the rest are scan ports. The mean register arrival is 742 ps at SS, of which 88 ps is the SDC's driver and the port wire. ``make scan-shift-top`` passed on the final netlists: 8 of 8 chains of 8,042 flops. ``make check-shape`` reads M7 as the top's highest signal layer and 10.02 um channels; ``make check-cells`` 12.6% hold-buffer area at the top.
+In ``shift`` the setup misses come from ``scan_en``, which reaches every scan enable without a buffer tree, and hold at FF is the same 13 ps as in ``func``. Flat, the functional paths that miss are the root gate's enable (-62.6 ps), ``res_out_ready`` (-3.7 ps) and one merge stage (-0.7 ps); the rest are scan ports. The mean register arrival is 742 ps at SS, of which 88 ps is the SDC's driver and the port wire. ``make scan-shift-top`` passed on the final netlists: 8 of 8 chains of 8,042 flops. ``make check-shape`` reads M7 as the top's highest signal layer and 10.02 um channels; ``make check-cells`` 12.6% hold-buffer area at the top.

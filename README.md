@@ -36,7 +36,7 @@ Figures are from the runs named. The lane's come from its sign-off run on the ro
 | channels between lanes | 12 um at most | 10.02 um | `make check-shape` | 993baea |
 | routing layers | lane M1 to M5, top to M7 | lane M5, top M7 | `make check-shape` | 993baea |
 | idle power ratio | 15% | 5.05% on the synthesised netlists (not the sign-off figure) | `make power-ratio POWER_FROM=synth` | 993baea |
-| flat timing, both levels, func | setup and hold not negative, insertion 595 ps, lane skew 100 ps | SS: setup -285 ps (scan ports; functional worst: root gate enable -63 ps, res_out_ready -4 ps), hold +9.3 ps, insertion 889 ps, lane skew 169 ps; FF: hold -13.0 ps, insertion 621 ps. Shift mode and TT not run | `make flat-timing FLAT_MODES=func FLAT_CORNERS="SS FF"` | 993baea |
+| flat timing, both levels, func | setup and hold not negative, insertion 595 ps, lane skew 100 ps | SS: setup -285 ps (scan ports; functional worst: root gate enable -63 ps, res_out_ready -4 ps), hold +9.3 ps, insertion 889 ps, lane skew 169 ps; FF: hold -13.0 ps, insertion 621 ps. Shift: setup -7.75 ns at SS (scan_en), hold +9.3 ps at SS and -13.0 ps at FF (Design review R5). TT not run | `make flat-timing FLAT_CORNERS="SS FF"` | 993baea |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
 
@@ -85,7 +85,7 @@ Closed:
 
 Open:
 
-- Top: the full `signoff run` (only its timing group ran), flat timing in `shift` and at TT, and the idle power ratio on the final netlists (its 27-minute gate-level build did not fit). `make signoff` has not run to its end. The top's misses seen so far stand in `signoff/pending`.
+- Top: the full `signoff run` (only its timing group ran), flat timing at TT, and the idle power ratio on the final netlists (its 27-minute gate-level build did not fit). `make signoff` has not run to its end. The top's misses seen so far stand in `signoff/pending`.
 - Lane misses on the pending list: the rtl check cannot pair 39 registers of `lane_sort`'s unpacked arrays (outputs all proved equal; the arrays will be declared packed), 4 M4 spacing markers between the macro rows (needs a wider row gap), and 24 to 40 pins over the 320 ps slew limit after routing (needs an ECO on the routed lane).
 - Top timing: the scan ports miss setup in `func` (scan_out up to 291 ps, because each chain ends at a lane's last flop across the spine from its west-end pin; scan_in up to 219 ps into shares at the east); `scan_en` misses its shift budget by 4.86 ns because the flow's SDC keeps its setup out of repair; 37 scan hops miss hold at FF by up to 12.7 ps; 45 to 180 pins are over the slew limit. Flat, the root gate's enable misses by 63 ps at SS and 13 ps of hold is missing at FF. The top's hold buffers are 12.6% of its cell area against 10%.
 - Clock insertion is over budget, 889 ps flat at SS against 595 ps, and lane skew is 169 ps against 100 ps: the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer (195 ps at SS for the port alone).
