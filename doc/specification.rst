@@ -273,3 +273,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 993baea, the RTL from which both levels were routed and signed off for the first time. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and names it in its commit. The first such change is known: the sign-off rtl check cannot pair the registers of the unpacked arrays ``closed_tags`` and ``scatter_tags`` of ``lane_sort``, which the next lane build declares packed.
+
+Changes since the freeze:
+
+- The simulation-only checks of ``lane_result``, ``lane_sort`` and ``lane_prefetch`` wait until the lane's reset has been low once. Reason: the top's gate-level simulation in the sign-off run, which starts from random register states, failed every test on the ``lane_result`` check at its first clock edge, before any reset had reached the lane. The checks stand outside synthesis (``ifndef SYNTHESIS``), and the synthesised lane netlist is byte-for-byte the one before the change.

@@ -208,10 +208,22 @@ module lane_prefetch (
   assign busy = set_waiting != '0 || set_full != '0 || point_held || read_pending || issued || start;
 
   // CHECKS
+  // Simulation only. From a random start the pipelined reset can read high before any reset
+  // has reached the state, so the checks wait until the reset has been low once.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(fill_done && !set_waiting[fill_done_set]));
     end
   end
+`endif
 
 endmodule

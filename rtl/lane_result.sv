@@ -127,12 +127,24 @@ module lane_result (
   assign busy = assembly_full || port_full || res_valid;
 
   // CHECKS
+  // Simulation only. From a random start the pipelined reset can read high before any reset
+  // has reached the state, so the checks wait until the reset has been low once.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(group_valid && group_index == '0 && assembly_full && !transfer));
       assert (!(finishing && transfer));
       assert (!(issue && !room));
     end
   end
+`endif
 
 endmodule

@@ -542,13 +542,25 @@ module lane_sort (
                 || sorted_busy != '0 || sorted_tags_valid != '0;
 
   // CHECKS
+  // Simulation only. From a random start the pipelined reset can read high before any reset
+  // has reached the state, so the checks wait until the reset has been low once.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(early_close && !closed_free));
       assert (!(point_valid && staged == 9'd256));
       assert (!(point_valid && in_flight == '0));
       assert (!(point_valid && full_close && !close));
     end
   end
+`endif
 
 endmodule
