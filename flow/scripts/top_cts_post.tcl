@@ -238,6 +238,41 @@ foreach round {1 2 3 4} {
   incr free_length $change
 }
 
+# ROOT GATE ENABLE
+# The register that drives the root gate's enable launched at the end of the free chain, and the
+# gate samples it at the trunk, some 540 ps earlier: in flat timing of the first routed top that
+# path missed setup by 63 ps at SS. Its clock is taken instead from the last stage of the chain
+# that arrives 250 ps or more before the top's mean. Its inputs come from the wake-up registers and
+# the sleep register beside it through one gate, so they keep over 500 ps of setup, and their hold
+# gains what the enable's clock moves forward.
+set enable_pin {}
+foreach iterm $free_loads {
+  if {[string match *gate_enable* [[$iterm getInst] getName]]} {
+    set enable_pin $iterm
+  }
+}
+if {$enable_pin eq ""} {
+  error "no gate_enable register among the free-clock registers"
+}
+set enable_net {}
+for {set stage [expr {$free_length - 1}]} {$stage >= 0} {incr stage -1} {
+  set arrival [slow_arrival free_delay_$stage/Y]
+  if {$arrival <= $top - 250} {
+    set enable_net [[[$block findInst free_delay_$stage] findITerm Y] getNet]
+    break
+  }
+}
+if {$enable_net eq ""} {
+  set enable_net $free_net
+  set arrival [slow_arrival [$root_gate getName]/CLK]
+}
+$enable_pin disconnect
+$enable_pin connect $enable_net
+estimate_parasitics -placement
+puts [format "clock tree: %s from %s, %.1f ps at the stage, %.1f ps at its clock pin" \
+  [[$enable_pin getInst] getName] [$enable_net getName] $arrival \
+  [slow_arrival [[$enable_pin getInst] getName]/CLK]]
+
 # REPAIR
 # The SDC is read again, so that the port budgets count from the balanced trees.
 source $::env(FLOW_SDC)

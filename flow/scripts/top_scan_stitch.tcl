@@ -1,9 +1,12 @@
-# Eight chains, one for each lane. Chain k runs from scan_in[k] through a share of the top's
-# registers into lane k's first chain; the lane's four chains are joined in the netlist and its
-# last one drives scan_out[k]. The top's registers are cut by location into the eight shares (four
+# Eight chains, one for each lane. Chain k runs from scan_in[k] into the top register nearest that
+# pin (its head), through a share of the top's registers into lane k's first chain; the lane's four
+# chains are joined in the netlist, and its last one ends in the top register nearest scan_out[k]
+# (its tail), which drives the pin. Head and tail keep the port paths short: in the first routed
+# top the lanes' last flops drove the west-end pins from across the spine and missed the output
+# budget by up to 291 ps. The other registers are cut by location into the eight shares (four
 # columns by x, each column split at the spine's centre line between its upper and lower lane), and
-# each share is walked in bands of rows from the end nearest the scan input pin to the end nearest
-# the lane's scan input.
+# each share is walked in bands of rows from the end nearest the head to the end nearest the
+# lane's scan input.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -17,6 +20,76 @@ proc chain_head {name} {
     }
   }
   return $net
+}
+
+# The net that takes scan data out of the chain, ahead of the output buffer if the port has one.
+proc chain_tail {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+# Takes out the buffers that repair put between a lane's scan output and the pin's buffer, so that
+# the lane drives the net that feeds the pin's buffer.
+proc collapse_buffers {net lane} {
+  set block [ord::get_db_block]
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "[$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {$inst eq $lane} {
+      return $net
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "[$net getName] is driven by [$inst getName], neither a buffer nor [$lane getName]"
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Removes buffers whose output drives nothing, as those left behind by a rewired scan input.
+proc remove_dangling_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
 }
 
 proc pin_centre {name} {
@@ -44,9 +117,36 @@ foreach inst [$block getInsts] {
   }
 }
 set total [llength $flops]
-if {$total < 8} {
+if {$total < 32} {
   error "only $total scan flops at the top"
 }
+
+# HEADS AND TAILS
+# The free register nearest each scan pin, taken out of the shares.
+proc nearest_flop {port} {
+  upvar flops flops
+  lassign [pin_centre $port] px py
+  set best -1
+  set distance 0
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    lassign [lindex $flops $i] inst x y
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best < 0 || $d < $distance} {
+      set best $i
+      set distance $d
+    }
+  }
+  set flop [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $flop
+}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  dict set heads $chain [nearest_flop "scan_in\[$chain\]"]
+  dict set tails $chain [nearest_flop "scan_out\[$chain\]"]
+}
+set total [llength $flops]
 
 # SHARES
 # Lanes 0 to 3 stand in the upper row from west to east and lanes 7 to 4 below them.
@@ -86,8 +186,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set east [expr {!$east}]
   }
 
-  # The chain enters at the end of the share nearer the scan input pin.
-  lassign [pin_centre $port] px py
+  # The share is entered at its end nearer the head.
+  lassign [dict get $heads $chain] head px py
   lassign [lindex $ordered 0] first fx fy
   lassign [lindex $ordered end] last lx ly
   if {abs($lx - $px) + abs($ly - $py) < abs($fx - $px) + abs($fy - $py)} {
@@ -96,7 +196,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   set data [chain_head $port]
   $lane_input disconnect
-  foreach flop $ordered {
+  foreach flop [list [dict get $heads $chain] {*}$ordered] {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $data
     set data [[$inst findITerm QN] getNet]
@@ -106,5 +206,44 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   $lane_input connect $data
-  puts "scan chain $chain: [llength $ordered] top flops from $port into [$lane getName]/scan_in\[0\]"
+
+  # The lane's last chain output goes to the tail, whose output takes over the net that feeds the
+  # pin (the port buffer's input, if the port has one).
+  set out_net [collapse_buffers [chain_tail "scan_out\[$chain\]"] $lane]
+  set lane_output NULL
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $lane && [$iterm isOutputSignal]} {
+      set lane_output $iterm
+    }
+  }
+  if {$lane_output eq "NULL"} {
+    error "scan_out\[$chain\] is not driven by [$lane getName]"
+  }
+  set tail [lindex [dict get $tails $chain] 0]
+  set tail_in [odb::dbNet_create $block [$tail getName]_scan_in]
+  $lane_output disconnect
+  $lane_output connect $tail_in
+  [$tail findITerm SI] connect $tail_in
+  set tail_out [[$tail findITerm QN] getNet]
+  if {$tail_out eq "NULL"} {
+    [$tail findITerm QN] connect $out_net
+  } else {
+    # The tail's output already has loads: the pin's loads join that net.
+    foreach iterm [$out_net getITerms] {
+      $iterm disconnect
+      $iterm connect $tail_out
+    }
+    foreach bterm [$out_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $tail_out
+    }
+    odb::dbNet_destroy $out_net
+  }
+  puts "scan chain $chain: head [$head getName], [llength $ordered] top flops from $port into\
+    [$lane getName]/scan_in\[0\], tail [$tail getName] to scan_out\[$chain\]"
 }
+
+puts "scan chains: [remove_dangling_buffers] buffers without loads removed"
+
+# The scan enable's buffer tree is built once the chains stand.
+source [file join [file dirname [info script]] top_scan_en_tree.tcl]
