@@ -30,7 +30,7 @@ name = "shift"
 sdc = ["constraints/volcano_ppu.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "ppu_lane/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis"
+reason = "scan flops and chains are inserted after synthesis; each chain runs through a share of the top's flops into its lane's scan_in[0], which the lane reads only while scan_en is high"
