@@ -16,6 +16,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+# The global route's guides of the routed database, so that the incremental global route below
+# changes only the nets that the repair touches.
+if {[info exists ::env(ECO_GUIDES)]} {
+  read_guides $::env(ECO_GUIDES)
+}
 
 proc eco_extract {tag} {
   define_process_corner -ext_model_index 0 X

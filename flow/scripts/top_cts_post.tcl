@@ -109,6 +109,67 @@ proc clock_source {iterm} {
   return ""
 }
 
+# FAR LEAVES
+# The builder's clusters can hold a few sinks far from the rest: in the first routed top one leaf
+# buffer at the west end also drove two registers 130 and 150 um east of it, whose clock pins
+# reached 191 ps of slew at TT against 60. A sink more than 40 um from its leaf driver gets a
+# buffer of its own beside it, shared by the far sinks of that net within 20 um of each other.
+set far_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set far_count 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf* [$net getName]]} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} continue
+  set dbox [$driver getBBox]
+  set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+  set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $dx) + abs($y - $dy) > 40 * $dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first fx fy
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item iterm x y
+      if {abs($x - $fx) + abs($y - $fy) <= 20 * $dbu} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set sx 0
+    set sy 0
+    foreach item $group {
+      incr sx [lindex $item 1]
+      incr sy [lindex $item 2]
+    }
+    set output [add_buffer $far_master far_leaf_$far_count [expr {$sx / [llength $group]}] \
+      [expr {$sy / [llength $group]}] $net]
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr far_count
+  }
+}
+puts "clock tree: $far_count buffers for far leaf sinks"
+estimate_parasitics -placement
+
 # LANE LATENCY
 set file [open $::env(LANE_VIEWS)/ppu_lane_slow.latency]
 if {![regexp {port_register_latency_ps ([0-9.]+)} [read $file] -> lane_latency]} {

@@ -1,0 +1,38 @@
+ECO on the routed lane, trials
+==============================
+
+Aim: clear the lane's slew misses (24 to 40 pins over the 320 ps Liberty limit after routing, worst 392 ps at SS; signoff/pending) by a scripted stage on the routed database, with the routed lane's own extracted parasitics, and use the same stage for hold at the top.
+
+Script: ``flow/scripts/eco.tcl`` (commit 6f927ab), run with the flow's ``run`` target on a copy of the routed lane of commit dbf830a (``5_route.odb``). It extracts parasitics with the platform's RCX rules, runs ``repair_design -slew_margin 20 -cap_margin 10``, ``repair_timing`` for setup (margin 0) and hold (margin 3 ps), legalises the new and resized cells with every other cell locked, destroys the wires of each net whose pins changed or moved, and ends the incremental global route before ``detailed_route``.
+
+What it found, both trials:
+
+.. code-block:: text
+
+   eco before: 40 slew violations, 0 capacitance violations      (worst _83897_/C1 392.48 ps, as sign-off read it)
+   worst slack max 6.16                                           (sign-off: +6.2 ps)
+   worst slack min 1.49
+   [INFO RSZ-0034] Found 76 slew violations.                     (with the 20% margin)
+   [INFO RSZ-0038] Inserted 57 buffers in 75 nets.
+   [INFO RSZ-0032] Inserted 1 hold buffers.                       (second trial only)
+   eco: 58 cells added, 112 nets to route again
+
+So the extraction and timing in the script match sign-off's, and the repair is small. The routing that followed did not stay small:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - threads
+     - detailed routing
+     - end
+   * - 1
+     - 6
+     - first pass at 20% after 3 minutes, 23 GB, a marker on net11181 repeated without end
+     - killed by the kernel for memory at 26.6 GB, with the top's sign-off run beside it
+   * - 2
+     - 4
+     - guides read for 496,118 segments (the full route had 494,285), first pass at 40% with 811,501 violations, 26.8 GB
+     - stopped
+
+The global route that the script started incrementally from a freshly read database made guides for every net, and the detailed router then worked the whole lane against its existing wires. The stage is therefore not in the Makefile, the lane keeps its routed database of commit dbf830a, and its slew misses stay on the pending list. Next attempt: read the route stage's own guides (``route.guide``) before the incremental global route, so that only the 112 changed nets get new guides; failing that, destroy every wire and route the whole lane again from the updated guides (48 minutes and about 25 GB at eight threads, as the route stage took).
