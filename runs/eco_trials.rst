@@ -34,5 +34,9 @@ So the extraction and timing in the script match sign-off's, and the repair is s
      - 4
      - guides read for 496,118 segments (the full route had 494,285), first pass at 40% with 811,501 violations, 26.8 GB
      - stopped
+   * - 3, with ``read_guides route.guide`` first
+     - 4
+     - guides read for 552,417 segments, first pass at 10% after 1.8 minutes, 12.9 GB
+     - stopped
 
-The global route that the script started incrementally from a freshly read database made guides for every net, and the detailed router then worked the whole lane against its existing wires. The stage is therefore not in the Makefile, the lane keeps its routed database of commit dbf830a, and its slew misses stay on the pending list. Next attempt: read the route stage's own guides (``route.guide``) before the incremental global route, so that only the 112 changed nets get new guides; failing that, destroy every wire and route the whole lane again from the updated guides (48 minutes and about 25 GB at eight threads, as the route stage took).
+The global route that the script started incrementally from a freshly read database made guides for every net, and the detailed router then worked the whole lane against its existing wires. A third trial read the route stage's own guides (``route.guide``, with ``read_guides``) before the incremental global route: the detailed router still read guides for every net (552,417 segments) and stood at 13 GB at 10% of its first pass, so it was stopped too. The stage is therefore not in the Makefile, the lane keeps its routed database of commit dbf830a, and its slew misses stay on the pending list. Next attempt: destroy every wire and route the whole lane again from the updated guides (48 minutes and about 25 GB at eight threads, as the route stage took), which the detailed router evidently does anyway, or find how it keeps the wires of untouched nets.

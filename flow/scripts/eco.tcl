@@ -9,7 +9,8 @@
 # (runs/eco_trials.rst) found the 40 slew violations and added 57 buffers, but the detailed
 # routing that followed worked over the whole lane, with guides for every net, not only the 112
 # changed ones: the first trial was killed for memory at 26 GB, the second stopped at 40% of its
-# first pass with 811,501 violations. It stays here for the next attempt.
+# first pass with 811,501 violations, and the third, with the route stage's guides read first
+# (ECO_GUIDES), still read guides for every net. It stays here for the next attempt.
 #
 # Reads 5_route.odb, writes 6_1_fill.odb for the flow's final report. ECO_HOLD_MARGIN (ps) is the
 # hold margin of the repair; ECO_SETUP_MARGIN (ps) the setup margin.
