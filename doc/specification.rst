@@ -242,7 +242,7 @@ The clock pin at the centre of the north edge feeds a short trunk on M7 to the r
 Idle power
 ~~~~~~~~~~
 
-The root gate stops the H-tree and every register behind it when there is no valid input and nothing is in flight. The wake-up registers and the gate's enable logic are the only registers on the free clock. ``pt_in_valid`` and ``rst_n`` are sampled at the west end by free-clock registers whose branch is built to the same latency as the gated port registers there, and the registered wake signal runs to the root.
+The root gate stops the H-tree and every register behind it when there is no valid input and nothing is in flight. The wake-up registers and the gate's enable logic are the only registers on the free clock. ``pt_in_valid`` and ``rst_n`` are sampled at the west end by free-clock registers whose branch is built to the same latency as the gated port registers there, and the registered wake signal runs to the root. The register of that wake signal (the gate's enable) takes its clock from a point of the free branch about 250 ps ahead of the top's mean, so that its path to the gate at the trunk keeps that much more time.
 
 - The gate closes once ``pt_in_valid`` has been low long enough for the idle flush, every lane's ``busy`` is low, every credit is home, no fill is outstanding and no result is held. ``pt_in_ready`` falls one cycle before the gate closes.
 - A rising ``pt_in_valid`` opens the gate, and ``pt_in_ready`` rises once the clock runs again, so no transfer is taken while the clock is stopped.
@@ -253,7 +253,7 @@ Inside the lane, the wide register groups (fill, capture, result) are gated by `
 Test
 ----
 
-The lane has four scan chains and the top eight, each top chain passing through one lane's four chains and a share of the top's own registers. Scan flops replace plain flops after synthesis, and chains are stitched by location. In ``func`` ``scan_en`` is held at 0 by case analysis. In ``shift`` it is left free with its port budget, so shift paths are timed and hold-repaired.
+The lane has four scan chains and the top eight, each top chain passing through one lane's four chains and a share of the top's own registers. Scan flops replace plain flops after synthesis, and chains are stitched by location. A top chain starts at the top register nearest its ``scan_in`` pin, runs through its share into the lane, and ends at the top register nearest its ``scan_out`` pin, so that both port paths stay short. ``scan_en`` reaches its loads through a buffer tree built by location after placement (leaf buffers over 40 um tiles, column buffers over 160 um tiles, one root). In ``func`` ``scan_en`` is held at 0 by case analysis. In ``shift`` it is left free with its port budget, so shift paths are timed and hold-repaired.
 
 Floorplan
 ---------
