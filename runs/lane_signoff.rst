@@ -54,3 +54,16 @@ Causes and next steps:
 - utilisation ends at 49.1%, three points under the plan, since clock tree, hold and repair added less than the floorplan allowed for.
 
 The DRC deck ran on 90 of the die's 450 windows. The 25,489 markers of the 13 rules that stock blocks also break are not judged.
+
+Run after the checks' reset guard
+---------------------------------
+
+``signoff run signoff/ppu_lane.toml -j 3 --record`` at commit 0bb9e8c, on the same routed lane (the lane's synthesised netlist is byte-for-byte the one of dbf830a, so no stage after synthesis ran again). 44 minutes at three cores. Every figure written to runs/signoff.csv equals the first run's, so the file did not change.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed     (slew, on the pending list)
+   OPEN  routing      5 of 6 items passed      (4 M4 spacing markers, on the pending list)
+   OPEN  rtl          5 of 6 items passed      (unpacked arrays of lane_sort, on the pending list)
+   PASS  slack 36 of 36, clocks 10 of 10, gatesim 22 of 22, equiv, lvs, drc, ir, coverage, mutants and the rest
+   SIGNOFF OPEN ppu_lane (not signed off): 24 passed; open: rtl, routing, electrical

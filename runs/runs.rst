@@ -160,3 +160,47 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      -
      - top_clock_tree.rst
+   * - routed, first full sign-off run
+     - top
+     - 993baea
+     - GDS, signoff run
+     - -4,859 (scan_en, shift); -291 in func (scan_out)
+     -
+     - -12.7 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,104 (47,159 cells)
+     - top_signoff.rst
+   * - lane sign-off again, checks waiting for the first reset
+     - lane
+     - 0bb9e8c (layout of dbf830a)
+     - signoff run
+     - +6.2
+     - 0
+     - +1.1
+     - 0
+     - 4 router markers, 0 DRC
+     - 21,268 (7,415 cells)
+     - lane_signoff.rst
+   * - ECO on the routed lane, trials 1 to 3
+     - lane
+     - 6f927ab, fffbc7c
+     - detailed routing of the ECO, stopped
+     - +6.2 before
+     -
+     - +1.5 before
+     -
+     - 811,501 (trial 2, 40% of the first pass)
+     -
+     - eco_trials.rst
+   * - heads and tails by the pins, scan_en tree, HB hold cells, 10.8 um M8 and M9
+     - top
+     - 706f290
+     - global route
+     - -53.2 (feat_in_data to the fill bus)
+     -
+     - -19.1 (FF, feat_in_data)
+     - 0
+     -
+     -
+     - top_signoff.rst
