@@ -38,5 +38,17 @@ So the extraction and timing in the script match sign-off's, and the repair is s
      - 4
      - guides read for 552,417 segments, first pass at 10% after 1.8 minutes, 12.9 GB
      - stopped
+   * - 4, every wire destroyed (``ECO_REROUTE_ALL=1``)
+     - 6
+     - 54.5 minutes, peak 25.8 GB, 4 markers
+     - 41 slew and 12 capacitance violations (worse)
 
-The global route that the script started incrementally from a freshly read database made guides for every net, and the detailed router then worked the whole lane against its existing wires. A third trial read the route stage's own guides (``route.guide``, with ``read_guides``) before the incremental global route: the detailed router still read guides for every net (552,417 segments) and stood at 13 GB at 10% of its first pass, so it was stopped too. The stage is therefore not in the Makefile, the lane keeps its routed database of commit dbf830a, and its slew misses stay on the pending list. Next attempt: destroy every wire and route the whole lane again from the updated guides (48 minutes and about 25 GB at eight threads, as the route stage took), which the detailed router evidently does anyway, or find how it keeps the wires of untouched nets.
+The global route that the script started incrementally from a freshly read database made guides for every net, and the detailed router then worked the whole lane against its existing wires. A third trial read the route stage's own guides (``route.guide``, with ``read_guides``) before the incremental global route: the detailed router still read guides for every net (552,417 segments) and stood at 13 GB at 10% of its first pass, so it was stopped too. The stage is therefore not in the Makefile, the lane keeps its routed database of commit dbf830a, and its slew misses stay on the pending list. A fourth trial did just that on purpose (``ECO_REROUTE_ALL=1``: every signal wire destroyed after the repair, the whole lane routed again from the updated guides, six threads). Detailed routing took 54.5 minutes (peak 25.8 GB) and ended with the same 4 markers as the route stage, but the repair had sized its 57 new buffers with no parasitics for their new nets (``EST-0027``: wire-load models), and on the new routing:
+
+.. code-block:: text
+
+   eco after: 41 slew violations, 12 capacitance violations     (before: 40 and 0)
+   wire17519/Y  slew 1640 ps, 67.09 fF against 23.04 fF           (a buffer the repair added)
+   u_interp.g_channel[3].value_q[0][2]$_DFF_P_/D  slew 1995 ps
+
+So the repair must see parasitics for the nets that it creates. Next attempt: repair with global-route parasitics (``estimate_parasitics -global_routing`` inside the incremental global route), as the global-route stage does, then route and measure again; and find how the detailed router keeps the wires of untouched nets, since a full route costs 55 minutes each round.

@@ -10,7 +10,9 @@
 # routing that followed worked over the whole lane, with guides for every net, not only the 112
 # changed ones: the first trial was killed for memory at 26 GB, the second stopped at 40% of its
 # first pass with 811,501 violations, and the third, with the route stage's guides read first
-# (ECO_GUIDES), still read guides for every net. It stays here for the next attempt.
+# (ECO_GUIDES), still read guides for every net. The fourth routed the whole lane again
+# (ECO_REROUTE_ALL) and ended with 41 slew and 12 capacitance violations, since the repair sized its
+# new buffers without parasitics for their nets. It stays here for the next attempt.
 #
 # Reads 5_route.odb, writes 6_1_fill.odb for the flow's final report. ECO_HOLD_MARGIN (ps) is the
 # hold margin of the repair; ECO_SETUP_MARGIN (ps) the setup margin.
@@ -101,6 +103,20 @@ dict for {name entry} $new_pins {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_cells]}] cells added, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
+# ECO_REROUTE_ALL: every signal wire is destroyed, and the whole level is routed again from the
+# global route's guides.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets destroyed"
+}
 
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
