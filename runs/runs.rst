@@ -204,3 +204,14 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      -
      - top_signoff.rst
+   * - second routed top, sign-off run without drc
+     - top
+     - 706f290
+     - GDS, signoff run
+     - -99.0 (feat_in_data, func SS)
+     - -6,360
+     - -35.5 (FF, free branch)
+     - 0
+     - 0 router markers
+     - 7,023 (43,151 cells)
+     - top_signoff.rst

@@ -41,3 +41,58 @@ Causes and what was done
 - clocks, port skew: ``u_clock.input_seen`` and ``u_clock.reset_sample`` (``valid_sample`` and ``reset_sample`` in the RTL) sit on the free branch, whose delay chain of BUFx4f stages is balanced to the top's registers at SS. The chain is all cell delay, while the gated tree has long M6 and M7 wires, so at TT and FF the chain runs 65 and 84 ps ahead of the mean, against a 47 ps window. Not fixed in this round: adding delay cannot bring SS, TT and FF all within the window (a chain late enough for FF would be 62 ps late at SS); the free branch needs wire like the tree's.
 - clocks, slew: five register clock pins at 191 ps at TT against the SDC's 60 ps; not yet traced.
 - record: the next run is made with ``--record``.
+
+Second routed top
+-----------------
+
+Built by ``make top-final`` (eight threads) from commit 706f290 with the fixes above and three more: each chain's head and tail are the top registers nearest its ``scan_in`` and ``scan_out`` pins, ``scan_en`` has a buffer tree by location (299 leaf buffers, 25 column buffers, one root, after the 251 buffers of the placer's repair were removed), and the top frees the HB1xp67 to HB4xp67 hold cells. The clock tree added 8 buffers for far sinks of the builder's clusters and took the root gate's enable register's clock from stage 8 of the free branch (396 ps at the stage, 585 ps at the register, against a mean of 668 ps). Global routing: 0 overflow, setup -53.2 ps and hold -19.1 ps on global-route parasitics after repair (repair at that stage took 35 minutes). Detailed routing: 0 markers in 51 minutes.
+
+``signoff run`` with every check but drc (``-j 4 --record``, 24 minutes; drc ran in a run of its own, below):
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, crossings, grid, equiv (6 of 6), macros, parasitics, corners,
+         coverage, lvs, bench, power, rtl (7 of 7), exceptions, constrained, sdc, routing, gatesim (22 of 22),
+         ir (2 of 2), mutants, goals
+   FAIL  slack        setup/func/SS: -0.099009 ns, feat_in_data[92] to u_fill_bus.beat_data[92]; 210 of 26271 endpoints miss
+                      hold/func/FF and hold/shift/FF: -0.035502 ns, u_clock.input_seen/QN to u_clock.quiet_count[2]/D; 13 miss
+                      pulse_width/func/SS, TT, FF: -0.13256 ns, u_clock.gate_enable/CLK
+                      pending rows for output_setup/func and setup/shift: nothing fails under them any more
+   FAIL  clocks       port_skew/func/SS: 0.059782 ns (at most 0.04715), u_fill_bus.beat_data[280]/CLK; 111 of 965 over
+                      port_skew/func/TT: 5 over; port_skew/func/FF: u_clock.input_seen at 0.4451, mean 0.4957; 3 over
+                      slew/func/TT and slew/shift/TT: 575.1 ps (at most 60), u_clock.gate_enable/CLK; 1 of 10572 pins over
+   FAIL  electrical   slew: 257 pins over at SS, 7 at TT, 3 at FF (worst u_clock.gate_enable/CLK 607 ps, output727/Y 531 ps)
+                      capacitance: 3 pins over (output727/Y 28.06 fF against 23.04)
+   OPEN  levels       ppu_lane: report.json says OPEN
+   SIGNOFF FAIL volcano_ppu (not signed off): 24 passed; failed: slack, clocks, electrical; open: levels; not run: drc
+
+Figures: IR drop 1.82% (12.7 mV), power 437.2 mW (409.1 mW of it the lanes), 43,151 cells of 7,023 um2, clock latency 767 ps at SS (mean), skew 195 ps, port skew 138 ps.
+
+What changed against the first routed top:
+
+- Fixed: the scan ports (scan_out -291 ps, scan_in -219 ps), ``scan_en`` in shift (-4.86 ns; shift setup now +1.28 ns flat at SS), the 37 scan hops short of hold at FF, the five far clock pins at 191 ps, the IR drop (2.13% to 1.82%), equiv, rtl and gatesim.
+- New misses, each caused by a change of this round:
+
+  - The root gate's enable register now takes its clock over an unbuffered wire from the middle of the free branch to the west end, added after the tree's wire repair: 607 ps of clock slew at SS and a pulse-width miss. The register must stand by its stage, or the wire must be buffered before repair.
+  - Freeing the HB hold cells let hold repair turn output buffers into HB1xp67 cells, three of which drive 70 um to the east-edge pins of ``res_out_data`` (28 fF against 23, 531 ps). Hold-buffer area fell only from 12.6% to 12.1% (8,329 cells of 849.9 um2 against 12,292 of 896.2 um2), since the repair used the larger HB cells.
+  - The fill bus's input registers at the east end are clocked 60 ps before the mean at SS, so ``feat_in_data`` misses its 470 ps budget by up to 99 ps (210 endpoints); at global route the same paths read -53 ps. The column chains are balanced to the lanes' port registers at SS, and that left the east column's registers early against the mean of all port registers.
+  - 13 endpoints miss hold at FF by up to 35.5 ps; the five worst paths start at the free branch's input registers and end in gated registers, the free chain running ahead of the gated tree at FF (the first top's flat run showed 13 ps of this).
+
+drc on the second routed top: see below.
+
+Flat timing of the second routed top
+------------------------------------
+
+``make flat-timing`` (both levels' final netlists and SPEF, func and shift at SS, TT and FF, two sessions at a time, about 5 minutes each), routed top of commit 706f290 with the routed lane of commit dbf830a:
+
+.. code-block:: text
+
+   mode   corner   setup WNS     setup TNS    hold WNS      hold TNS  insertion lane skew top spread   clk slew
+   func   SS         -115.31     -10421.54        8.88          0.00     929.22    174.67     208.67     606.89
+   func   TT           45.42          0.00        5.98          0.00     740.47    159.87     156.49     575.10
+   func   FF          122.74          0.00      -34.24       -170.17     636.92    151.78     128.28     558.22
+   shift  SS         1278.88          0.00        8.88          0.00     929.22    174.67     208.67     606.89
+   shift  TT         2275.90          0.00        5.98          0.00     740.47    159.87     156.49     575.10
+   shift  FF         2804.31          0.00      -34.24       -170.17     636.92    151.78     128.28     558.22
+
+At SS the mean register arrival is 779.7 ps (the top's own 764.7 ps), 93.9 ps of it the SDC's driver and the port wire; lanes' registers arrive from 754.5 to 929.2 ps, the top's from 664.8 to 873.5 ps. The setup misses at SS are ``feat_in_data`` into the fill bus (as in sign-off, a few ps worse flat), the hold misses at FF the free branch's registers (as in sign-off). Shift setup now passes at every corner (``scan_en`` tree). Insertion (929 ps against 595) and lane skew (175 ps against 100, with the lane's own spread of 111 ps inside it) are unmet at every corner; the clock-slew figure is u_clock.gate_enable's pin.
