@@ -84,3 +84,14 @@ Bench runs are named as in the verification plan (Volcano-PPU verification). Scr
      - medium
      - A batch closes 4,096 cycles after its first point. The interface states the bound.
      - bench ``batch_close`` (partial batch under traffic for other lanes)
+
+Results of the runs
+-------------------
+
+On the second routed top (built from commit 706f290) with the routed lane of commit dbf830a (runs/top_signoff.rst):
+
+- R2: the four-state simulation passes (1,924 cycles on the synthesised netlists); the gate-level runs of the sign-off command pass at both levels (22 of 22 at the top, from random starts).
+- R5: ``shift`` hold at FF is not met: flat, -34.2 ps, and in sign-off -35.5 ps on 13 endpoints, from the free branch's input registers into gated registers (the same misses as in ``func``).
+- R10: the clocks check fails on port skew: the free branch's registers arrive 51 ps before the mean at FF (window 47 ps), the fill bus's input registers 60 ps before it at SS.
+- R11: clock insertion is 929 ps at SS flat (740 at TT, 637 at FF) against 595 ps.
+- R12: the clock tree step balanced each column's lanes to its registers within 8 ps at SS; flat, the lanes' registers spread over 175 ps at SS (the limit for all lanes is 100 ps, and one lane alone spreads 111 ps).

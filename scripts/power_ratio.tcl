@@ -6,7 +6,8 @@ read_verilog $::env(POWER_LANE_NETLIST)
 read_verilog $::env(POWER_TOP_NETLIST)
 link_design volcano_ppu
 
-set lanes [get_cells u_lane*]
+# The lanes by their cell, since the top's tap cells are named after the lanes beside them.
+set lanes [get_cells -filter "ref_name == ppu_lane" u_lane*]
 if {[llength $lanes] != 8} {
   error "the top holds [llength $lanes] lanes, not 8"
 }

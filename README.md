@@ -2,7 +2,7 @@
 
 Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sensor-fusion chip. It routes each lidar point by azimuth to the lanes of the one or two cameras that see it, projects it through the camera's 3x4 matrix, sorts points by image tile, and returns the bilinear-interpolated INT8 feature vector (32 channels) at the point's pixel. It is built in ASAP7 at 1.06 GHz (943 ps) as one top level, `volcano_ppu`, and one hardened lane, `ppu_lane`, placed eight times.
 
-The design is **not signed off**. The lane is routed to GDS and its full `signoff run` ends SIGNOFF OPEN (25 checks pass; rtl, routing and electrical stand in `signoff/pending`). The top is routed to GDS (no router marker) and timed by `signoff run --only timing`; its full sign-off run is still open. RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze).
+The design is **not signed off**. The lane is routed to GDS and its full `signoff run` ends SIGNOFF OPEN (24 checks pass; rtl, routing and electrical stand in `signoff/pending`). The top has been routed twice. The first routed top had a full `signoff run` (SIGNOFF FAIL; every miss is traced in runs/top_signoff.rst). The second, which `make` now builds, had a `signoff run` of every check but drc (24 checks pass; slack, clocks and electrical fail, each with its row in `signoff/pending`; levels is open while the lane is). RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze), with one change since, to simulation-only checks.
 
 ![Routed lane, M2 to M7](runs/ppu_lane_final.png)
 
@@ -10,33 +10,34 @@ The design is **not signed off**. The lane is routed to GDS and its full `signof
 
 ## Targets and measured results
 
-Figures are from the runs named. The lane's come from its sign-off run on the routed lane of commit dbf830a (runs/lane_signoff.rst). The top's come from its routed database of commit 993baea: timing from `signoff run --only timing` (lanes by their Liberty views), flat timing from `make flat-timing` with the extracted SPEF of both levels in `func` at SS and FF.
+Figures are from the runs named. The lane's come from its sign-off runs on the routed lane of commit dbf830a (runs/lane_signoff.rst; the second run at commit 0bb9e8c gave the same figures). The top's come from the second routed top, built from commit 706f290 (runs/top_signoff.rst): `signoff run` without drc, and flat timing from `make flat-timing` with the extracted SPEF of both levels.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | lane setup and hold, every mode and corner | not negative | setup +6.2 ps (func SS), hold +1.1 ps (FF) | runs/lane_signoff.rst | dbf830a |
-| top setup and hold, lanes as views | not negative | func: only scan ports miss setup (scan_out -291 ps, scan_in -219 ps at SS), hold -12.7 ps at FF (37 scan hops); shift: scan_en setup -4.86 ns at SS | `signoff run --only timing` | 993baea |
-| top clock tree | lane port registers within 30 ps of the spine registers | within 7 ps in every column at SS; top registers 662 to 706 ps in a trial of the same tree | runs/top_clock_tree.rst | 993baea |
-| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | dbf830a |
-| rate with two lanes busy | no goal | 250 | bench `two_lanes` | dbf830a |
+| top setup and hold, lanes as views | not negative | func SS setup -99.0 ps (`feat_in_data` into the fill bus, 210 endpoints); hold -35.5 ps at FF (13 endpoints, free branch into gated registers); shift setup met; pulse width -133 ps on `u_clock.gate_enable` | `signoff run` without drc | 706f290 |
+| top clock tree | lane port registers within 30 ps of the spine registers | within 8 ps in every column at SS (clock tree step) | runs/top_clock_tree.rst | 706f290 |
+| port skew (sign-off clocks check) | 47 ps | top: 60 ps at SS (fill bus input registers), 51 ps at FF (free branch); lane: clocks check passes | `signoff run` | 706f290, dbf830a |
+| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | 0bb9e8c |
+| rate with two lanes busy | no goal | 250 | bench `two_lanes` | 0bb9e8c |
 | lane cells | planned 52,000 (locked), 26,000 in the plan | 47,257 at synthesis, 54,609 placed | runs/lane_signoff.rst | dbf830a |
-| lane utilization, aspect | 52%, about 1.4:1 | 49.1%, 1.39 | runs/lane_signoff.rst | dbf830a |
+| lane utilization, aspect | 52%, about 1.4:1 | 49.1%, 1.39 | `make check-shape` | dbf830a |
 | lane clock | 240 ps in the lane | 340 ps mean at SS with the SDC's BUFx2 on `clk`, 266.5 ps at the port registers from the pin | runs/lane_clock_tree.rst | dbf830a |
 | SRAM clock lead | about 50 ps | 30 to 55 ps | runs/lane_clock_tree.rst | dbf830a |
-| lane clock-pin slew at TT | 60 ps | 47 ps | runs/lane_signoff.rst | dbf830a |
-| lane IR drop | 2% | 0.92% | runs/lane_signoff.rst | dbf830a |
-| lane power on the workload | no limit | 51.1 mW, of which 39.3 mW SRAM (estimate) | runs/lane_signoff.rst | dbf830a |
-| coverage | 90% lines and branches | lane 100% / 100%, top 99.6% / 99.5% | `signoff --only coverage` | e4bae2b |
-| mutants, lane | 85% of 30, 70% of 20 in control | 93%, 95% | runs/lane_signoff.rst | dbf830a |
-| four-state simulation after reset | no unknown control output | 1,924 cycles, none unknown (synthesised netlists) | `make fourstate` | 800834e |
+| clock-pin slew at TT | 60 ps | lane 47 ps; top 575 ps on one pin (`u_clock.gate_enable`), every other pin within 60 ps | `signoff run` | dbf830a, 706f290 |
+| IR drop | 2% | lane 0.92%; top 1.82% (2.13% on the first routed top) | `signoff run` | dbf830a, 706f290 |
+| power on the workload | no limit | lane 51.1 mW, of which 39.3 mW SRAM (estimate); top 437.2 mW with eight lanes | `signoff run` | dbf830a, 706f290 |
+| coverage | 90% lines and branches | lane 100% / 100%, top 99.6% / 99.5% | `signoff run` | 0bb9e8c |
+| mutants, lane | 85% of 30, 70% of 20 in control | 93%, 95% | runs/lane_signoff.rst | 0bb9e8c |
+| four-state simulation after reset | no unknown control output | 1,924 cycles, none unknown (synthesised netlists) | `make fourstate` | 706f290 |
 | scan shift, lane | every chain | 4 of 4 (1,680, 1,680, 1,680, 1,681 flops), final netlist | `make scan-shift-lane` | dbf830a |
-| scan shift, top | every chain | 8 of 8 chains of 8,042 flops (1,321 or 1,322 top flops and the lane's four chains), final netlists, Verilator | `make scan-shift-top` | 993baea |
-| hold-buffer area | under 10% at each level | lane 6.0%, top 12.6% (2,555 hold buffers), both routed | `make check-cells` | 993baea |
-| SLVT share | 28% at most | lane 9.6%, top 2.9%, whole block 9.0% | `make check-cells` | 993baea |
-| channels between lanes | 12 um at most | 10.02 um | `make check-shape` | 993baea |
-| routing layers | lane M1 to M5, top to M7 | lane M5, top M7 | `make check-shape` | 993baea |
-| idle power ratio | 15% | 5.05% on the synthesised netlists (not the sign-off figure) | `make power-ratio POWER_FROM=synth` | 993baea |
-| flat timing, both levels, func | setup and hold not negative, insertion 595 ps, lane skew 100 ps | SS: setup -285 ps (scan ports; functional worst: root gate enable -63 ps, res_out_ready -4 ps), hold +9.3 ps, insertion 889 ps, lane skew 169 ps; FF: hold -13.0 ps, insertion 621 ps. Shift: setup -7.75 ns at SS (scan_en), hold +9.3 ps at SS and -13.0 ps at FF (Design review R5). TT not run | `make flat-timing FLAT_CORNERS="SS FF"` | 993baea |
+| scan shift, top | every chain | 8 of 8 chains of 8,042 flops (head and tail beside the pins), final netlists, Verilator, 284 s | `make scan-shift-top` | 706f290 |
+| hold-buffer area | under 10% at each level | lane 6.0%; top 12.1% (8,329 hold cells of 849.9 um2) | `make check-cells` | dbf830a, 706f290 |
+| SLVT share | 28% at most | lane 9.6%, top 5.8%, whole block 9.3% | `make check-cells` | 706f290 |
+| channels between lanes | 12 um at most | 10.02 um | `make check-shape` | 706f290 |
+| routing layers | lane M1 to M5, top to M7 | lane M5, top M7 | `make check-shape` | 706f290 |
+| idle power ratio | 15% | 0.89% on the final netlists with their SPEF (standard cells 1.36 mW idle, 152.6 mW busy; SRAM power 238.4 mW busy, estimate); 5.05% on the synthesised netlists | `make power-ratio` | 706f290 |
+| flat timing, both levels | setup and hold not negative, insertion 595 ps, lane skew 100 ps | func: setup -115 ps at SS (`feat_in_data`), +45 ps at TT, +123 ps at FF; hold +8.9 / +6.0 / -34.2 ps (SS / TT / FF); shift: setup met at every corner, hold as func; insertion 929 / 740 / 637 ps; lane skew 175 / 160 / 152 ps | `make flat-timing` | 706f290 |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
 
@@ -77,17 +78,20 @@ Closed:
 
 - Specification, interface, design review and verification plan; eleven bench runs pass; `workload` gives 500 points per 1,000 cycles.
 - Mutants and coverage meet their bars at both levels, and coverage is part of CI.
-- Lane: clock tree (x4 LVT clock gates, SRAM clocks 30 to 55 ps early), global routing with no overflow, detailed routing, GDS, views for SS, TT and FF with the port-register latency, and a full `signoff run`: 24 checks pass, including setup and hold in both modes at every corner, clocks, DRC, LVS, equivalence, the gate-level bench and IR drop (runs/lane_signoff.rst).
-- Top: eight scan chains stitched through a share of the top's flops into each lane (all eight shift correctly on the final netlists); the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps), the lanes balanced to the spine registers within 7 ps and the wake-up registers to the top's mean (runs/top_clock_tree.rst); global routing with no overflow; detailed routing with no marker (62 min); GDS.
-- Own checks written, each with a failing-input target: four-state simulation (passes, 1,924 cycles), scan shift (lane 4 of 4 chains on the routed netlist), cell mix and layout shape, flat timing, idle power ratio.
-- `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 993baea).
-- RTL freeze at commit 993baea.
+- Lane: clock tree (x4 LVT clock gates, SRAM clocks 30 to 55 ps early), global routing with no overflow, detailed routing, GDS, views for SS, TT and FF with the port-register latency, and a full `signoff run` (twice, the second after the checks' reset guard): 24 checks pass, including setup and hold in both modes at every corner, clocks, DRC, LVS, equivalence, the gate-level bench and IR drop (runs/lane_signoff.rst).
+- Top: eight scan chains, each from a register beside its `scan_in` pin through a share of the top's flops and its lane's four chains to a register beside its `scan_out` pin (all eight shift correctly on the final netlists); a `scan_en` buffer tree; the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps, lanes balanced to the spine registers within 8 ps, far sinks of the builder's clusters buffered); global routing with no overflow; detailed routing with no marker (51 min); GDS.
+- Top sign-off run on the first routed top with every check, drc included (PASS after 89 minutes), and on the second with every check but drc: equivalence, the RTL check, the gate-level bench (22 runs), LVS, IR drop (1.82%) and 20 more pass (runs/top_signoff.rst).
+- Own checks, each with a failing-input target, run on the final netlists and databases: four-state simulation (passes), scan shift (lane 4 of 4, top 8 of 8), cell mix and layout shape, flat timing at SS, TT and FF in both modes, idle power ratio.
+- `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 1871a93).
+- RTL freeze at commit 993baea; the one change since (simulation-only checks wait for the first reset) leaves the lane's netlist unchanged.
 
-Open:
+Open (each with its row in `signoff/pending` where sign-off judges it):
 
-- Top: the full `signoff run` (only its timing group ran), flat timing at TT, and the idle power ratio on the final netlists (its 27-minute gate-level build did not fit). `make signoff` has not run to its end. The top's misses seen so far stand in `signoff/pending`.
-- Lane misses on the pending list: the rtl check cannot pair 39 registers of `lane_sort`'s unpacked arrays (outputs all proved equal; the arrays will be declared packed), 4 M4 spacing markers between the macro rows (needs a wider row gap), and 24 to 40 pins over the 320 ps slew limit after routing (needs an ECO on the routed lane).
-- Top timing: the scan ports miss setup in `func` (scan_out up to 291 ps, because each chain ends at a lane's last flop across the spine from its west-end pin; scan_in up to 219 ps into shares at the east); `scan_en` misses its shift budget by 4.86 ns because the flow's SDC keeps its setup out of repair; 37 scan hops miss hold at FF by up to 12.7 ps; 45 to 180 pins are over the slew limit. Flat, the root gate's enable misses by 63 ps at SS and 13 ps of hold is missing at FF. The top's hold buffers are 12.6% of its cell area against 10%.
-- Clock insertion is over budget, 889 ps flat at SS against 595 ps, and lane skew is 169 ps against 100 ps: the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer (195 ps at SS for the port alone).
+- Top timing on the second routed top: `feat_in_data` misses its 470 ps budget into the fill bus's input registers by up to 99 ps at SS (those registers are clocked 60 ps before the mean, which also fails port skew, 47 ps); 13 endpoints miss hold at FF by up to 35.5 ps, from the free branch's input registers into gated registers (the free chain, balanced at SS, runs ahead at FF; port skew 51 ps there); the root gate's enable register takes its clock over an unbuffered wire from the middle of the free branch (607 ps of clock slew at SS, a pulse-width miss, and the one clock pin over 60 ps at TT).
+- Top electrical: hold repair turned three output buffers at the east edge into HB1xp67 hold cells, which drive 70 um to their pins (28 fF against 23, 531 ps); 257 pins over the 320 ps slew limit at SS.
+- Top hold-buffer area 12.1% against 10% (8,329 hold cells; the HB cells cut the count by a third but not the area).
+- drc on the second routed top: see runs/top_signoff.rst (the first routed top passed).
+- Lane misses on the pending list: the rtl check cannot pair 39 registers of `lane_sort`'s unpacked arrays (outputs all proved equal; the arrays will be declared packed), 4 M4 spacing markers between the macro rows (needs a wider row gap), and 24 to 40 pins over the 320 ps slew limit after routing. An ECO on the routed lane was tried four times and is not part of the build: the detailed router reworked the whole lane each time, and the repair sized its new buffers without parasitics (runs/eco_trials.rst).
+- Clock insertion is over budget at every corner, 929 ps flat at SS against 595 ps, and lane skew is 175 ps against 100 ps (the lane's own spread is 111 ps): the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer.
 - Lane utilization ends at 49.1% against the planned 52%.
-- The `lane_sort` assertion that uses the lane's pipelined reset can fire at time 0 from a random start in RTL simulation; netlist runs carry no assertions.
+- `make signoff` has not run from a clean checkout to its end (about six hours of flow and sign-off); its stages ran one by one in this build.
