@@ -94,3 +94,22 @@ Detailed routing ended with no marker in 62 minutes on eight threads. ``signoff 
    shift  FF        -2579.21   -22033935.33  -13.04     -35.17     621.05     153.36      155.07    190.30
 
 In ``shift`` the setup misses come from ``scan_en``, which reaches every scan enable without a buffer tree, and hold at FF is the same 13 ps as in ``func``. Flat, the functional paths that miss are the root gate's enable (-62.6 ps), ``res_out_ready`` (-3.7 ps) and one merge stage (-0.7 ps); the rest are scan ports. The mean register arrival is 742 ps at SS, of which 88 ps is the SDC's driver and the port wire. ``make scan-shift-top`` passed on the final netlists: 8 of 8 chains of 8,042 flops. ``make check-shape`` reads M7 as the top's highest signal layer and 10.02 um channels; ``make check-cells`` 12.6% hold-buffer area at the top.
+
+Second routed top (commit 706f290)
+----------------------------------
+
+The tree step of the second top (log ``4_1_cts.log``), at SS with placement parasitics:
+
+.. code-block:: text
+
+   clock tree: column taps carry 597 701 1682 1040 sinks
+   clock tree: 8 buffers for far leaf sinks
+   clock tree: round 1, ungated registers 550.1 ps, worst gated branch 35.6 ps off, 0 stages
+   clock tree: column 0, round 3, registers 677.6 ps, lane port registers 674.0 ps (pins + 266.5), 0 lane and 4 register stages
+   clock tree: column 1, round 3, registers 665.0 ps, lane port registers 672.6 ps (pins + 266.5), 0 lane and 3 register stages
+   clock tree: column 2, round 3, registers 657.0 ps, lane port registers 653.9 ps (pins + 266.5), 0 lane and 4 register stages
+   clock tree: column 3, round 3, registers 644.6 ps, lane port registers 649.3 ps (pins + 266.5), 0 lane and 4 register stages
+   clock tree: round 2, free-clock registers 674.1 ps, top registers 668.2 ps, 19 stages
+   clock tree: u_clock.gate_enable$_DFF_P_ from free_delay_8_clk, 396.0 ps at the stage, 585.3 ps at its clock pin
+
+The far-sink buffers removed the five clock pins at 191 ps of the first top (sign-off now finds one clock pin over 60 ps at TT). The enable register's new clock wire runs from the middle of the free chain to the register at the west end without a buffer, since the tree's wire repair had already run: 190 ps of it at SS before routing, and 607 ps of slew at SS in sign-off. Hold repair after the tree found 6,207 endpoints inside its 15 ps margin and left one (u_clock.sleep's scan input, from the enable register, -50 ps within the margin).
