@@ -2,7 +2,7 @@
 
 Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sensor-fusion chip. It routes each lidar point by azimuth to the lanes of the one or two cameras that see it, projects it through the camera's 3x4 matrix, sorts points by image tile, and returns the bilinear-interpolated INT8 feature vector (32 channels) at the point's pixel. It is built in ASAP7 at 1.06 GHz (943 ps) as one top level, `volcano_ppu`, and one hardened lane, `ppu_lane`, placed eight times.
 
-The design is **not signed off**. The lane is routed to GDS and its full `signoff run` ends SIGNOFF OPEN (24 checks pass; rtl, routing and electrical stand in `signoff/pending`). The top has been routed twice. The first routed top had a full `signoff run` (SIGNOFF FAIL; every miss is traced in runs/top_signoff.rst). The second, which `make` now builds, had a `signoff run` of every check but drc (24 checks pass; slack, clocks and electrical fail, each with its row in `signoff/pending`; levels is open while the lane is). RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze), with one change since, to simulation-only checks.
+The design is **not signed off**. The lane is routed to GDS and its full `signoff run` ends SIGNOFF OPEN (24 checks pass; rtl, routing and electrical stand in `signoff/pending`). The top has been routed twice. The first routed top had a full `signoff run` (SIGNOFF FAIL; every miss is traced in runs/top_signoff.rst). The second, which `make` now builds, had every check run over three runs (every check but drc; drc alone; slack, clocks and electrical again with the pending list): 25 checks pass, including drc, LVS, equivalence, the RTL check, the gate-level bench and IR drop; slack, clocks and electrical are open with their rows in `signoff/pending`, and levels is open while the lane is. RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze), with one change since, to simulation-only checks.
 
 ![Routed lane, M2 to M7](runs/ppu_lane_final.png)
 
@@ -80,7 +80,7 @@ Closed:
 - Mutants and coverage meet their bars at both levels, and coverage is part of CI.
 - Lane: clock tree (x4 LVT clock gates, SRAM clocks 30 to 55 ps early), global routing with no overflow, detailed routing, GDS, views for SS, TT and FF with the port-register latency, and a full `signoff run` (twice, the second after the checks' reset guard): 24 checks pass, including setup and hold in both modes at every corner, clocks, DRC, LVS, equivalence, the gate-level bench and IR drop (runs/lane_signoff.rst).
 - Top: eight scan chains, each from a register beside its `scan_in` pin through a share of the top's flops and its lane's four chains to a register beside its `scan_out` pin (all eight shift correctly on the final netlists); a `scan_en` buffer tree; the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps, lanes balanced to the spine registers within 8 ps, far sinks of the builder's clusters buffered); global routing with no overflow; detailed routing with no marker (51 min); GDS.
-- Top sign-off run on the first routed top with every check, drc included (PASS after 89 minutes), and on the second with every check but drc: equivalence, the RTL check, the gate-level bench (22 runs), LVS, IR drop (1.82%) and 20 more pass (runs/top_signoff.rst).
+- Top sign-off: the first routed top had a full run (drc passed after 89 minutes); the second had every check over three runs, and 25 pass: drc (853 sampled windows), equivalence, the RTL check, the gate-level bench (22 runs), LVS, IR drop (1.82%) and 19 more (runs/top_signoff.rst).
 - Own checks, each with a failing-input target, run on the final netlists and databases: four-state simulation (passes), scan shift (lane 4 of 4, top 8 of 8), cell mix and layout shape, flat timing at SS, TT and FF in both modes, idle power ratio.
 - `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 1871a93).
 - RTL freeze at commit 993baea; the one change since (simulation-only checks wait for the first reset) leaves the lane's netlist unchanged.
@@ -90,7 +90,7 @@ Open (each with its row in `signoff/pending` where sign-off judges it):
 - Top timing on the second routed top: `feat_in_data` misses its 470 ps budget into the fill bus's input registers by up to 99 ps at SS (those registers are clocked 60 ps before the mean, which also fails port skew, 47 ps); 13 endpoints miss hold at FF by up to 35.5 ps, from the free branch's input registers into gated registers (the free chain, balanced at SS, runs ahead at FF; port skew 51 ps there); the root gate's enable register takes its clock over an unbuffered wire from the middle of the free branch (607 ps of clock slew at SS, a pulse-width miss, and the one clock pin over 60 ps at TT).
 - Top electrical: hold repair turned three output buffers at the east edge into HB1xp67 hold cells, which drive 70 um to their pins (28 fF against 23, 531 ps); 257 pins over the 320 ps slew limit at SS.
 - Top hold-buffer area 12.1% against 10% (8,329 hold cells; the HB cells cut the count by a third but not the area).
-- drc on the second routed top: see runs/top_signoff.rst (the first routed top passed).
+- No single `signoff run` of the second routed top has given its verdict: its checks ran over three runs (runs/top_signoff.rst).
 - Lane misses on the pending list: the rtl check cannot pair 39 registers of `lane_sort`'s unpacked arrays (outputs all proved equal; the arrays will be declared packed), 4 M4 spacing markers between the macro rows (needs a wider row gap), and 24 to 40 pins over the 320 ps slew limit after routing. An ECO on the routed lane was tried four times and is not part of the build: the detailed router reworked the whole lane each time, and the repair sized its new buffers without parasitics (runs/eco_trials.rst).
 - Clock insertion is over budget at every corner, 929 ps flat at SS against 595 ps, and lane skew is 175 ps against 100 ps (the lane's own spread is 111 ps): the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer.
 - Lane utilization ends at 49.1% against the planned 52%.
