@@ -75,7 +75,7 @@ What changed against the first routed top:
 
   - The root gate's enable register now takes its clock over an unbuffered wire from the middle of the free branch to the west end, added after the tree's wire repair: 607 ps of clock slew at SS and a pulse-width miss. The register must stand by its stage, or the wire must be buffered before repair.
   - Freeing the HB hold cells let hold repair turn output buffers into HB1xp67 cells, three of which drive 70 um to the east-edge pins of ``res_out_data`` (28 fF against 23, 531 ps). Hold-buffer area fell only from 12.6% to 12.1% (8,329 cells of 849.9 um2 against 12,292 of 896.2 um2), since the repair used the larger HB cells.
-  - The fill bus's input registers at the east end are clocked 60 ps before the mean at SS, so ``feat_in_data`` misses its 470 ps budget by up to 99 ps (210 endpoints); at global route the same paths read -53 ps. The column chains are balanced to the lanes' port registers at SS, and that left the east column's registers early against the mean of all port registers.
+  - The fill bus's input registers at the east end are clocked 60 ps before the mean at SS, so ``feat_in_data`` misses its 470 ps budget by up to 99 ps (210 endpoints); at global route the same paths read -53 ps. The fill bus's input registers hang from column tap 3 (trunk, root gate, column tree east, tap 3, the four stages of ``top_delay_3``, then the builder's tree of that tap). Each column's registers are balanced to its own lanes' port registers at SS, and the east column's lanes were the earliest (649 ps against 674 ps in column 0 at the tree step), so the whole east column stands early against the mean of all port registers. Balancing every column to one target, the latest column's, would remove that spread at the cost of about 30 ps more insertion in the east.
   - 13 endpoints miss hold at FF by up to 35.5 ps; the five worst paths start at the free branch's input registers and end in gated registers, the free chain running ahead of the gated tree at FF (the first top's flat run showed 13 ps of this).
 
 drc on the second routed top ran in a run of its own (``signoff run --only drc -j 7``, 84 minutes, beside the other runs):
