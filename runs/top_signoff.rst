@@ -71,7 +71,7 @@ Figures: IR drop 1.82% (12.7 mV), power 437.2 mW (409.1 mW of it the lanes), 43,
 What changed against the first routed top:
 
 - Fixed: the scan ports (scan_out -291 ps, scan_in -219 ps), ``scan_en`` in shift (-4.86 ns; shift setup now +1.28 ns flat at SS), the 37 scan hops short of hold at FF, the five far clock pins at 191 ps, the IR drop (2.13% to 1.82%), equiv, rtl and gatesim.
-- New misses, each caused by a change of this round:
+- New misses (the first two caused by changes of this round; the first routed top met the other two paths in sign-off, and its flat run already showed 13 ps of the hold miss):
 
   - The root gate's enable register now takes its clock over an unbuffered wire from the middle of the free branch to the west end, added after the tree's wire repair: 607 ps of clock slew at SS and a pulse-width miss. The register must stand by its stage, or the wire must be buffered before repair.
   - Freeing the HB hold cells let hold repair turn output buffers into HB1xp67 cells, three of which drive 70 um to the east-edge pins of ``res_out_data`` (28 fF against 23, 531 ps). Hold-buffer area fell only from 12.6% to 12.1% (8,329 cells of 849.9 um2 against 12,292 of 896.2 um2), since the repair used the larger HB cells.
