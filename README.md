@@ -82,7 +82,7 @@ Closed:
 - Top: eight scan chains, each from a register beside its `scan_in` pin through a share of the top's flops and its lane's four chains to a register beside its `scan_out` pin (all eight shift correctly on the final netlists); a `scan_en` buffer tree; the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps, lanes balanced to the spine registers within 8 ps, far sinks of the builder's clusters buffered); global routing with no overflow; detailed routing with no marker (51 min); GDS.
 - Top sign-off: the first routed top had a full run (drc passed after 89 minutes); the second had every check over three runs, and 25 pass: drc (853 sampled windows), equivalence, the RTL check, the gate-level bench (22 runs), LVS, IR drop (1.82%) and 19 more (runs/top_signoff.rst).
 - Own checks, each with a failing-input target, run on the final netlists and databases: four-state simulation (passes), scan shift (lane 4 of 4, top 8 of 8), cell mix and layout shape, flat timing at SS, TT and FF in both modes, idle power ratio.
-- `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 1871a93).
+- `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 76b27d9, 20 minutes).
 - RTL freeze at commit 993baea; the one change since (simulation-only checks wait for the first reset) leaves the lane's netlist unchanged.
 
 Open (each with its row in `signoff/pending` where sign-off judges it):
