@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export TMPDIR = /tmp
 
 # The platform sets DONT_USE_CELLS unconditionally, so the whole list goes on the command line.
@@ -276,8 +276,9 @@ test:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Both levels from RTL to GDS, the signoff command at each level, then the project's own checks.
-signoff: lane-final lane-abstract top-final
+# Both levels from RTL to GDS, the signoff command at each level, then the project's own checks;
+# the script builds the levels itself so that the lane's run can go beside the top's build.
+signoff:
 	bash scripts/signoff.sh
 
 ci-flow: lane-place lane-check-fails lane-image
