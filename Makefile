@@ -6,22 +6,6 @@ export TMPDIR = /tmp
 # DFFHQx4 is added because synthesis picks it for every register and it has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-# The top frees the four hold cells HB1xp67 to HB4xp67, which give more delay for their area than
-# a buffer; the rest of the platform's weak cells stay barred by name.
-TOP_DONT_USE_CELLS = A2O1A1Ixp33_ASAP7* A2O1A1O1Ixp25_ASAP7* AOI211xp5_ASAP7* AOI21xp33_ASAP7* AOI21xp5_ASAP7* \
-  AOI221xp5_ASAP7* AOI222xp33_ASAP7* AOI22xp33_ASAP7* AOI22xp5_ASAP7* AOI311xp33_ASAP7* \
-  AOI31xp33_ASAP7* AOI31xp67_ASAP7* AOI321xp33_ASAP7* AOI322xp5_ASAP7* AOI32xp33_ASAP7* \
-  AOI331xp33_ASAP7* AOI332xp33_ASAP7* AOI333xp33_ASAP7* AOI33xp33_ASAP7* HAxp5_ASAP7* \
-  INVxp33_ASAP7* INVxp67_ASAP7* MAJIxp5_ASAP7* NAND2x1p5_ASAP7* NAND2xp33_ASAP7* \
-  NAND2xp5_ASAP7* NAND2xp67_ASAP7* NAND3xp33_ASAP7* NAND4xp25_ASAP7* NAND4xp75_ASAP7* \
-  NAND5xp2_ASAP7* NOR2x1p5_ASAP7* NOR2xp33_ASAP7* NOR2xp67_ASAP7* NOR3xp33_ASAP7* \
-  NOR4xp25_ASAP7* NOR4xp75_ASAP7* NOR5xp2_ASAP7* O2A1O1Ixp33_ASAP7* O2A1O1Ixp5_ASAP7* \
-  OAI211xp5_ASAP7* OAI21xp33_ASAP7* OAI21xp5_ASAP7* OAI221xp5_ASAP7* OAI222xp33_ASAP7* \
-  OAI22xp33_ASAP7* OAI22xp5_ASAP7* OAI311xp33_ASAP7* OAI31xp33_ASAP7* OAI31xp67_ASAP7* \
-  OAI321xp33_ASAP7* OAI322xp33_ASAP7* OAI32xp33_ASAP7* OAI331xp33_ASAP7* OAI332xp33_ASAP7* \
-  OAI333xp33_ASAP7* OAI33xp33_ASAP7* XNOR2xp5_ASAP7* XOR2xp5_ASAP7* \
-  SDF* ICG* DFFHQx4_*
-
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -187,11 +171,10 @@ TOP_REPORTS = $(TOP_BUILD)/reports/asap7/volcano_ppu/base
 TOP_CONFIG = flow/volcano_ppu/config.mk
 TOP_RTL = rtl/ppu_pkg.sv rtl/clock_gate.sv \
   $(filter-out rtl/ppu_pkg.sv rtl/ppu_lane.sv,$(sort $(wildcard rtl/ppu_*.sv))) rtl/volcano_ppu.sv
-TOP_ORFS = $(ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   VERILOG_FILES='$(addprefix $(CURDIR)/,$(TOP_RTL))' LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)
 
-$(TOP_BUILD)/%.hash: DONT_USE_CELLS = $(TOP_DONT_USE_CELLS)
 $(TOP_BUILD)/synth.hash: HASHED = $(TOP_RTL) $(TOP_CONFIG) constraints/volcano_ppu.flow.sdc
 $(TOP_BUILD)/floorplan.hash: HASHED = $(TOP_CONFIG) $(addprefix flow/scripts/, \
   top_lanes.tcl tapcell.tcl top_pdn.tcl top_pins.tcl edge_pins.tcl scan_swap.tcl)
@@ -229,8 +212,9 @@ TOP_BACKEND = flow/volcano_ppu/backend.mk
 TOP_BACK_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND)
 
 $(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_cts_pre.tcl \
-  flow/scripts/top_cts_post.tcl constraints/volcano_ppu.flow.sdc
-$(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl
+  flow/scripts/top_cts_post.tcl flow/scripts/hold_cells.tcl constraints/volcano_ppu.flow.sdc
+$(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl \
+  flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl
 $(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
 $(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl
 

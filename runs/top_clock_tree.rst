@@ -113,3 +113,33 @@ The tree step of the second top (log ``4_1_cts.log``), at SS with placement para
    clock tree: u_clock.gate_enable$_DFF_P_ from free_delay_8_clk, 396.0 ps at the stage, 585.3 ps at its clock pin
 
 The far-sink buffers removed the five clock pins at 191 ps of the first top (sign-off now finds one clock pin over 60 ps at TT). The enable register's new clock wire runs from the middle of the free chain to the register at the west end without a buffer, since the tree's wire repair had already run: 190 ps of it at SS before routing, and 607 ps of slew at SS in sign-off. Hold repair after the tree found 6,207 endpoints inside its 15 ps margin and left one (u_clock.sleep's scan input, from the enable register, -50 ps within the margin).
+
+Third top (flow changes after commit ae4a994)
+---------------------------------------------
+
+Four changes to the tree step, from the second top's sign-off: the columns are brought to one target (the latest column's mean) by a chain ahead of each early tap; the free branch copies the path from the root gate to the column-0 register nearest the wake-up registers, cell for cell and place for place, so that it holds the same share of wire delay as the gated tree; the root gate's enable register stands beside the free-branch stage that clocks it, and the flow's design repair buffers its data wires again after the move; the hold cells HB1xp67 to HB4xp67 are free only while timing repair runs (at the top they had been free for the whole flow, and ended as 76 of the 172 output port buffers). Design repair in the clock tree and global route stages also aims 20% inside the slew and capacitance limits. The tree step (log ``4_1_cts.log``), at SS with placement parasitics:
+
+.. code-block:: text
+
+   clock tree: column taps carry 596 620 1764 1040 sinks
+   clock tree: 16 buffers for far leaf sinks
+   clock tree: round 1, ungated registers 534.4 ps, worst gated branch 52.3 ps off, 0 stages
+   clock tree: column 0, round 3, registers 655.4 ps, lane port registers 654.2 ps (pins + 266.5), 0 lane and 3 register stages
+   clock tree: column 1, round 3, registers 660.9 ps, lane port registers 653.8 ps (pins + 266.5), 0 lane and 4 register stages
+   clock tree: column 2, round 3, registers 639.8 ps, lane port registers 633.8 ps (pins + 266.5), 0 lane and 4 register stages
+   clock tree: column 3, round 3, registers 630.7 ps, lane port registers 626.9 ps (pins + 266.5), 0 lane and 4 register stages
+   clock tree: round 1, column means 666.5 668.6 646.7 637.5 ps, target 668.6 ps, column stages 0 0 0 0
+   clock tree: round 2, column means 666.5 668.6 663.5 671.0 ps, target 671.0 ps, column stages 0 0 1 2
+   clock tree: free branch copies 12 cells of the path to u_input.skid_valid$_SDFF_PN0_, 1 um from the wake-up registers
+   clock tree: round 3, free-clock registers 665.9 ps, top registers 669.3 ps, 11 extra stages
+   clock tree: at FF, free-clock registers 418.8 ps, top registers 414.2 ps
+   clock tree: u_clock.gate_enable$_DFF_P_ from free_copy_8, 394.3 ps at the stage, 394.6 ps at its clock pin
+
+The column means include the gated registers below each tap, so they stand above the per-column figures, which count the tap's own registers. The copied branch alone reached the wake-up registers 185 ps early (its cells drive one load each where the gated tree's drive many), so 11 small buffers beside the registers make up the rest; at FF the wake-up registers then stand 4.6 ps after the top's mean (51 ps before it in the second top's sign-off). A first trial of this step, without design repair after the enable register's move, left that register's wire to the root gate's enable unbuffered (-371 ps at placement parasitics) and was stopped at global route. Repair after the tree met setup (+12.5 ps within the 10 ps margin) and hold (921 hold buffers).
+
+Global route left no overflow (11.2% of the tracks used). Repair after it: 246 slew violations (with the 20% margin) repaired by 118 buffers, setup repaired to +10.4 ps, then hold repair (2,398 endpoints inside its margin, 31 minutes) ended at:
+
+.. code-block:: text
+
+   worst slack max -24.37
+   worst slack min -4.51

@@ -277,35 +277,166 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
+# COLUMNS TO ONE TARGET
+# Each column is balanced within itself above, but the columns' branches from the root differ: in
+# the second routed top the east column's registers stood 56 ps before the latest column's at SS,
+# and the fill bus's input registers among them missed port skew and their input budget. A chain
+# ahead of each early column's tap brings its registers to the latest column's mean; the latest
+# column, which sets the insertion delay, stays as it is.
+proc column_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match column_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || $inst eq $::root_gate} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set ::root_gate $root_gate
+set column_parents {}
+set column_lengths {0 0 0 0}
+for {set column 0} {$column < 4} {incr column} {
+  dict set column_parents $column [[[$block findInst column_tap_$column] findITerm A] getNet]
+}
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  set by_column {}
+  foreach entry [top_arrivals] {
+    lassign $entry iterm arrival
+    if {[regexp {^column_tap_([0-3])$} [column_of $iterm] -> column]} {
+      dict lappend by_column $column $arrival
+    }
+  }
+  set means [lmap column {0 1 2 3} {mean_of [dict get $by_column $column]}]
+  set target [tcl::mathfunc::max {*}$means]
+  puts [format "clock tree: round %d, column means %s ps, target %.1f ps, column stages %s" $round \
+    [join [lmap mean $means {format %.1f $mean}] " "] $target $column_lengths]
+  set changed 0
+  for {set column 0} {$column < 4} {incr column} {
+    set error [expr {$target - [lindex $means $column]}]
+    if {abs($error) <= 10 || $round == 4} continue
+    set length [expr {max(0, [lindex $column_lengths $column] + round($error / $STAGE_DELAY))}]
+    if {$length == [lindex $column_lengths $column]} continue
+    set tap [$block findInst column_tap_$column]
+    lassign [$tap getLocation] tap_x tap_y
+    delay_chain column_delay_$column [dict get $column_parents $column] [list [$tap findITerm A]] \
+      $length $tap_x $tap_y
+    lset column_lengths $column $length
+    set changed 1
+  }
+  if {!$changed} break
+}
+
 # FREE BRANCH
-# The wake-up registers at the west end hang from the trunk at the root gate through a chain that
-# brings them to the mean arrival at the top's registers, its stages spread from the gate to them.
+# The wake-up registers at the west end hang from the trunk at the root gate's clock input. Their
+# branch copies the path from the root gate to the column-0 register nearest them, cell for cell
+# and place for place, so that it holds the same share of wire delay as the gated tree and tracks
+# it from SS to FF: a chain of small buffers, balanced at SS in the second routed top, ran 51 ps
+# early at FF, and its registers' paths into gated registers missed hold by up to 35.5 ps. Small
+# buffers beside the registers then make up the rest at SS.
 set free_loads $::free_clock_pins
 set free_net [[$root_gate findITerm CLK] getNet]
-lassign [iterm_centre [$root_gate findITerm CLK]] gate_x gate_y
-lassign [iterm_centre [lindex $free_loads 0]] free_x free_y
+set free_x 0
+set free_y 0
+foreach iterm $free_loads {
+  lassign [iterm_centre $iterm] x y
+  set free_x [expr {$free_x + $x / [llength $free_loads]}]
+  set free_y [expr {$free_y + $y / [llength $free_loads]}]
+}
 estimate_parasitics -placement
-set top [mean_of [lmap entry [top_arrivals] {lindex $entry 1}]]
-set free_length [expr {max(1, round(($top - [slow_arrival [$root_gate getName]/CLK]) / 25.0))}]
+set nearest ""
+set nearest_distance 0
+foreach entry [top_arrivals] {
+  set iterm [lindex $entry 0]
+  set source [clock_source $iterm]
+  if {$source eq "" || [$source getName] ne "column_tap_0"} continue
+  lassign [iterm_centre $iterm] x y
+  set distance [expr {abs($x - $free_x) + abs($y - $free_y)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $iterm
+    set nearest_distance $distance
+  }
+}
+if {$nearest eq ""} {
+  error "free branch: no register below column_tap_0"
+}
+set model {}
+set net [$nearest getNet]
+while {1} {
+  set inst [[$net getFirstOutput] getInst]
+  if {$inst eq $root_gate} break
+  set model [linsert $model 0 $inst]
+  set net [[$inst findITerm A] getNet]
+}
+set data $free_net
+set free_stages {}
+set index 0
+foreach inst $model {
+  lassign [$inst getLocation] x y
+  if {$index == [llength $model] - 1} {
+    set x $free_x
+    set y $free_y
+  }
+  set data [add_buffer [$inst getMaster] free_copy_$index $x $y $data]
+  lappend free_stages free_copy_$index
+  incr index
+}
+set copy_net $data
+foreach iterm $free_loads {
+  $iterm disconnect
+  $iterm connect $copy_net
+}
+puts [format "clock tree: free branch copies %d cells of the path to %s, %.0f um from the wake-up registers" \
+  [llength $model] [[$nearest getInst] getName] [expr {double($nearest_distance) / $dbu}]]
+set free_length 0
 foreach round {1 2 3 4} {
-  delay_chain free_delay $free_net $free_loads $free_length $free_x $free_y $gate_x $gate_y
   estimate_parasitics -placement
   set top [mean_of [lmap entry [top_arrivals] {lindex $entry 1}]]
   set free [mean_of [lmap iterm $free_loads {slow_arrival [[$iterm getInst] getName]/CLK}]]
-  puts [format "clock tree: round %d, free-clock registers %.1f ps, top registers %.1f ps, %d stages" \
+  puts [format "clock tree: round %d, free-clock registers %.1f ps, top registers %.1f ps, %d extra stages" \
     $round $free $top $free_length]
   set change [expr {round(($top - $free) / $STAGE_DELAY)}]
-  if {abs($top - $free) <= 10 || $round == 4 || $free_length + $change < 1} break
+  if {abs($top - $free) <= 10 || $round == 4 || $free_length + $change < 0} break
   incr free_length $change
+  delay_chain free_delay $copy_net $free_loads $free_length $free_x $free_y
+}
+for {set stage 0} {$stage < $free_length} {incr stage} {
+  lappend free_stages free_delay_$stage
 }
 
+# The same comparison at the fast corner, for the record.
+proc fast_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk fast] * 1e12}]
+}
+set fast_top [mean_of [lmap entry [dict values [dict get [::clock_arrival::latencies ppu_lane] clk]] \
+  {expr {[dict get $entry fast] * 1e12}}]]
+set fast_free [mean_of [lmap iterm $free_loads {fast_arrival [[$iterm getInst] getName]/CLK}]]
+puts [format "clock tree: at FF, free-clock registers %.1f ps, top registers %.1f ps" $fast_free $fast_top]
+
 # ROOT GATE ENABLE
-# The register that drives the root gate's enable launched at the end of the free chain, and the
+# The register that drives the root gate's enable launched at the end of the free branch, and the
 # gate samples it at the trunk, some 540 ps earlier: in flat timing of the first routed top that
-# path missed setup by 63 ps at SS. Its clock is taken instead from the last stage of the chain
-# that arrives 250 ps or more before the top's mean. Its inputs come from the wake-up registers and
-# the sleep register beside it through one gate, so they keep over 500 ps of setup, and their hold
-# gains what the enable's clock moves forward.
+# path missed setup by 63 ps at SS. Its clock is taken instead from the last stage of the branch
+# that arrives 250 ps or more before the top's mean, and the register stands beside that stage:
+# in the second routed top it stayed at the west end, and the unbuffered clock wire to it gave
+# 607 ps of slew. Its inputs come from the wake-up registers and the sleep register through one
+# gate, so they keep over 500 ps of setup, and their hold gains what the enable's clock moves
+# forward.
 set enable_pin {}
 foreach iterm $free_loads {
   if {[string match *gate_enable* [[$iterm getInst] getName]]} {
@@ -315,30 +446,42 @@ foreach iterm $free_loads {
 if {$enable_pin eq ""} {
   error "no gate_enable register among the free-clock registers"
 }
-set enable_net {}
-for {set stage [expr {$free_length - 1}]} {$stage >= 0} {incr stage -1} {
-  set arrival [slow_arrival free_delay_$stage/Y]
+set enable_stage ""
+foreach stage [lreverse $free_stages] {
+  set arrival [slow_arrival $stage/Y]
   if {$arrival <= $top - 250} {
-    set enable_net [[[$block findInst free_delay_$stage] findITerm Y] getNet]
+    set enable_stage $stage
     break
   }
 }
-if {$enable_net eq ""} {
-  set enable_net $free_net
-  set arrival [slow_arrival [$root_gate getName]/CLK]
-}
+set enable_inst [$enable_pin getInst]
 $enable_pin disconnect
-$enable_pin connect $enable_net
+if {$enable_stage eq ""} {
+  $enable_pin connect $free_net
+  lassign [$root_gate getLocation] x y
+  set arrival [slow_arrival [$root_gate getName]/CLK]
+} else {
+  $enable_pin connect [[[$block findInst $enable_stage] findITerm Y] getNet]
+  lassign [[$block findInst $enable_stage] getLocation] x y
+}
+$enable_inst setLocation $x $y
+$enable_inst setPlacementStatus PLACED
+# Its data wires, from the west end and to the root gate at the spine centre, were buffered for the
+# old place; the flow's design repair buffers them again (a first trial without it left the wire
+# to the gate's enable unbuffered, 1.5 ns of slew at placement parasitics).
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 puts [format "clock tree: %s from %s, %.1f ps at the stage, %.1f ps at its clock pin" \
-  [[$enable_pin getInst] getName] [$enable_net getName] $arrival \
-  [slow_arrival [[$enable_pin getInst] getName]/CLK]]
+  [$enable_inst getName] [expr {$enable_stage eq "" ? "the root gate's input" : $enable_stage}] \
+  $arrival [slow_arrival [$enable_inst getName]/CLK]]
 
 # REPAIR
 # The SDC is read again, so that the port budgets count from the balanced trees.
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+source [file join [file dirname [info script]] hold_cells.tcl]
+repair_timing_with_hold_cells
 detailed_placement
 check_placement -verbose

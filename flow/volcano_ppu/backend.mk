@@ -21,7 +21,13 @@ export SETUP_SLACK_MARGIN = 10
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ppu_lane/results/asap7/ppu_lane/base/6_final.gds
 
 # ROUTING AND REPORTS
-# Repair after global routing runs in the project's hook, which legalises with a wider window.
+# Repair after global routing runs in the project's hook, which legalises with a wider window and
+# frees the hold cells while timing is repaired.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+# Design repair aims 20% inside the slew and capacitance limits: on the second routed top, repaired
+# with global-route parasitics to the limits themselves, 257 pins ended over the 320 ps slew limit
+# at SS with the extracted parasitics, most of them between 320 and 400 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_repair.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,16 @@
+# REPAIR AFTER GLOBAL ROUTE, TOP
+# The shared repair step (grt_repair.tcl), with the hold cells free only while timing is repaired.
+set top_grt_scripts [file dirname [info script]]
+source $top_grt_scripts/hold_cells.tcl
+rename repair_timing_helper repair_timing_helper_of_flow
+proc repair_timing_helper {args} {
+  set cells [hold_cells]
+  unset_dont_use $cells
+  set code [catch {repair_timing_helper_of_flow {*}$args} result options]
+  set_dont_use $cells
+  return -options $options $result
+}
+set code [catch {source $top_grt_scripts/grt_repair.tcl} result options]
+rename repair_timing_helper {}
+rename repair_timing_helper_of_flow repair_timing_helper
+return -options $options $result
