@@ -88,10 +88,10 @@ Bench runs are named as in the verification plan (Volcano-PPU verification). Scr
 Results of the runs
 -------------------
 
-On the second routed top (built from commit 706f290) with the routed lane of commit dbf830a (runs/top_signoff.rst):
+On the third routed top (built from commit 076a031) with the routed lane of commit dbf830a (runs/top_signoff.rst):
 
 - R2: the four-state simulation passes (1,924 cycles on the synthesised netlists); the gate-level runs of the sign-off command pass at both levels (22 of 22 at the top, from random starts).
-- R5: ``shift`` hold at FF is not met: flat, -34.2 ps, and in sign-off -35.5 ps on 13 endpoints, from the free branch's input registers into gated registers (the same misses as in ``func``).
-- R10: the clocks check fails on port skew: the free branch's registers arrive 51 ps before the mean at FF (window 47 ps), the fill bus's input registers 60 ps before it at SS.
-- R11: clock insertion is 929 ps at SS flat (740 at TT, 637 at FF) against 595 ps.
-- R12: the clock tree step balanced each column's lanes to its registers within 8 ps at SS; flat, the lanes' registers spread over 175 ps at SS (the limit for all lanes is 100 ps, and one lane alone spreads 111 ps).
+- R5: ``shift`` hold at FF is not met: in sign-off -11.6 ps on 5 endpoints (four ``feat_in_data`` inputs into the fill bus and one point-bus stage), flat -7.2 ps; the same misses as in ``func``. On the second routed top it was -35.5 ps on 13 endpoints.
+- R10: the clocks check passes on port skew at every corner (the second routed top missed it by 13 ps at SS and 4 ps at FF); it fails only on one clock pin at 60.36 ps against 60 ps at TT.
+- R11: clock insertion is 880 ps at SS flat (705 at TT, 611 at FF) against 595 ps.
+- R12: the clock tree step balanced each column's lanes to its registers within 8 ps at SS and the four columns to each other within 8 ps; flat, the lanes' registers spread over 141 ps at SS (the limit for all lanes is 100 ps, and one lane alone spreads 118 ps).

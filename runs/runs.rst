@@ -215,3 +215,47 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      - 0 router markers
      - 7,023 (43,151 cells)
      - top_signoff.rst
+   * - third top, first tree trial (enable register moved without design repair)
+     - top
+     - 076a031 (working tree)
+     - clock tree, stopped at global route
+     - -242.0 (root gate enable, placement parasitics)
+     -
+     - +15.0 (after repair)
+     -
+     -
+     -
+     - top_clock_tree.rst
+   * - third top: columns to one target, copied free branch, enable by its stage, hold cells in repair only, 20% slew margin
+     - top
+     - 076a031
+     - global route
+     - -24.4
+     -
+     - -4.5
+     - 0
+     -
+     -
+     - top_clock_tree.rst
+   * - third routed top, full sign-off run
+     - top
+     - 076a031
+     - GDS, signoff run
+     - -62.3 (feat_in_data, func SS)
+     -
+     - -11.6 (FF, feat_in_data)
+     - 0
+     - 0 router markers, drc passes
+     - 7,135 (43,676 cells)
+     - top_signoff.rst
+   * - make signoff from an empty build folder
+     - both
+     - ae4a994
+     - GDS, both signoff runs, own checks
+     - lane +6.2, top as the second routed top
+     -
+     -
+     - 0
+     -
+     -
+     - top_signoff.rst

@@ -104,3 +104,71 @@ Flat timing of the second routed top
    shift  FF         2804.31          0.00      -34.24       -170.17     636.92    151.78     128.28     558.22
 
 At SS the mean register arrival is 779.7 ps (the top's own 764.7 ps), 93.9 ps of it the SDC's driver and the port wire; lanes' registers arrive from 754.5 to 929.2 ps, the top's from 664.8 to 873.5 ps. The setup misses at SS are ``feat_in_data`` into the fill bus (as in sign-off, a few ps worse flat), the hold misses at FF the free branch's registers (as in sign-off). Shift setup now passes at every corner (``scan_en`` tree). Insertion (929 ps against 595) and lane skew (175 ps against 100, with the lane's own spread of 111 ps inside it) are unmet at every corner; the clock-slew figure is u_clock.gate_enable's pin.
+
+Third routed top
+----------------
+
+Built by ``make top-final`` (eight threads) from commit 076a031, with the changes of the tree step and of repair that runs/top_clock_tree.rst lists under its third top: columns to one target, the free branch copied from the gated path, the enable register beside its stage, hold cells free only in timing repair, design repair 20% inside the slew and capacitance limits. Global route: no overflow; detailed route: 0 markers in 47 minutes.
+
+One full ``signoff run signoff/volcano_ppu.toml -j 6 --record`` with the pending list of commit 076a031, 86 minutes (drc the longest, 5144 s, on 853 of 4264 windows):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, crossings, design, grid, equiv (6 of 6), bench, parasitics, corners,
+         macros, coverage, power, gatesim (22 of 22), rtl (7 of 7), routing, exceptions, constrained, sdc, ir,
+         lvs (7 of 7), mutants, drc (3 of 3)
+   OPEN  electrical   9 of 13 items passed: slew/func/SS 40 pins over, worst _22166_/Y 0.4048 ns (at most 0.32);
+                      slew/func/TT 1 pin, place24273/A 0.3223 ns; the same in shift
+   OPEN  slack        25 of 30 items passed: setup/func/SS -0.062288 ns, feat_in_data[22] to
+                      u_fill_bus.beat_data[22]$_DFF_P_/D, 3 of 26271 endpoints; hold/func/FF -0.0116 ns,
+                      feat_in_data[60] to u_fill_bus.beat_data[60]$_DFF_P_/D, 5 endpoints (four feat_in_data
+                      inputs and u_point_bus.data_stage[2][46] to data_stage[3][46], -6.0 ps);
+                      hold/func/TT -0.004566 ns, 1 endpoint; hold in shift the same
+   OPEN  clocks       8 of 10 items passed: slew/func/TT and slew/shift/TT 60.356 ps (at most 60),
+                      u_point_bus.g_lane[4].credit_stage[2]$_DFF_P_/CLK, 1 of 10572 pins
+   OPEN  levels       0 of 1 items passed (the lane is OPEN)
+   SIGNOFF OPEN volcano_ppu (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+Figures: power 437.5 mW, IR drop 1.82% (VDD) and 1.80% (VSS), 27,148 cells at synthesis, 7,135.2 um2 of cells after layout, 1.18 m of wire.
+
+What changed against the second routed top:
+
+- Fixed: port skew (the fill bus's input registers 60 ps early at SS, the free branch 51 ps early at FF), the pulse-width miss and the 607 ps clock slew on ``u_clock.gate_enable``, the three output buffers over the capacitance limit, the 13 hold misses at FF from the free branch. ``feat_in_data`` into the fill bus went from 210 endpoints and -99 ps to 3 endpoints and -62 ps at SS; slew from 257 pins to 40 at SS.
+- Still open: the fill bus's inputs, whose setup (3 endpoints) and hold (4 at FF, 1 at TT) miss on different bits, and one point-bus stage at FF (-6.0 ps). The setup misses carry a 201 ps HB4xp67 that repair after global routing added for hold; the worst hold miss carries no hold cell and 61 ps from pin to register. Each needs a change of one cell on the routed top, which is the work of an ECO step that the top does not have yet. One clock pin is 0.36 ps over the 60 ps slew limit at TT. The 40 pins over the slew limit at SS were repaired at global-route parasitics with a 20% margin and still read up to 405 ps with the extracted parasitics.
+- Hold-buffer area is unchanged at 12.1% (``make check-cells``: 8,475 hold buffers of 864.8 um2 in 7,135.2 um2), so freeing the hold cells for the whole flow had not been what set it. The 15 ps hold margin at the tree and global-route steps is the next suspect (hold repair after the tree found 6,531 endpoints inside it); a smaller margin has not been tried.
+
+Flat timing of the third routed top
+-----------------------------------
+
+``make flat-timing`` (both levels' final netlists and SPEF), routed top of commit 076a031 with the routed lane of commit dbf830a:
+
+.. code-block:: text
+
+   mode   corner   setup WNS     setup TNS    hold WNS      hold TNS  insertion lane skew top spread   clk slew
+   func   SS          -75.61       -154.42        7.38          0.00     879.99    140.94     364.82      65.52
+   func   TT           83.13          0.00        5.24          0.00     705.34    137.76     281.19      60.36
+   func   FF          132.11          0.00       -7.24         -8.44     610.61    135.38     239.82      58.57
+   shift  SS         1302.79          0.00        7.38          0.00     879.99    140.94     364.82      65.52
+   shift  TT         2326.25          0.00        5.24          0.00     705.34    137.76     281.19      60.36
+   shift  FF         2863.51          0.00       -7.24         -8.44     610.61    135.38     239.82      58.57
+
+At SS the lanes' registers arrive from 739.1 to 880.0 ps (the lanes of column 1, u_lane1 and u_lane6, about 21 ps before the others), the top's from 494.6 to 859.5 ps; the top's earliest register is the root gate's enable register, clocked about 275 ps early on purpose, which sets the top spread. The worst setup path is ``feat_in_data[22]`` into the fill bus (as in sign-off, 13 ps worse flat); the worst hold path at FF is ``u_point_bus.data_stage[2][46]`` to ``data_stage[3][46]`` (-7.2 ps flat, -6.0 ps in sign-off). Insertion (880 ps against 595) and lane skew (141 ps against 100) are still unmet at every corner. ``make scan-shift-top``: 8 of 8 chains of 8,042 flops. ``make fourstate``: PASS, 1,924 cycles. ``make check-shape``: top layers to M7, channels 10.02 um.
+
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff`` ran in a fresh clone of commit ae4a994 with an empty ``build/`` (16:51 to 20:50), on the flow that built the second routed top:
+
+.. code-block:: text
+
+   PASS build_lane       77 minutes; netlist and the three Liberty views byte for byte those of the recorded lane
+   PASS signoff_lane     SIGNOFF OPEN ppu_lane: 24 passed; open: rtl, routing, electrical (23 minutes, beside the top's build)
+   PASS build_top        111 minutes; netlist the same as the second routed top's (same instances and nets, in another order)
+   PASS fourstate, scan-shift-lane, scan-shift-top, check-shape, power-ratio (0.89%)
+   FAIL check-cells      top hold-buffer area 12.1% (limit 10)
+   FAIL flat-timing      the second top's misses (func setup -115 ps at SS, hold -34 ps at FF, insertion, lane skew)
+   FAIL signoff_top      the run was killed by the kernel's out-of-memory killer 13 minutes in (rtl had passed),
+                         while the third top's full run shared the machine
+   8 passed, 3 failed
+
+The top's sign-off step was then run again alone in the same folder (``signoff run signoff/volcano_ppu.toml -j 6``); its result is below.
