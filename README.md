@@ -83,7 +83,7 @@ Closed:
 - Top sign-off: the third routed top had one full `signoff run`, SIGNOFF OPEN: 25 checks pass, among them drc (853 sampled windows), equivalence, the RTL check, the gate-level bench (22 runs), LVS, IR drop (1.82%) and port skew; the first routed top had a full run too (runs/top_signoff.rst).
 - `make signoff` ran from an empty build folder at commit ae4a994 (the second routed top): both levels built from RTL (the lane's netlist and views byte for byte those recorded), the lane's sign-off OPEN as recorded, and every own check ran; its top sign-off step was killed by the kernel's out-of-memory killer while another sign-off run shared the machine, and was run again alone: E2E_TOP.
 - Own checks, each with a failing-input target, run on the final netlists and databases: four-state simulation (passes), scan shift (lane 4 of 4, top 8 of 8), cell mix and layout shape, flat timing at SS, TT and FF in both modes, idle power ratio.
-- `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 4d94573, 20 minutes; the later commits change records and docs only).
+- `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 4d94573, 20 minutes; the later commits change records, docs and the wording of one pending row).
 - RTL freeze at commit 993baea; the one change since (simulation-only checks wait for the first reset) leaves the lane's netlist unchanged.
 
 Open (each with its row in `signoff/pending` where sign-off judges it):
