@@ -357,7 +357,7 @@ Idle power ratio
 
 ``make power-ratio`` measures the specification's idle-power target on the finished netlists of both levels. The bench's ``workload`` run is simulated with Verilator on the top netlist, with the lane netlist in all eight lanes, the kit's cell models (LVT and SLVT cells mapped to the RVT model of the same name in a copy), ``tb/power_cells.sv`` for the scan flops and the x4 clock gate of the clock trees, and the project's models of the clock gate and the SRAMs. A first run gives the busy and idle windows from the bench's figures. Two more runs record the net activity of one window each as SAIF (``tb/power_window.cpp``), and each must pass and repeat the first run's figures. Each cell pin takes the activity of its net, which is exact in a zero-delay simulation, and OpenSTA reads the activity at the typical corner with the final parasitics.
 
-The figure is standard-cell power (total power less the macros) in the idle window over that in the busy window, and it must be at most 15%. The check also fails when a window figure is missing, a run fails, or fewer than 98% of the pins receive activity. Glitch power is not counted, and the fakeram power is a placeholder of their views, so it is reported only as an estimate. ``make power-ratio-fails`` swaps the windows, and the ratio must fail (1979% on the synthesised netlists, 11,252% on the final netlists of the second routed top). It then takes the activity from the RTL instead of the netlists, which reaches only 3.49% of the pins of the synthesised netlists and 0.60% of the final ones, and the check must fail on coverage. On the final netlists of the second routed top (commit 706f290) with their SPEF the ratio is 0.89%: 1.36 mW of standard-cell power idle against 152.6 mW busy, with 99.82% of the pins annotated.
+The figure is standard-cell power (total power less the macros) in the idle window over that in the busy window, and it must be at most 15%. The check also fails when a window figure is missing, a run fails, or fewer than 98% of the pins receive activity. Glitch power is not counted, and the fakeram power is a placeholder of their views, so it is reported only as an estimate. ``make power-ratio-fails`` swaps the windows, and the ratio must fail (1979% on the synthesised netlists, 11,252% on the final netlists of the second routed top). It then takes the activity from the RTL instead of the netlists, which reaches only 3.49% of the pins of the synthesised netlists and 0.60% of the final ones, and the check must fail on coverage. On the final netlists of the second routed top (commit 706f290) with their SPEF the ratio is 0.89%: 1.36 mW of standard-cell power idle against 152.6 mW busy, with 99.82% of the pins annotated. On those of the third routed top (commit 076a031) it is 0.93%: 1.42 mW idle against 153.1 mW busy, 99.82% of the pins annotated.
 
 The traced Verilator build of the whole top takes about 27 minutes on two jobs and 4 GB.
 

@@ -172,3 +172,5 @@ make signoff from an empty build folder
    8 passed, 3 failed
 
 The top's sign-off step was then run again alone in the same folder (``signoff run signoff/volcano_ppu.toml -j 6``); its result is below.
+
+``make power-ratio`` on the final netlists of the third routed top with their SPEF: 0.93% (1.417 mW of standard-cell power idle against 153.1 mW busy; SRAM power 238.4 mW busy, an estimate from the placeholder fakeram views), 99.82% of the pins annotated.

@@ -36,7 +36,7 @@ Figures are from the runs named. The lane's come from its sign-off runs on the r
 | SLVT share | 28% at most | lane 9.6%, top 3.1%, whole block 9.0% | `make check-cells` | 076a031 |
 | channels between lanes | 12 um at most | 10.02 um | `make check-shape` | 076a031 |
 | routing layers | lane M1 to M5, top to M7 | lane M5, top M7 | `make check-shape` | 076a031 |
-| idle power ratio | 15% | 0.89% on the final netlists with their SPEF (standard cells 1.36 mW idle, 152.6 mW busy; SRAM power 238.4 mW busy, estimate); 5.05% on the synthesised netlists | `make power-ratio` | 706f290 |
+| idle power ratio | 15% | 0.93% on the final netlists with their SPEF (standard cells 1.42 mW idle, 153.1 mW busy; SRAM power 238.4 mW busy, estimate); 0.89% on the second routed top; 5.05% on the synthesised netlists | `make power-ratio` | 076a031 |
 | flat timing, both levels | setup and hold not negative, insertion 595 ps, lane skew 100 ps | func: setup -75.6 ps at SS (`feat_in_data`), +83 ps at TT, +132 ps at FF; hold +7.4 / +5.2 / -7.2 ps (SS / TT / FF); shift: setup met at every corner, hold as func; insertion 880 / 705 / 611 ps; lane skew 141 / 138 / 135 ps | `make flat-timing` | 076a031 |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
