@@ -152,7 +152,7 @@ Flat timing of the third routed top
    shift  TT         2326.25          0.00        5.24          0.00     705.34    137.76     281.19      60.36
    shift  FF         2863.51          0.00       -7.24         -8.44     610.61    135.38     239.82      58.57
 
-At SS the lanes' registers arrive from 739.1 to 880.0 ps (the lanes of column 1, u_lane1 and u_lane6, about 21 ps before the others), the top's from 494.6 to 859.5 ps; the top's earliest register is the root gate's enable register, clocked about 275 ps early on purpose, which sets the top spread. The worst setup path is ``feat_in_data[22]`` into the fill bus (as in sign-off, 13 ps worse flat); the worst hold path at FF is ``u_point_bus.data_stage[2][46]`` to ``data_stage[3][46]`` (-7.2 ps flat, -6.0 ps in sign-off). Insertion (880 ps against 595) and lane skew (141 ps against 100) are still unmet at every corner. ``make scan-shift-top``: 8 of 8 chains of 8,042 flops. ``make fourstate``: PASS, 1,924 cycles. ``make check-shape``: top layers to M7, channels 10.02 um.
+At SS the lanes' registers arrive from 739.1 to 880.0 ps (the lanes of column 1, u_lane1 and u_lane6, about 21 ps before the others), the top's from 494.6 to 859.5 ps; the top's earliest register is the root gate's enable register, clocked about 275 ps early on purpose, which sets the top spread. The worst setup path is ``feat_in_data[22]`` into the fill bus (as in sign-off, 13 ps worse flat); the worst hold path at FF is ``u_point_bus.data_stage[2][46]`` to ``data_stage[3][46]`` (-7.2 ps flat, -6.0 ps in sign-off). Insertion (880 ps against 595) and lane skew (141 ps against 100) are still unmet at every corner. ``make scan-shift-top``: 8 of 8 chains of 8,042 flops. ``make fourstate``: PASS, 1,924 cycles. ``make check-shape``: top layers to M7, channels 10.02 um. ``make power-ratio`` on the final netlists with their SPEF: 0.93% (1.417 mW of standard-cell power idle against 153.1 mW busy; SRAM power 238.4 mW busy, an estimate from the placeholder fakeram views), 99.82% of the pins annotated.
 
 make signoff from an empty build folder
 ---------------------------------------
@@ -172,5 +172,3 @@ make signoff from an empty build folder
    8 passed, 3 failed
 
 The top's sign-off step was then run again alone in the same folder (``signoff run signoff/volcano_ppu.toml -j 6``); its result is below.
-
-``make power-ratio`` on the final netlists of the third routed top with their SPEF: 0.93% (1.417 mW of standard-cell power idle against 153.1 mW busy; SRAM power 238.4 mW busy, an estimate from the placeholder fakeram views), 99.82% of the pins annotated.
