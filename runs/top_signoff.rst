@@ -171,4 +171,15 @@ make signoff from an empty build folder
                          while the third top's full run shared the machine
    8 passed, 3 failed
 
-The top's sign-off step was then run again alone in the same folder (``signoff run signoff/volcano_ppu.toml -j 6``); its result is below.
+The top's sign-off step was then run again alone in the same folder (``signoff run signoff/volcano_ppu.toml -j 6``, 20:42 to 22:10, drc 4992 s on 853 windows):
+
+.. code-block:: text
+
+   PASS  size, structure, placement, design, crossings, grid, equiv (6 of 6), parasitics, corners, macros, bench,
+         coverage, exceptions, constrained, sdc, power, gatesim (22 of 22), routing, rtl (7 of 7), ir, lvs, mutants,
+         drc (3 of 3), record
+   OPEN  electrical   1 of 13 items passed    OPEN  slack   24 of 30    OPEN  clocks   5 of 10    OPEN  levels
+   SIGNOFF OPEN volcano_ppu (not signed off): 25 passed; open: slack, clocks, electrical, levels
+   figures: setup_slack_ns=-0.08638 hold_slack_ns=-0.034544 power_mw=437.17 cell_area_um2=7023.2
+
+This is the first single run of the second routed top's design to give a verdict. Its netlist holds the same instances and nets as the recorded second top, but its routing differs (the SPEF is not the same file), so its figures differ a little: setup -86.4 ps on 199 endpoints against -99.0 ps on 210, hold -34.5 ps on 12 endpoints against -35.5 ps on 13. The lane's rebuild, by contrast, gave the recorded lane's figures to the last digit.

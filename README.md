@@ -81,7 +81,7 @@ Closed:
 - Lane: clock tree (x4 LVT clock gates, SRAM clocks 30 to 55 ps early), global routing with no overflow, detailed routing, GDS, views for SS, TT and FF with the port-register latency, and a full `signoff run` (twice, the second after the checks' reset guard): 24 checks pass, including setup and hold in both modes at every corner, clocks, DRC, LVS, equivalence, the gate-level bench and IR drop (runs/lane_signoff.rst).
 - Top: eight scan chains, each from a register beside its `scan_in` pin through a share of the top's flops and its lane's four chains to a register beside its `scan_out` pin (all eight shift correctly on the final netlists); a `scan_en` buffer tree; the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps, lanes balanced to the spine registers within 8 ps, the four columns brought to one target, a free branch copied from the gated path, the root gate's enable register beside its stage, far sinks of the builder's clusters buffered); global routing with no overflow; detailed routing with no marker (47 min); GDS.
 - Top sign-off: the third routed top had one full `signoff run`, SIGNOFF OPEN: 25 checks pass, among them drc (853 sampled windows), equivalence, the RTL check, the gate-level bench (22 runs), LVS, IR drop (1.82%) and port skew; the first routed top had a full run too (runs/top_signoff.rst).
-- `make signoff` ran from an empty build folder at commit ae4a994 (the second routed top): both levels built from RTL (the lane's netlist and views byte for byte those recorded), the lane's sign-off OPEN as recorded, and every own check ran; its top sign-off step was killed by the kernel's out-of-memory killer while another sign-off run shared the machine, and was run again alone: E2E_TOP.
+- `make signoff` ran from an empty build folder at commit ae4a994 (the second routed top): both levels built from RTL (the lane's netlist and views byte for byte those recorded), the lane's sign-off OPEN as recorded, and every own check ran; its top sign-off step was killed by the kernel's out-of-memory killer while another sign-off run shared the machine, and was run again alone: SIGNOFF OPEN, 25 passed, open slack, clocks, electrical and levels (setup -86.4 ps at SS, hold -34.5 ps at FF; its routing differs from the recorded second top's, which read -99.0 and -35.5 ps).
 - Own checks, each with a failing-input target, run on the final netlists and databases: four-state simulation (passes), scan shift (lane 4 of 4, top 8 of 8), cell mix and layout shape, flat timing at SS, TT and FF in both modes, idle power ratio.
 - `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 4d94573, 20 minutes; the later commits change records, docs and the wording of one pending row).
 - RTL freeze at commit 993baea; the one change since (simulation-only checks wait for the first reset) leaves the lane's netlist unchanged.
