@@ -1,9 +1,9 @@
 #!/bin/bash
 # Sign-off of both levels from RTL: the lane's build, then the lane's signoff run beside the top's
 # build, then the top's signoff run beside the project's own checks. Every step runs, and the
-# summary lists each result. Thread counts are fixed, since the flow repeats exactly only at a
-# fixed count: the flow at NUM_CORES (8), the lane's run at 6 beside it, the top's run at 10
-# beside the own checks (one to two threads each).
+# summary lists each result. Thread counts are fixed, so that a rebuild can repeat the recorded
+# one: the flow at NUM_CORES (8), the lane's run at 6 beside it, the top's run at 10 beside the own
+# checks (one to two threads each).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -67,7 +67,7 @@ The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), 
 `build/` may be a link to a cache folder; a fresh checkout creates it as a plain folder. Every stage is redone when the content of its inputs changes, and each level reads `config.mk` up to placement, `backend.mk` for the clock tree and (the lane) `route.mk` for routing.
 
 - `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its floorplan and constraint checks, and `signoff run --early` on the placed lane. It ends with a line `N passed, N failed`. The top's flow needs the routed lane's views, so it is left out of CI.
-- `make signoff` (`scripts/signoff.sh`) builds the lane to GDS and its views, then runs the lane's `signoff run` beside the top's build, then the top's `signoff run` beside the project's own checks, and ends with `N passed, N failed`. The flow runs on eight threads (`NUM_CORES`, the count that the recorded builds used, since the router repeats exactly only at a fixed count), the lane's run on six and the top's on ten.
+- `make signoff` (`scripts/signoff.sh`) builds the lane to GDS and its views, then runs the lane's `signoff run` beside the top's build, then the top's `signoff run` beside the project's own checks, and ends with `N passed, N failed`. The flow runs on eight threads (`NUM_CORES`, the count that the recorded builds used; at that count the lane's rebuild from an empty folder gave the recorded netlist and views byte for byte, while the top's netlist came out the same and its routing slightly different), the lane's run on six and the top's on ten. Two sign-off runs of the top at once, with the own checks beside them, exceeded this machine's 47 GB once; run one top sign-off at a time.
 - `make lane-final`, `make lane-abstract`, `make top-final` build the levels; `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing` and `power-ratio` run the own checks, each with a `-fails` target that feeds it a bad input.
 
 Hand-off views: GDS, netlist, SPEF and SDC of each level in `build/<level>/results/asap7/<level>/base/6_final.*`, the lane's LEF and Liberty for SS, TT and FF in `build/ppu_lane/abstract/`, each written in a session of its own from an SDC without driving cells, with its port-register latency.
