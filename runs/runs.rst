@@ -259,3 +259,14 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      -
      - top_signoff.rst
+   * - third top with a 5 ps hold margin (15 in the build), trial from its placement
+     - top
+     - c0274b8 (HOLD_SLACK_MARGIN=5 on the command line)
+     - global route
+     - -18.3
+     -
+     - -11.9
+     - 0
+     -
+     - hold buffers 6.4% of 6,701 um2 (4,235), against 12.1% (8,475) with 15 ps
+     - top_clock_tree.rst
