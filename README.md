@@ -90,7 +90,7 @@ Open (each with its row in `signoff/pending` where sign-off judges it):
 
 - Top timing on the third routed top: `feat_in_data` into the fill bus's input registers misses setup at SS on 3 endpoints (-62.3 ps; each carries a 201 ps hold cell that repair after global routing added) and hold at FF on 4 others (-11.6 ps) and at TT on 1 (-4.6 ps); one point-bus stage misses hold at FF by 6.0 ps. The likely fixes are one-cell changes on the routed top (a smaller hold cell on the setup misses, a hold cell on the hold misses), for an ECO step that the top does not have yet.
 - Top electrical: 40 pins over the 320 ps slew limit at SS (worst 405 ps) and 1 at TT (322 ps), after repair at global-route parasitics with a 20% margin. One clock pin at 60.36 ps against the 60 ps clock-slew limit at TT.
-- Top hold-buffer area 12.1% against 10% (8,475 hold buffers); the 15 ps hold margin of the tree and global-route steps is the next thing to try.
+- Top hold-buffer area 12.1% against 10% (8,475 hold buffers); a 5 ps hold margin in place of 15 gave 6.4% at global route in a trial (runs/top_clock_tree.rst), not yet routed.
 - Lane misses on the pending list: the rtl check cannot pair 39 registers of `lane_sort`'s unpacked arrays (outputs all proved equal; the arrays will be declared packed), 4 M4 spacing markers between the macro rows (needs a wider row gap), and 24 to 40 pins over the 320 ps slew limit after routing. An ECO on the routed lane was tried four times and is not part of the build: the detailed router reworked the whole lane each time, and the repair sized its new buffers without parasitics (runs/eco_trials.rst). The top's 20% slew margin at global route has not been tried on the lane.
 - Clock insertion is over budget at every corner, 880 ps flat at SS against 595 ps, and lane skew is 141 ps against 100 ps (one lane alone spreads 118 ps): the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer.
 - Lane utilization ends at 49.1% against the planned 52%.
