@@ -55,7 +55,9 @@ module lane_sort (
   logic [7:0] closed_first;
   logic [7:0] closed_points;
   logic [3:0] closed_bins;
-  logic [TAG_BITS-1:0] closed_tags [BINS];
+  // Packed, so that synthesis names each register bit as the RTL does (closed_tags[k][b]); the
+  // unpacked form gave bit names that the sign-off RTL check could not pair with the RTL's.
+  logic [BINS-1:0][TAG_BITS-1:0] closed_tags;
   logic [7:0] closed_base [1:GROUPS-1];
 
   // SCATTER STATE
@@ -66,7 +68,7 @@ module lane_sort (
   logic next_sorted_half;
   logic [7:0] scatter_points;
   logic [3:0] scatter_bins;
-  logic [TAG_BITS-1:0] scatter_tags [BINS];
+  logic [BINS-1:0][TAG_BITS-1:0] scatter_tags;        // packed, as closed_tags
   logic [7:0] scatter_pointer [GROUPS];
   logic [7:0] scatter_end [1:GROUPS-1];
   logic [7:0] read_slot;
