@@ -35,18 +35,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The first syntheses gave about 53,000 cells and 6,800 um2 of standard cells beside 13,480 um2 of
-# macros, and placement with scan flops, taps and buffers 8,100 um2. Hold buffers (about five at
-# each of the 2,260 fakeram inputs), the tree and repair should add about 1,100 um2, so a final
-# utilization of 52% needs 43,600 um2 of core: 246.3 x 177.1 um, 1.4 to 1 with the die, its long
-# south edge on the spine. The core is inset by four rows so that the M5 straps stop short of the
-# pins on the die edge.
-export DIE_AREA = 0 0 248.508 179.28
-export CORE_AREA = 1.08 1.08 247.428 178.2
+# The routed lane of commit dbf830a holds 7,415 um2 of standard cells beside 13,853 um2 of macros
+# (runs/lane_signoff.rst). At the planned final utilization of 52% that needs 40,900 um2 of core:
+# 239.4 x 170.4 um, inside a die of 241.542 x 172.53 um (1.40 to 1, 41,673 um2, 4,473 sites by
+# 639 rows), its long south edge on the spine. The core is inset by four rows so that the M5
+# straps stop short of the pins on the die edge.
+export DIE_AREA = 0 0 241.542 172.53
+export CORE_AREA = 1.08 1.08 240.462 171.45
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
 export LANE_BANK_CHANNEL = 20
+# The two rows of tile banks stand apart by this much (M4 tracks), so that the read_data[0] pin at
+# the lower corner of an upper bank, on M4, keeps its spacing from the bank below and has room to
+# leave; abutted rows gave 4 M4 spacing markers at that corner on the routed lane of dbf830a.
+export LANE_BANK_ROW_GAP = 2.16
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl

@@ -22,13 +22,16 @@ proc slow_arrival {pin_name} {
 }
 
 # Mean arrival at the register clock pins, at the slow corner.
-set sum 0.0
-set count 0
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  set sum [expr {$sum + [dict get $corners slow] * 1e12}]
-  incr count
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set sum [expr {$sum + [dict get $corners slow] * 1e12}]
+    incr count
+  }
+  return [list [expr {$sum / $count}] $count]
 }
-set mean [expr {$sum / $count}]
+lassign [register_mean] mean count
 set target [expr {$mean - $SRAM_LEAD}]
 puts [format "clock tree: %d registers, mean arrival %.1f ps, SRAM target %.1f ps" $count $mean $target]
 
@@ -156,8 +159,15 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 
-foreach round {1 2 3} {
+# The chains load the tree nets they hang from, which moves the registers' mean too, so the
+# target is measured again in every round. A chain's delay per stage is taken from its last two
+# rounds once its length has changed, since it ran far from 16 ps with SLVT trees above it, and a
+# round changes a chain by four stages at most.
+set slopes {}
+foreach round {1 2 3 4 5 6} {
   estimate_parasitics -placement
+  lassign [register_mean] mean count
+  set target [expr {$mean - $SRAM_LEAD}]
   set worst 0.0
   set updated {}
   foreach chain $chains {
@@ -165,17 +175,49 @@ foreach round {1 2 3} {
     set arrival [slow_arrival $inst_name/clk]
     set error [expr {$arrival - $target}]
     set worst [expr {max($worst, abs($error))}]
-    puts [format "clock tree: round %d, %s clk arrival %.1f ps, %.1f ps before the registers' mean, %d buffers from %s" \
-      $round $inst_name $arrival [expr {$mean - $arrival}] $length [$net getName]]
-    set change [expr {round($error / $STAGE_DELAY)}]
-    if {$round < 3 && $change != 0 && $length > 1} {
-      set length [expr {max(1, $length - $change)}]
+    puts [format "clock tree: round %d, %s clk arrival %.1f ps, %.1f ps before the registers' mean of %.1f ps, %d buffers from %s" \
+      $round $inst_name $arrival [expr {$mean - $arrival}] $mean $length [$net getName]]
+    set slope $STAGE_DELAY
+    if {[dict exists $slopes $index]} {
+      lassign [dict get $slopes $index] last_length last_arrival
+      if {$last_length != $length} {
+        set slope [expr {min(60.0, max(8.0, ($arrival - $last_arrival) / double($length - $last_length)))}]
+      }
+    }
+    dict set slopes $index [list $length $arrival]
+    set change [expr {max(-4, min(4, round($error / $slope)))}]
+    set next [expr {max(1, $length - $change)}]
+    if {$round < 6 && $next != $length} {
+      set length $next
       build_chain $index [$block findInst $inst_name] $net $length $sx $sy
     }
     lappend updated [list $index $inst_name $net $length $sx $sy]
   }
+  puts [format "clock tree: round %d, worst SRAM %.1f ps off its target" $round $worst]
+  if {![info exists best_worst] || $worst < $best_worst} {
+    set best_worst $worst
+    set best_chains $chains
+  }
   set chains $updated
   if {$worst <= 10} break
+}
+
+# The rounds do not always settle: a chain's arrival has jumped by some 85 ps between rounds with
+# its own length unchanged. The lengths of the best round are built again and measured.
+if {$chains ne $best_chains} {
+  foreach chain $best_chains {
+    lassign $chain index inst_name net length sx sy
+    build_chain $index [$block findInst $inst_name] $net $length $sx $sy
+  }
+  set chains $best_chains
+  estimate_parasitics -placement
+  lassign [register_mean] mean count
+  foreach chain $chains {
+    lassign $chain index inst_name net length sx sy
+    set arrival [slow_arrival $inst_name/clk]
+    puts [format "clock tree: best round, %s clk arrival %.1f ps, %.1f ps before the registers' mean of %.1f ps, %d buffers" \
+      $inst_name $arrival [expr {$mean - $arrival}] $mean $length]
+  }
 }
 
 # Repair with the tree in place, then legalise what repair moved.

@@ -4,9 +4,12 @@
 set_wire_rc -clock -layer M5
 
 # The clock gates are mapped to the x1 RVT cell, whose delay at the slow corner sets the gated
-# branches' latency and so, after balancing, the whole tree's. They are swapped for the x4 LVT gate,
-# which has the same pins and function.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# branches' latency and so, after balancing, the whole tree's. They are swapped for the x4 gate of
+# LANE_CLOCK_GATE, which has the same pins and function.
+set gate_master [[ord::get_db] findMaster $::env(LANE_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+  error "no clock gate cell $::env(LANE_CLOCK_GATE)"
+}
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -14,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr swapped
   }
 }
-puts "clock tree: $swapped clock gates swapped to ICGx4_ASAP7_75t_L"
+puts "clock tree: $swapped clock gates swapped to $::env(LANE_CLOCK_GATE)"
 
 # The SRAM clock pins come off the clock before the tree is built. On one tree with the registers
 # the builder puts them on a macro branch of its own, clocked well apart from the flops; they are

@@ -5,6 +5,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set channel $::env(LANE_BANK_CHANNEL)
+set row_gap $::env(LANE_BANK_ROW_GAP)
 
 # Macro rows go on the M4 track pitch so that the left-edge pins of every bank sit on a track.
 set track 0.048
@@ -43,7 +44,8 @@ foreach bank $banks {
   set set [lindex $indices 1]
   set parity [lindex $indices 3]
 
-  # Parities 0 and 1 take the west and east columns of the north row, 2 and 3 the row below.
+  # Parities 0 and 1 take the west and east columns of the north row, 2 and 3 the row below, a
+  # gap of LANE_BANK_ROW_GAP lower.
   set column [expr {$parity % 2}]
   set row [expr {$parity / 2}]
   if {$column == 0} {
@@ -60,7 +62,7 @@ foreach bank $banks {
     set x [expr {$pair_left + $bank_width + $channel}]
     set orientation R0
   }
-  set y [down_to [expr {$core_top - ($row + 1) * $bank_height}] $track]
+  set y [down_to [expr {$core_top - ($row + 1) * $bank_height - $row * $row_gap}] $track]
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
 }
 
