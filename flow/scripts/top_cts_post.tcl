@@ -229,13 +229,14 @@ foreach round {1 2 3} {
 }
 
 # LANES
-# The column's register tree hangs from the tap through top_delay_c and its lanes through
+# The column's register tree hangs from the tap through top_delay_c and its two lane leaves through
 # lane_delay_c, whichever side is early getting the stages.
 for {set column 0} {$column < 4} {incr column} {
   set tap [$block findInst column_tap_$column]
   set tap_net [[$tap findITerm Y] getNet]
   set register_loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  set lanes [list [dict get $::lane_clock_pins $column] [dict get $::lane_clock_pins [expr {7 - $column}]]]
+  set lanes [list [dict get $::lane_leaves $column] [dict get $::lane_leaves [expr {7 - $column}]]]
+  set lane_pins [list [dict get $::lane_clock_pins $column] [dict get $::lane_clock_pins [expr {7 - $column}]]]
   foreach iterm $lanes {
     $iterm connect $tap_net
   }
@@ -253,7 +254,7 @@ for {set column 0} {$column < 4} {incr column} {
       }
     }
     set top [mean_of $registers]
-    set lane [expr {[mean_of [lmap iterm $lanes {slow_arrival [[$iterm getInst] getName]/clk}]] + $lane_latency}]
+    set lane [expr {[mean_of [lmap iterm $lane_pins {slow_arrival [[$iterm getInst] getName]/clk}]] + $lane_latency}]
     set error [expr {$lane - $top}]
     puts [format "clock tree: column %d, round %d, registers %.1f ps, lane port registers %.1f ps (pins + %.1f), %d lane and %d register stages" \
       $column $round $top $lane $lane_latency $lane_length $top_length]

@@ -1,13 +1,14 @@
 # CLOCK TREE, BEFORE THE BUILD
-# The tree is built from the floorplan: the trunk from the north pin to the root gate at the spine
-# centre, one node midway between each pair of lane columns, and one tap for each column on the
-# spine's centre line. The tree builder then makes a register tree below each column tap and below
-# each clock gate, and the lanes join their column's tap afterwards (top_cts_post.tcl).
+# The tree is built from the floorplan: the trunk from the north pin down the middle channel to the
+# root gate at the spine centre, one node midway between each pair of lane columns, one tap for
+# each column on the spine's centre line, and one leaf buffer for each lane beside its clk pin. The tree
+# builder then makes a register tree below each column tap and below each clock gate, and the
+# lanes' leaves join their column's tap afterwards (top_cts_post.tcl).
 set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set node_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set node_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
 
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
@@ -27,9 +28,9 @@ proc add_node {master name x y input_net} {
 }
 
 # CLOCK GATES
-# The x1 RVT gates from synthesis are swapped for the x4 LVT gate, which has the same pins and
-# function, to keep the gated branches short.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# The x1 RVT gates from synthesis are swapped for the x4 gate of TOP_CLOCK_GATE, which has the same
+# pins and function, to keep the gated branches short.
+set gate_master [[ord::get_db] findMaster $::env(TOP_CLOCK_GATE)]
 set swapped 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -37,7 +38,7 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-puts "clock tree: $swapped clock gates swapped to ICGx4_ASAP7_75t_L"
+puts "clock tree: $swapped clock gates swapped to $::env(TOP_CLOCK_GATE)"
 
 # ROOT GATE
 set root_gate [$block findInst u_clock.u_root_gate.u_icg]
@@ -52,7 +53,7 @@ set gated [[$root_gate findITerm GCLK] getNet]
 
 # TRUNK
 # The SDC drives clk with a BUFx2, which gave 200 ps of slew into the trunk. A large buffer stands
-# at the pin and drives the trunk instead.
+# in the rows at the top of the middle channel, beside the pin, and drives the trunk.
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set box [$clock_port getBBox]
@@ -101,6 +102,24 @@ foreach inst [$block getInsts] {
   $iterm disconnect
   dict set ::lane_clock_pins $number $iterm
 }
+
+# LANE LEAVES
+# Each lane's clk pin has a leaf buffer of its own in the spine beside the pin, symmetric about the
+# spine's centre line, so that no lane shares a net with another lane or with a register tree. The
+# leaves' inputs join the column taps after the build.
+set ::lane_leaves {}
+dict for {number iterm} $::lane_clock_pins {
+  lassign [iterm_centre $iterm] x y
+  set inward [expr {$y > $centre_y ? -3 * $dbu : 3 * $dbu}]
+  set leaf [odb::dbInst_create $block $node_master lane_leaf_$number]
+  $leaf setLocation [expr {int($x)}] [expr {int($y + $inward)}]
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block lane_leaf_${number}_clk]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  dict set ::lane_leaves $number [$leaf findITerm A]
+}
 if {[dict size $::lane_clock_pins] != 8} {
   error "expected 8 lanes, found [dict size $::lane_clock_pins]"
 }
@@ -114,9 +133,12 @@ for {set column 0} {$column < 4} {incr column} {
 # COLUMN TREE
 set left_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
 set right_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
+# The root node drives two branches of some 250 um each, so each has a repeater midway.
 set root_net [add_node $node_master column_tree_root $centre_x $centre_y $gated]
-set west_net [add_node $node_master column_tree_west $left_x $centre_y $root_net]
-set east_net [add_node $node_master column_tree_east $right_x $centre_y $root_net]
+set west_net [add_node $node_master column_tree_west_repeater [expr {($left_x + $centre_x) / 2}] $centre_y $root_net]
+set west_net [add_node $node_master column_tree_west $left_x $centre_y $west_net]
+set east_net [add_node $node_master column_tree_east_repeater [expr {($right_x + $centre_x) / 2}] $centre_y $root_net]
+set east_net [add_node $node_master column_tree_east $right_x $centre_y $east_net]
 set ::column_nets {}
 for {set column 0} {$column < 4} {incr column} {
   set parent [expr {$column < 2 ? $west_net : $east_net}]

@@ -42,3 +42,21 @@ foreach lane $lanes {
   place_macro -macro_name [$lane getName] -location [list $x $y] -orientation $orientation
   $lane setPlacementStatus FIRM
 }
+
+# CHANNELS
+# The channels between the lanes keep their rows, but only the top end of the middle one takes
+# cells: the first buffer of the clock trunk, beside the pin above it. Everything else stays in the
+# spine, as before.
+set window [expr {$::env(TOP_CLOCK_WINDOW) * $dbu}]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+for {set column 0} {$column < 3} {incr column} {
+  set west [expr {round(($left + ($column + 1) * $width + $column * $channel) * $dbu)}]
+  set east [expr {round(($left + ($column + 1) * ($width + $channel)) * $dbu)}]
+  foreach {bottom top} [list [$core yMin] [expr {round($lower * $dbu + $height * $dbu)}] \
+    [expr {round($upper * $dbu)}] [$core yMax]] {
+    if {$west < $middle_x && $east > $middle_x && $top == [$core yMax]} {
+      set top [expr {$top - $window}]
+    }
+    odb::dbBlockage_create $block $west $bottom $east $top
+  }
+}

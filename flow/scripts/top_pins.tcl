@@ -19,6 +19,7 @@ edge_pins::place [edge_pins::ports {
 }] east M6 [list [expr {$middle - 120}] [expr {$middle + 120}]]
 
 # CLOCK
+# Over the middle channel, whose top end has rows for the trunk's first buffer (top_lanes.tcl).
 edge_pins::place clk north M7
 
 edge_pins::check_all_placed

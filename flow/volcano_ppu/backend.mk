@@ -11,9 +11,15 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
-# Hold between the spine and the lanes is judged flat, where it reads a few ps worse.
-export HOLD_SLACK_MARGIN = 15
+# The tree's own cells are SLVT, to shorten the insertion delay; the delay chains that balance it
+# stay LVT.
+export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export TOP_CLOCK_GATE = ICGx4_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL
+# Hold is repaired to 5 ps. Path by path, the third routed top read hold at most 1.2 ps worse in
+# flat timing than alone, and spent 12.1% of its area on hold buffers at a 15 ps margin.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 10
 
 # GDS

@@ -30,19 +30,22 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/ppu_lane_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/ppu_lane_typical.lib
 
 # FLOORPLAN
-# Four columns of 248.5 um lanes with 10 um channels between them, two rows of 179.3 um about a
-# 40 um spine: 1024.0 x 398.6 um. The core leaves 1.08 um around that, since the floorplan snaps
+# Four columns of 241.5 um lanes with 10 um channels between them, two rows of 172.5 um about a
+# 40 um spine: 996.2 x 385.1 um. The core leaves 1.08 um around that, since the floorplan snaps
 # its edges inwards and place_macro snaps the lanes to tracks, and the die a margin of 4.32 um
-# (16 rows) for the pins.
+# (16 rows) for the pins: 1006.968 x 395.86 um, 398,619 um2.
 export TOP_LANE_CHANNEL = 10
 export TOP_SPINE = 40
-export DIE_AREA = 0 0 1034.832 409.36
-export CORE_AREA = 4.32 4.32 1030.512 405.04
+export DIE_AREA = 0 0 1006.968 395.86
+export CORE_AREA = 4.32 4.32 1002.648 391.54
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_lanes.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAPCELL_ROW_MIN_WIDTH = 6
+# Rows at the top end of the middle channel, for the clock trunk's first buffer (um).
+export TOP_CLOCK_WINDOW = 16
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
