@@ -9,7 +9,7 @@ PHYSICAL_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: check-cells check-shape check-physical-fails
 .PHONY: physical-fails-hold physical-fails-slvt physical-fails-utilization physical-fails-aspect
-.PHONY: physical-fails-channel physical-fails-layers
+.PHONY: physical-fails-channel physical-fails-layers physical-fails-clock
 
 physical_need = @for database in $(PHYSICAL_LANE_ODB) $(PHYSICAL_TOP_ODB); do \
   test -f $$database || { echo "$$database is missing: run the flow that far or set" \
@@ -80,6 +80,10 @@ physical-fails-layers:
 	@$(call physical_demo,shape,wire,lane,lane_signal_layer_max,.* reach above M5,CHECK_SPOIL_LAYER=M6)
 	@$(call physical_demo,shape,wire,top,top_signal_layer_max,.* reach above M7,CHECK_SPOIL_LAYER=M8)
 
+physical-fails-clock:
+	$(physical_need)
+	@$(call physical_demo,shape,faraway,top,top_clock_buffer_um,.* from the clk pin, beyond 10 um)
+
 check-physical-fails: physical-fails-hold physical-fails-slvt physical-fails-utilization \
-  physical-fails-aspect physical-fails-channel physical-fails-layers
+  physical-fails-aspect physical-fails-channel physical-fails-layers physical-fails-clock
 	@echo "physical checks: every check failed on its bad input"

@@ -3,6 +3,9 @@ set ASPECT_RANGE {1.3 1.5}
 set CHANNEL_LIMIT 12.0
 set LANE_TOP_LAYER M5
 set TOP_TOP_LAYER M7
+set CLOCK_PIN_REACH 10.0
+set TREE_LAYERS {M6 M7}
+set TREE_LAYER_SHARE 80.0
 set failures 0
 
 proc open_block {variable} {
@@ -122,6 +125,41 @@ proc signal_layers {block} {
   return [list $routed $unrouted $levels]
 }
 
+# Wire length of one net by routing layer, in um. A via moves the path to its other layer.
+proc layer_lengths {block net} {
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+      $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$last ne "" && $layer ne ""} {
+        set length [um $block [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]]
+        if {![dict exists $lengths $layer]} {
+          dict set lengths $layer 0.0
+        }
+        dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+      }
+      set last [lrange $point 0 1]
+    } elseif {$code in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set via [expr {$code == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set top_layer [[$via getTopLayer] getName]
+      set layer [expr {$layer eq $top_layer ? [[$via getBottomLayer] getName] : $top_layer}]
+    }
+  }
+  return $lengths
+}
+
 proc check_layers {level block limit_name} {
   set tech [$block getTech]
   set limit [[$tech findLayer $limit_name] getRoutingLevel]
@@ -159,6 +197,7 @@ proc check_layers {level block limit_name} {
 #   channel  u_lane1 is moved 6 um east
 #   lost     u_lane7 is removed
 #   wire     a 2 um segment on CHECK_SPOIL_LAYER joins the first routed signal net
+#   faraway  the buffer on the clk port is moved 100 um south
 if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) ne ""} {
   set block [open_block CHECK_SPOIL_ODB]
   set db [$block getDataBase]
@@ -227,8 +266,18 @@ if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) ne ""} {
       $encoder end
       puts "spoiled: net [$target getName] has a segment on [$layer getName]"
     }
+    faraway {
+      set port [$block findBTerm clk]
+      if {$port eq "NULL" || [$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0} {
+        error "no clk port with a load in the database"
+      }
+      set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+      lassign [$buffer getLocation] x y
+      $buffer setLocation $x [expr {$y - 100 * $dbu}]
+      puts "spoiled: [$buffer getName] moved 100 um south"
+    }
     default {
-      error "CHECK_SPOIL $::env(CHECK_SPOIL) is not one of crowd, wide, channel, lost and wire"
+      error "CHECK_SPOIL $::env(CHECK_SPOIL) is not one of crowd, wide, channel, lost, wire and faraway"
     }
   }
   odb::write_db $db $::env(CHECK_SPOIL_OUT)
@@ -316,6 +365,61 @@ if {[llength $channels] == 0} {
 }
 
 check_layers top $top $TOP_TOP_LAYER
+
+# TOP CLOCK
+# The clk port drives one buffer, which must stand beside the pin.
+set port [$top findBTerm clk]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  fail top_clock_buffer_um "the top has no clk port with a net"
+} else {
+  set pin [$port getBBox]
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1} {
+    fail top_clock_buffer_um "the clk port drives [llength $loads] pins, not one buffer"
+  } else {
+    set buffer [[lindex $loads 0] getInst]
+    set box [$buffer getBBox]
+    set distance [um $top [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2) + \
+      abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]]
+    judge top_clock_buffer_um [format %.1f $distance] [format %g $CLOCK_PIN_REACH] \
+      [expr {$distance <= $CLOCK_PIN_REACH}] \
+      [format "%s stands %.1f um from the clk pin, beyond %g um" [$buffer getName] $distance $CLOCK_PIN_REACH]
+  }
+}
+
+# The trunk and the H-tree's nets, from the pin's buffer to the lanes' leaves, run on M6 and M7
+# apart from the short climbs to their pins.
+set tree_nets [lmap net [$top getNets] {
+  expr {[regexp {^(clock_trunk|column_tree_.*_clk|lane_leaf_[0-7]_clk)$} [$net getName]] ? $net : [continue]}
+}]
+set upper 0.0
+set total 0.0
+set low_nets {}
+foreach net $tree_nets {
+  set net_upper 0.0
+  set net_total 0.0
+  dict for {layer length} [layer_lengths $top $net] {
+    set net_total [expr {$net_total + $length}]
+    if {$layer in $TREE_LAYERS} {
+      set net_upper [expr {$net_upper + $length}]
+    }
+  }
+  set upper [expr {$upper + $net_upper}]
+  set total [expr {$total + $net_total}]
+  if {$net_total > 0 && 100.0 * $net_upper / $net_total < $TREE_LAYER_SHARE} {
+    lappend low_nets [format "%s %.0f%%" [$net getName] [expr {100.0 * $net_upper / $net_total}]]
+  }
+}
+if {[llength $tree_nets] < 10} {
+  fail top_clock_tree_layer_pct "[llength $tree_nets] trunk and H-tree nets found, the tree script makes 18"
+} elseif {$total == 0} {
+  fail top_clock_tree_layer_pct "not run, the trunk and H-tree nets have no wires"
+} else {
+  puts [format "top: %d trunk and H-tree nets, %.0f um of wire, %.0f um on %s" [llength $tree_nets] \
+    $total $upper [join $TREE_LAYERS " and "]]
+  judge top_clock_tree_layer_pct [format %.1f [expr {100.0 * $upper / $total}]] "at least $TREE_LAYER_SHARE in every net" \
+    [expr {[llength $low_nets] == 0}] "[llength $low_nets] nets below: [join [lrange $low_nets 0 4] {, }]"
+}
 
 # VERDICT
 if {$failures} {
