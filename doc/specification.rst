@@ -208,12 +208,17 @@ Reset length
 Lane port budgets
    Every lane port is registered at the lane's edge, flop to flop across a channel in one cycle. We give 60% of the period outside the lane and 40% inside: an input arrives 566 ps after the clock at its port register's mean arrival, and an output must leave within 377 ps. In ``shift`` the budget is 40% of 10 ns at each side.
 
+Hold margins
+   Hold is repaired with a margin on top of the 8 ps hold uncertainty and the 5% derates, which every check already applies. The margin covers what flat timing, with the other level's real clock and parasitics, reads worse than the level alone. Path by path on the routed lane of dbf830a and the third routed top (flat timing of commit 076a031 against each level's sign-off run), the lane's worst hold paths read at most 0.1 ps worse flat at FF (better at TT and SS), and the top's at most 1.2 ps worse (the point-bus stage ``data_stage[2][46]``, -6.0 ps alone and -7.2 ps flat). Both levels repair hold to 5 ps. With 15 ps at the top, 12.1% of the top's cell area went to hold buffers, and at 5 ps the same top took half as many at global route. The lane repairs to 5 ps as well. Its earlier margin of 15 ps was set before any flat run existed.
+
 Clocking
 --------
 
 There is one clock, ``clk``, in two modes: ``func`` at 943 ps and ``shift`` (scan shift) at 10 ns. There are no other clocks and no asynchronous inputs. ``rst_n`` is active low and synchronous. Flops have no asynchronous reset, because no ASAP7 scan flop has one.
 
-The clock pin at the centre of the north edge feeds a short trunk on M7 to the root at the centre of the spine. The root clock gate follows. A scripted H-tree on M6 and M7 reaches one tap for each lane, the lane's ``clk`` pin at the centre of its spine edge. The script reads lane and pin positions from the database.
+The clock pin at the centre of the north edge stands over the middle channel between the lane columns. The channel's top 16 um has rows, which hold the trunk's first buffer (BUFx24) within a few microns of the pin; every other channel row is blocked, so the lanes' channels hold no logic. The buffer drives a trunk of about 190 um down the channel to the root clock gate at the centre of the spine. A scripted H-tree follows the gate: a root node, one repeater on each of the two 250 um branches, a node midway between each pair of lane columns, one tap for each column on the spine's centre line, and one leaf buffer for each lane in the spine beside the lane's ``clk`` pin, the upper and lower lane of a column symmetric about the centre line. No lane shares its clock net with another lane or with a register tree. The tree's cells are SLVT and its nets are routed on M4 to M7. The script reads lane and pin positions from the database. Below each column tap the tree builder makes the top's register tree, and below each top clock gate its gated branch.
+
+Inside the lane the tree builder makes the tree from the ``clk`` pin with SLVT buffers and x4 SLVT clock gates. The SRAM clock pins hang on the tree through short buffer chains of their own.
 
 .. list-table:: Insertion delay budget at the slow corner
    :header-rows: 1
@@ -221,15 +226,15 @@ The clock pin at the centre of the north edge feeds a short trunk on M7 to the r
    * - part
      - budget
      - basis
-   * - trunk, its driver and the root gate
+   * - pin, trunk buffer, trunk and the root gate
      - 130 ps
-     - 185 um of M7
-   * - H-tree
+     - about 190 um of trunk, driven by a BUFx24 beside the pin
+   * - H-tree to the lane pins
      - 185 ps
-     - about 370 um from root to tap, at about 45 ps for each 100 um of repeated M7 with LVT buffers
-   * - lane tree
+     - about 375 um from the root to a leaf, repeated every 125 um or less, SLVT cells
+   * - lane tree, pin to the registers' mean
      - 240 ps
-     - built with the M5 clock RC and LVT buffers
+     - SLVT buffers and gates, M5 clock RC; spread at most 60 ps
    * - margin
      - 40 ps
      - against the limit of 595 ps
@@ -258,11 +263,11 @@ The lane has four scan chains and the top eight, each top chain passing through 
 Floorplan
 ---------
 
-- Lane: 248.5 x 179.3 um (1.39 to 1), the long edge on the spine, sized for 52% final utilization (standard cells plus macros over the core). The plan's 222 x 158 um assumed 26,000 cells; the first syntheses gave about 47,000, with 6,800 um2 of standard cells beside 13,480 um2 of macros, and the die was sized again from them. Routing on M1 to M5, with the lane's grid ending in M5 straps.
-- Lane macros: the tile banks stand in two rows of four at the edge away from the spine, facing each other in pairs across two channels of about 20 um. The left bank of each pair is mirrored so that its pins face the channel. The two banks of one parity (set 0 and set 1) form a pair, so the set select and the capture register sit between them. The point memories stand near the sort logic in the spine half. The logic fills the band along the spine.
+- Lane: 241.542 x 172.53 um (1.40 to 1, 41,673 um2), the long edge on the spine, sized for 52% final utilization (standard cells plus macros over the core). The routed lane of commit dbf830a held 7,415 um2 of standard cells beside 13,853 um2 of macros; at 52% they need 40,900 um2 of core, which with the core inset of 1.08 um gives this die. The plan's 222 x 158 um assumed 26,000 cells, and the first syntheses gave about 47,000. Routing on M1 to M5, with the lane's grid ending in M5 straps.
+- Lane macros: the tile banks stand in two rows of four at the edge away from the spine, facing each other in pairs across two channels of about 20 um. The two rows stand 2.16 um apart, so that the read data pins at the lower corner of an upper bank keep their M4 spacing from the bank below (abutted rows left 4 M4 spacing markers there). The left bank of each pair is mirrored so that its pins face the channel. The two banks of one parity (set 0 and set 1) form a pair, so the set select and the capture register sit between them. The point memories stand near the sort logic in the spine half. The logic fills the band along the spine.
 - Lane pins: every spine port on the spine edge, the chain input on the west edge and the chain output on the east edge.
-- Top: the lanes stand in two rows of four about a horizontal spine of about 40 um. The upper row is placed as drawn (R0) and the lower row mirrored about the x axis (MX), so that both rows face the spine with the same pin order. Channels between lanes are 10 um (12 um at most). The die is 1034.8 x 409.4 um (the plan's 930 x 370 um grew with the lane), routed up to M7, with M8 and M9 for power.
-- Top pins: point input and scan at the west end, feature input, tile request and result at the east end, the clock at the centre of the north edge.
+- Top: the lanes stand in two rows of four about a horizontal spine of about 40 um. The upper row is placed as drawn (R0) and the lower row mirrored about the x axis (MX), so that both rows face the spine with the same pin order. Channels between lanes are 10 um (12 um at most). The die is 1006.968 x 395.86 um (398,619 um2): four lane widths and three channels across, two lane heights and the spine up, 1.08 um of core margin and 4.32 um of die margin for the pins. The plan's 930 x 370 um grew with the lane. Routed up to M7, with M8 and M9 for power.
+- Top pins: point input and scan at the west end, feature input, tile request and result at the east end, the clock at the centre of the north edge over the middle channel.
 
 Power
 -----
@@ -272,8 +277,9 @@ The top grid uses M6 to M9, with the main straps on M8 and M9. The lane's grid e
 RTL freeze
 ----------
 
-The RTL is frozen at commit 993baea, the RTL from which both levels were routed and signed off for the first time. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and names it in its commit. The first such change is known: the sign-off rtl check cannot pair the registers of the unpacked arrays ``closed_tags`` and ``scatter_tags`` of ``lane_sort``, which the next lane build declares packed.
+The RTL is frozen at commit 993baea, the RTL from which both levels were routed and signed off for the first time. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and names it in its commit. 
 
 Changes since the freeze:
 
 - The simulation-only checks of ``lane_result``, ``lane_sort`` and ``lane_prefetch`` wait until the lane's reset has been low once. Reason: the top's gate-level simulation in the sign-off run, which starts from random register states, failed every test on the ``lane_result`` check at its first clock edge, before any reset had reached the lane. The checks stand outside synthesis (``ifndef SYNTHESIS``), and the synthesised lane netlist is byte-for-byte the one before the change.
+- ``closed_tags`` and ``scatter_tags`` of ``lane_sort`` are declared packed. Reason: the sign-off rtl check of the routed lane of commit dbf830a could not pair 39 of the lane's 6,885 registers, because synthesis named the bits of the unpacked arrays differently from the RTL (``closed_tags[0..1][0..51]``). The function is unchanged.
