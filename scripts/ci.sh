@@ -1,6 +1,7 @@
 #!/bin/bash
 # Checks run on every landing: function at both levels, the lane through placement, early sign-off.
-# The top is synthesised from the routed lane's views, so its flow is left to make signoff.
+# The top's flow needs the routed lane's views, so it is left to make signoff. For its early run the
+# top is synthesised against views of the placed lane (mk/ci.mk).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,7 +39,28 @@ for name in lane_function top_function; do
 done
 
 # EARLY SIGN-OFF
-step lane_early signoff run signoff/ppu_lane.toml --early build/ppu_lane/results/asap7/ppu_lane/base/3_place.odb -j 4 --out "$out/early_lane"
+# The lane's run goes beside the top's synthesis and run. The top's views of the lane come from the
+# placed lane, and without them the early run takes the lane for a black box and judges less, so
+# neither step is tried after the one before it failed.
+has_passed() { [[ " ${passed[*]} " == *" $1 "* ]]; }
+
+step lane_early signoff run signoff/ppu_lane.toml --early build/ppu_lane/results/asap7/ppu_lane/base/3_place.odb -j 4 --out "$out/early_lane" &
+lane_early=$!
+if has_passed flow; then
+  step top_synth make --no-print-directory ci-top-synth NUM_CORES=4 CI_TOP_BUILD="$out/volcano_ppu"
+else
+  failed+=(top_synth)
+  echo "FAIL top_synth (the lane was not placed)"
+fi
+if has_passed top_synth; then
+  step top_early signoff run signoff/volcano_ppu.toml --early "$out/volcano_ppu/results/asap7/volcano_ppu/base/1_2_yosys.v" \
+    -D lane_views="$out/volcano_ppu/lane_views" -j 4 --out "$out/early_top"
+else
+  failed+=(top_early)
+  echo "FAIL top_early (no netlist of the top)"
+fi
+wait $lane_early
+if grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "$out/lane_early.log"; then passed+=(lane_early); else failed+=(lane_early); fi
 
 for name in "${passed[@]}"; do echo "passed: $name"; done
 for name in "${failed[@]}"; do echo "failed: $name"; done

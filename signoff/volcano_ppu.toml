@@ -2,6 +2,10 @@ include = "signoff/volcano_ppu.limits.toml"
 design = "design.json"
 patience = 4
 
+# CI names views of the placed lane here with -D lane_views=..., since it does not route the lane.
+[vars]
+lane_views = "build/ppu_lane/abstract"
+
 [files]
 synth = "build/volcano_ppu/results/asap7/volcano_ppu/base/1_2_yosys.v"
 odb = "build/volcano_ppu/results/asap7/volcano_ppu/base/6_final.odb"
@@ -9,9 +13,9 @@ gds = "build/volcano_ppu/results/asap7/volcano_ppu/base/6_final.gds"
 
 [[macro]]
 name = "ppu_lane"
-lef = "build/ppu_lane/abstract/ppu_lane.lef"
+lef = "$lane_views/ppu_lane.lef"
 gds = "build/ppu_lane/results/asap7/ppu_lane/base/6_final.gds"
-lib = { slow = "build/ppu_lane/abstract/ppu_lane_slow.lib", typical = "build/ppu_lane/abstract/ppu_lane_typical.lib", fast = "build/ppu_lane/abstract/ppu_lane_fast.lib" }
+lib = { slow = "$lane_views/ppu_lane_slow.lib", typical = "$lane_views/ppu_lane_typical.lib", fast = "$lane_views/ppu_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

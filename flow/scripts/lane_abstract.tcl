@@ -1,16 +1,27 @@
-# Writes the lane's views for the top from the routed lane, one corner a session: with several
-# corners loaded, every view took the slow corner's clock-to-output. The SDC has no driving cells,
-# which write_timing_model would otherwise count into every arc.
+# Writes the lane's views for the top from the routed lane, or from the stage that ABSTRACT_SOURCE
+# names, one corner a session: with several corners loaded, every view took the slow corner's
+# clock-to-output. The SDC has no driving cells, which write_timing_model would otherwise count
+# into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
+set stage [expr {[env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+set routed [expr {$stage eq "6_final"}]
+set ::clock_tree_built $routed
 read_sdc $::env(ABSTRACT_SDC)
-set_propagated_clock [all_clocks]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# A placed lane has no clock tree and no wires, so its views keep ideal clocks and placement
+# parasitics. They serve CI's early run of the top only.
 set corner $::env(CORNERS)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$routed} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $::env(LANE_VIEWS)
 write_timing_model -scene $corner -library_name ppu_lane_$corner -cell_name ppu_lane \
@@ -21,7 +32,10 @@ if {$corner eq "slow"} {
 
 # PORT REGISTER LATENCY
 # The top balances its spine registers to the mean clock arrival at the lane's port registers,
-# counted from the lane's clk pin.
+# counted from the lane's clk pin. Without a clock tree there is none to count.
+if {!$routed} {
+  exit
+}
 set port_registers {}
 foreach cell [concat \
   [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
