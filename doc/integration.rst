@@ -1,0 +1,255 @@
+Volcano-PPU integration notes
+=============================
+
+``volcano_ppu`` is placed in the chip as one hard block. It contains the top logic in a horizontal spine and eight instances of the hardened lane ``ppu_lane``, which stay inside the block and are never placed by the chip. These notes give what the chip needs to place the block, clock and supply it, and connect its feature source and result consumer. The function and the port protocols are in the specification (Volcano-PPU specification) and the interface document (Volcano-PPU interface). Every measured figure below names the run that made it. The present figures come from the third routed top (commit 076a031) with the routed lane of commit dbf830a, and they will be replaced by those of the build with the outline given here.
+
+Outline
+-------
+
+The block is a rectangle. The lanes stand in two rows of four about a 40 um spine, the upper row as drawn (R0) and the lower row mirrored about the x axis (MX), so that both rows face the spine with the same pin order. Column c holds ``u_laneC`` in the upper row and ``u_lane(7-c)`` in the lower row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or position (um)
+   * - die
+     - 1006.968 x 395.86 (398,619 um2), origin at its lower left corner
+   * - core
+     - (4.32, 4.32) to (1002.648, 391.54), inset 4.32 um (16 rows) for the pins
+   * - lane
+     - 241.542 x 172.53, core inset 1.08 um, its two rows of tile banks 2.16 um apart
+   * - lane columns, lower left x
+     - 5.4, 256.942, 508.484, 760.026
+   * - lower row, upper row, lower left y
+     - 5.4, 217.93
+   * - spine
+     - 40, from y = 177.93 to 217.93, centre line at y = 197.93
+   * - channels between lanes
+     - 10 (12 at most)
+
+The lane positions are those of the floorplan script before the lanes are snapped to tracks, which moves them by a few tens of nm (the third routed top measured 10.02 um channels). The third routed top had a die of 1034.832 x 409.36 um with lanes of 248.508 x 179.28 um and abutted rows of tile banks.
+
+The block's signals are routed on M2 to M7 (the lanes up to M5, the spine, the clock tree and the east pins up to M7) and its supply grid takes M8 and M9, so the chip should route no signal across it. The fakeram macros have no layout in the block's GDS (their cells are empty), so the chip must merge the layout of its memories into the 80 instances of ``fakeram7_64x256`` and ``fakeram_256x64``. The block is handed over as GDS, netlist, SPEF and the SDC of each mode, with its LEF and its Liberty at SS, TT and FF from the hand-off views step (``make views``). No recorded top has been through that step yet.
+
+Pins
+----
+
+Every signal pin stands on the die edge, 0.5 um long. The point input, reset and scan pins are on M4 at the west end, within 18 um of the spine's centre line. The feature input, tile request and result pins are on M6 at the east end, within 120 um of the centre line, since they are too many for the spine's width on M4. Buses run in bit order from south to north.
+
+The clock pin stands on M7 at the centre of the north edge, over the middle channel between the lane columns. The top 16 um of that channel keeps its rows for the trunk's first buffer, and every other channel row is blocked.
+
+The table below is generated from the DEF of the third routed top (commit 076a031), whose die was larger, so its coordinates will change with the new outline. The order of the pins and their layers stay as they are.
+
+.. include:: pin_map.rst
+
+Clock
+-----
+
+The block has one clock, ``clk``, at 943 ps in functional operation (``func``) and 10 ns in scan shift (``shift``), with no other clock and no asynchronous input. The constraints drive ``clk`` through a ``BUFx2_ASAP7_75t_R`` and set no source latency. Inside, the pin feeds a trunk down the middle channel to the root clock gate at the spine centre, then an H-tree to four column taps and a leaf buffer beside each lane's ``clk`` pin (specification, Clocking). The block stops its own clock behind the root gate when it is idle (specification, Idle power). The wake-up registers stay on the running clock, so ``clk`` must run whenever the block is to see a new point.
+
+The insertion delay is the latest register arrival from the ``clk`` pin, with the driving cell and the 5% late derate. The lane skew is the spread of arrivals over the registers of all eight lanes. The mean is taken over every register, midway between early and late, and is the reference of the port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ps)
+     - lane skew (ps)
+     - mean register arrival (ps)
+     - clock-pin slew, worst (ps)
+     - run
+   * - limit
+     - 595
+     - 100
+     -
+     - 60 at TT
+     - specification, Clocking; sign-off clocks check
+   * - SS
+     - 880.0
+     - 140.9
+     - 749.9
+     - 65.5
+     - flat timing, third routed top (076a031)
+   * - TT
+     - 705.3
+     - 137.8
+     - 580.9
+     - 60.4
+     - flat timing, third routed top (076a031)
+   * - FF
+     - 610.6
+     - 135.4
+     - 489.0
+     - 58.6
+     - flat timing, third routed top (076a031)
+
+Note that the insertion is over its limit at every corner and the lane skew too. In the block's own sign-off, which times the lanes by their views, the registers of the top's own logic arrive at 742.2, 570.9 and 478.0 ps on average (SS, TT, FF) and every register on a port path lies within 47 ps of that mean (clocks check, third routed top). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it.
+
+Port budgets
+------------
+
+Every port is registered inside the block. The budgets are the delays outside the block, given to ``set_input_delay`` and ``set_output_delay`` with the minimum at 0. They count from the clock arrival at the register nearest the block's mean register arrival at every corner, as the sign-off helper that the constraints source reckons it, and not from the edge at the ``clk`` pin. An input may change up to its budget after the block's mean arrival, and an output is valid no later than the period less its budget after it (523 ps for a budget of 420 ps). The block's side of each path also carries the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - in, max (ps)
+     - out, max (ps)
+   * - reset, point input, scan
+     - ``rst_n``, ``pt_in_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 380
+     - 420
+   * - feature input
+     - ``feat_in_valid``, ``feat_in_data``
+     - 470
+     -
+   * - tile request
+     - ``treq_*``
+     - 420
+     - 420
+   * - result
+     - ``res_out_*``
+     - 420
+     - 420
+   * - every port in ``shift``
+     -
+     - 4,000 (40% of 10 ns)
+     - 4,000
+
+The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output. A stronger load on an output, or a slower driver on an input, comes out of the chip's side of the budget.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous, with no asynchronous reset anywhere in the block. It must be held low for at least 16 cycles with ``clk`` running, because the reset travels a pipeline of 10 stages and 16 cycles leave every stage at least 6 cycles of asserted reset (specification, Reset length). The block forces its root clock gate on during reset. ``pt_in_ready`` is low from 2 cycles after ``rst_n`` falls, and ``treq_valid`` and ``res_out_valid`` from 10 cycles after it. ``pt_in_ready`` rises within 16 cycles after ``rst_n`` rises. At power-up the gate's enable holds no value until the free clock has sampled ``rst_n`` twice, so the chip must apply a reset before it uses the block.
+
+Scan
+----
+
+The block has eight chains. Chain k runs from ``scan_in[k]`` through a share of the top's own flops and the four chains of ``u_laneK`` to ``scan_out[k]``. The head and the tail stand beside their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops (top, lane, tail)
+     - ``scan_out`` against ``scan_in``
+     - run
+   * - 0 to 3
+     - 8,043 (1,321, 6,721, 1)
+     - inverted
+     - scan shift, third routed top (076a031)
+   * - 4 to 7
+     - 8,042 (1,320, 6,721, 1)
+     - true
+     - scan shift, third routed top (076a031)
+
+``scan_en`` must be held at 0 in functional operation, where the constraints hold it by case analysis. In ``shift`` it is timed as an ordinary input with the shift budget and reaches its loads through a buffer tree. Its paths are timed only against the 10 ns shift clock, so a test program should leave at least 10 ns between a change of ``scan_en`` and the next clock edge. ``scan_en`` is also the test enable of every clock gate in the block, which lets the gated registers shift.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, on vertical M9 straps that are the supply pins (table above). The block's grid uses M1 and M2 rails, M5 straps over the spine, M6 and M7 straps over the whole block, and the main straps on M8 and M9 at a 10.8 um pitch. The lanes' grid ends in M5 straps, which the top's M6 straps pick up.
+
+The 3% static IR-drop limit of each rail is shared as 1.0% inside the lane and 2.0% in the top's grid, since the drops add. Sign-off takes every M9 strap as an ideal source, so the chip's grid should reach each of them, and any drop in the chip's grid comes on top of the 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - lane
+     - 1.0%
+     - 0.92% (6.4 mV)
+     -
+     - lane sign-off, routed lane (dbf830a)
+   * - top
+     - 2.0%
+     - 1.82% (12.7 mV)
+     - 1.80%
+     - top sign-off, third routed top (076a031)
+
+The block draws 437.5 mW on the bench's sustained workload, 409.1 mW of it in the lanes (top sign-off, third routed top, commit 076a031). Both figures rest on the memory power estimate below.
+
+Feature source
+--------------
+
+The chip's feature source must keep these rules (interface, Tile request and feature stream):
+
+- ``feat_in`` has no ready. The block accepts every beat, since it requests a tile only for a lane with a free tile set.
+- Every request transferred on ``treq`` is answered with exactly 128 beats, in request order, with no gap required.
+- Each answer begins no later than 256 cycles after its request's transfer, or right after the previous answer's last beat where that answer is still running. The block keeps at most four requests outstanding, and its sustained rate rests on this bound (specification, Sizes and margins).
+- The source shares ``rst_n``. After a reset no beat of an earlier request may arrive. A beat with no request outstanding is dropped.
+
+Result write-back
+-----------------
+
+Results leave on ``res_out`` in any order. The consumer must write each result to the slot (point index, camera mod 2), taking the camera from bits 278 to 276 of the result word. A point in a sector overlap gives one result from each of two neighbouring cameras, whose numbers always differ in parity, so its two results never share a slot. A consumer that writes by index alone loses one of them.
+
+Timing
+------
+
+Every port path of the block meets its budget at every corner but the feature input, whose registers at the east end miss by a few tens of ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack (ps)
+     - where
+     - run
+   * - setup, ``func``, SS, lanes as views
+     - -62.3 (3 endpoints)
+     - ``feat_in_data`` into the fill bus
+     - top sign-off, third routed top (076a031)
+   * - hold, FF, lanes as views
+     - -11.6 (5 endpoints)
+     - four ``feat_in_data`` inputs, one point-bus stage at -6.0
+     - top sign-off, third routed top (076a031)
+   * - hold, TT, lanes as views
+     - -4.6 (1 endpoint)
+     - ``feat_in_data[60]``
+     - top sign-off, third routed top (076a031)
+   * - setup, ``func``, SS, flat
+     - -75.6
+     - ``feat_in_data[22]`` into the fill bus
+     - flat timing, third routed top (076a031)
+   * - hold, FF, flat
+     - -7.2
+     - point-bus stage, ``data_stage[2][46]`` to ``data_stage[3][46]``
+     - flat timing, third routed top (076a031)
+   * - setup, ``shift``, SS, flat
+     - +1,302.8
+     -
+     - flat timing, third routed top (076a031)
+
+Estimates
+---------
+
+The fakeram views are typical only, and their power is a placeholder. Every figure that rests on them is an estimate:
+
+- the timing of every path through a memory at every corner, where the views stand in with derates of 0.90 and 1.10, twice those of the cells (lane sign-off and flat timing);
+- the memory clock lead of 30 to 55 ps in each lane (lane clock tree, dbf830a);
+- the block's power and each lane's, of which the memories take 39.3 mW of the lane's 51.1 mW on the workload (lane sign-off, dbf830a);
+- the IR drop at both levels, since the lanes' draw sets it;
+- the memory part of the idle power ratio (238.4 mW busy on the final netlists, commit 076a031).
+
+The sign-off configuration also carries the specification's estimate of 1.5 mW for each tile bank and 1.0 mW for each point memory.
+
+Not signed off
+--------------
+
+The block is not signed off. The third routed top's full ``signoff run`` ended SIGNOFF OPEN with 25 checks passing, and the lane's ended OPEN with 24 (run records Top sign-off and Lane sign-off). Open at the time of those runs:
+
+- Top timing: the setup and hold misses of the timing table above.
+- Top electrical: 40 pins over the 320 ps slew limit at SS and 1 at TT, and one clock pin at 60.36 ps against the 60 ps clock-slew limit at TT.
+- Lane: the RTL check cannot pair 39 registers of ``lane_sort``, 4 M4 spacing markers stand between the rows of tile banks, and 24 to 40 pins are over the slew limit after routing.
+- Clock insertion and lane skew are over their limits at every corner (table above).
+- The top's hold buffers take 12.1% of its cell area against 10%.
+- The build with the outline of these notes has not been routed or signed off. Its pin map, clock, IR and timing figures are not known yet.
