@@ -12,7 +12,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-image lane-abstract
 .PHONY: lane-cts lane-grt lane-route lane-final lane-final-image
 .PHONY: top-synth top-floorplan top-place top-check top-image ci-flow test clean FORCE
-.PHONY: top-cts top-grt top-route top-final top-final-image signoff
+.PHONY: all top-cts top-grt top-route top-final top-final-image signoff
+
+# Both levels to GDS with their hand-off views.
+all: lane-final lane-abstract top-final views
 
 # HASH STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a

@@ -49,7 +49,8 @@ record signoff_lane $?
 # The top's levels check reads the lane's run, so the top's run starts after it.
 step signoff_top signoff run signoff/volcano_ppu.toml -j "${SIGNOFF_TOP_CORES:-10}" &
 top_pid=$!
-for target in fourstate scan-shift-lane scan-shift-top check-cells check-shape flat-timing power-ratio; do
+for target in fourstate scan-shift-lane scan-shift-top check-cells check-shape flat-timing power-ratio \
+  views check-views pictures; do
   step "$target" make --no-print-directory "$target"
   record "$target" $?
 done
