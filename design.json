@@ -59,7 +59,8 @@
       "+test=one_lane",
       "+test=resets",
       "+test=batch_close",
-      "+test=cases"
+      "+test=cases",
+      "+test=reset_sweep +seed=3 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

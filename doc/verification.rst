@@ -15,11 +15,11 @@ The third round gives every lane the same clamp setup, with W = x + 8 z + 49000,
 Testbench
 ---------
 
-The bench runs one test per simulation, chosen by ``+test=NAME`` (and ``+seed=N`` where it matters). The clock follows ``+period_ns``, ``rst_n`` is held low for 20 cycles at the start (16 in ``resets``), and ``scan_en`` and ``scan_in`` stay at 0. A watchdog ends every run.
+The bench runs one test per simulation, chosen by ``+test=NAME`` (and ``+seed=N`` where it matters). The clock follows ``+period_ns``, ``rst_n`` is held low for 20 cycles at the start (16 in ``resets`` and ``reset_sweep``), and ``scan_en`` and ``scan_in`` stay at 0. A watchdog ends every run.
 
 - The point driver takes words from a queue, offers each with an optional idle gap before it and holds it until the transfer. Two copies of the registers are kept: the planned copy is updated as words are queued and is used to aim points, and the copy in force is updated at the transfer and is used for expected results. A configuration word therefore applies to exactly the points accepted after it.
 - The scoreboard keys every expected result by the slot (index, camera mod 2). A result must find its slot and match the whole word: camera, index, outside flag, depth and all 32 features. A slot is removed when written, so a second write is reported as unexpected. Each entry also records how many configuration words were accepted before its point.
-- The feature source answers each transferred request with 128 beats in request order. It starts an answer a set latency after the transfer or after the previous answer, whichever is later, and can add gaps between beats. It is reset with ``rst_n`` and drops every request it holds. A stray beat is sent only with no request outstanding, and ``treq_ready`` is held low in the cycle that could transfer a request at the same edge.
+- The feature source answers each transferred request with 128 beats in request order. It starts an answer a set latency after the transfer or after the previous answer, whichever is later, and can add gaps between beats. It is reset with ``rst_n`` and drops every request it holds. A stray beat is sent only with no request outstanding, and ``treq_ready`` is held low in the cycle that could transfer a request at the same edge. Where a test asks for it, the source also sends a random beat in every cycle from the eleventh cycle of a reset until ``pt_in_ready`` rises, all of which the block must drop.
 - Points are aimed at a tile by solving the planned matrix for a pixel and a depth, and then checked with the exact projection, so every inside point lands in the tile the test asks for.
 
 The feature of channel c at image pixel (x, y) of camera K is formed on 32 bits:
@@ -41,12 +41,13 @@ Checks in every run
 - ``res_out_valid`` and ``res_out_data`` hold until ``res_out_ready``, and ``treq_valid`` and the request fields hold until ``treq_ready``.
 - No request is transferred while four are outstanding, counted from the transfer to the last beat of the answer, and every request is answered by the end of the run.
 - While ``res_out_ready`` is held high, no result of a point accepted after a configuration word leaves before every result of the points accepted before it. The word waits until every earlier point has its result, and a later point needs at least its projection and a batch close before it is painted, so the earlier results are long gone by then.
-- From the fifth cycle of a reset ``pt_in_ready`` is low, and from the eleventh ``treq_valid`` and ``res_out_valid`` are low, until ``pt_in_ready`` rises again. ``pt_in_ready`` must rise within 16 cycles after ``rst_n`` rises. The first cycles of a reset are not judged, since the reset pipeline is 10 stages deep, and no output is judged before the first reset has acted.
+- From the third cycle of a reset ``pt_in_ready`` is low, and from the eleventh ``treq_valid`` and ``res_out_valid`` are low, until ``pt_in_ready`` rises again. In the first reset ``pt_in_ready`` is judged from the fourth cycle, since the root gate's enable register has no reset and the gated clock's second edge is unknown at power-up (interface, Reset). ``pt_in_ready`` must rise within 16 cycles after ``rst_n`` rises. The other outputs are not judged in the first 10 cycles of a reset, since the reset pipeline is 10 stages deep, and no output is judged before the first reset has acted.
+- Every tile request names a camera and a tile into which some point accepted since the last reset projects. A request left over from before a reset therefore fails the run even where its fill would do no visible harm.
 
 Runs
 ----
 
-Eleven runs make up the bench. Cycles and wall time are from the sign-off bench run ``build/signoff-dev/h6-bench`` on the current RTL, built with Verilator 5.046. All runs together take about 7.5 s of simulation.
+Twelve runs make up the bench, which is the most that the sign-off command takes. Cycles and wall time are from the sign-off bench run ``build/h_bench/top`` (Verilator 5.046) on the RTL of commit a5e65ae, which is also that of 5d694da. The command counts 6.2 s of RTL simulation for the twelve runs (``rtl_simulation_s``), and the wall times below were taken with two runs at a time on two cores.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +97,10 @@ Eleven runs make up the bench. Cycles and wall time are from the sign-off bench 
      - the generated setups, eight at a time, and their 857 points
      - the bench functions agree with the reference model on every case before the points are sent
      -
+   * - ``reset_sweep`` (seed 3, from random register values)
+     - power-up with every register and memory at a random value (``+verilator+rand+reset+2``). Then 14 rounds of random traffic at every port (sector overlaps, inside, outside, overlap and raw points, camera changes, input gaps up to 90 cycles, random ``res_out_ready``, ``treq_ready``, source latency and beat gaps), each cut by a 16-cycle reset at a random cycle, in some rounds with a result or a request held at its port, and with beats during the reset until ``pt_in_ready`` rises. The first word after each reset is offered through it, in the first cycle after it or up to 25 cycles later, or is a sector write followed by points in the new overlap. Last, a reset in each of the 6 cycles of a wake-up, a first word offered in each cycle from 1 to 37 cycles after the release, and a reset in each cycle from 3 before to 3 after the fall of ``pt_in_ready`` as the root gate closes
+     - the reset values after power-up and after every reset, no result or request from before a reset, the first word after a reset taken in the first cycle in which it is offered and ``pt_in_ready`` is high
+     - Design review R2, R3
 
 Results on the current RTL:
 
@@ -109,47 +114,100 @@ Results on the current RTL:
    * - ``workload``
      - pass, ``points_per_kcycle`` 500
      - 12,541
-     - 0.35 s
+     - 0.51 s
    * - ``two_lanes``
      - pass, ``points_per_kcycle_two_lanes`` 250
      - 5,393
-     - 0.22 s
+     - 0.15 s
    * - ``random`` seed 1
      - pass
-     - 26,811
-     - 0.79 s
+     - 26,993
+     - 0.60 s
    * - ``random`` seed 2
      - pass
-     - 29,546
-     - 0.74 s
+     - 29,690
+     - 0.70 s
    * - ``overlap``
      - pass
-     - 23,489
-     - 0.96 s
+     - 23,496
+     - 0.52 s
    * - ``frame_end``
      - pass
      - 24,430
-     - 0.94 s
+     - 0.52 s
    * - ``config``
      - pass
-     - 25,042
-     - 0.63 s
+     - 25,069
+     - 0.60 s
    * - ``one_lane``
      - pass
      - 16,308
-     - 0.65 s
+     - 0.35 s
    * - ``resets``
      - pass
-     - 15,977
-     - 0.73 s
+     - 15,978
+     - 0.41 s
    * - ``batch_close``
      - pass
-     - 23,441
-     - 0.89 s
+     - 23,442
+     - 0.53 s
    * - ``cases``
      - pass
      - 21,856
-     - 0.51 s
+     - 0.46 s
+   * - ``reset_sweep``
+     - pass
+     - 41,773
+     - 0.89 s
+
+The lane's sign-off bench run (``build/h_bench/lane``) builds the same bench with the lane as its design and passes all twelve runs with the same cycle counts.
+
+Reset tests
+~~~~~~~~~~~
+
+The block has one reset, ``rst_n``, and one clock, whose gated branch is fed from free-clock registers. These runs cover the reset at its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - case
+     - run
+     - what is checked
+   * - the reset in mid-traffic
+     - ``resets``, ``reset_sweep``
+     - in mid-fill with four requests outstanding and in mid-traffic (``resets``), and in 14 random states with a result or a request held at its port (``reset_sweep``), every point after the reset gives the result of the reset registers or of the words written since, and nothing from before the reset appears on ``res_out`` or ``treq``
+   * - an access in the first cycle after the reset
+     - ``resets``, ``reset_sweep``
+     - a word offered through the reset, in the first cycle after it or in any of the next 37 cycles is taken in the first cycle in which it is offered and ``pt_in_ready`` is high, a configuration word taken first applies to the points behind it, and beats from the eleventh cycle of the reset until ``pt_in_ready`` rises are dropped
+   * - the minimum length from a random start
+     - ``reset_sweep``
+     - every reset is 16 cycles, the first from random values in every register and memory, the others at random cycles of random traffic, and the reset values hold after each
+   * - the reset with no traffic and with traffic at every port
+     - ``resets``, ``reset_sweep``
+     - the reset while idle with the root gate closed (``resets``), and with points offered, results and requests held, fills running and beats arriving (``reset_sweep``)
+   * - each cycle of a transfer between the clocks
+     - ``reset_sweep``
+     - a reset in each of the six cycles of a wake-up and in each cycle from three before to three after the fall of ``pt_in_ready`` as the gate closes, and the first word in each cycle of the reset pipeline's release
+
+Each of the reset checks added with ``reset_sweep`` was seen to fail on a changed copy of the RTL, built outside ``rtl/`` in ``build/h_bench/local``. The bench before these checks passed all eleven of its runs on the first change, from zero and from random register values, and on the second from zero register values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - change to the RTL copy
+     - check
+     - failing runs
+   * - ``pt_in_ready`` enabled by the top's reset register, one gated cycle after the free-clock sample
+     - ``pt_in_ready`` low from the third cycle of a reset
+     - ``resets``, ``reset_sweep``: high in cycle 3 of a reset
+   * - lost reset of the pending request entries of ``ppu_tile_arb``
+     - tile requests only for points accepted since the reset
+     - ``resets`` and ``reset_sweep`` from random register values (``+verilator+rand+reset+2``), a request for a tile of camera 4 at power-up. From zero register values nothing fails (see Not covered). From random values the earlier bench failed 9 of its 11 runs too, but only later, on the features of a camera 4 result painted from the stale fill.
+   * - ``idle_count`` of ``ppu_config`` reset to its limit, so the block flushes and sleeps soon after a reset
+     - first word after the reset
+     - ``reset_sweep``: a word offered 29 cycles after the release taken 3 cycles later. ``resets`` also fails, on its existing stray-beat check.
 
 Timing and order checks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,7 +252,7 @@ Verilator unrolls loops with constant bounds, which copies every helper into the
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic at each level, and needs 26 and 14 of them caught. The lane level runs the same bench with the mutant in the ``ppu_lane`` module, so every lane carries it. The figures below are for the current RTL and bench, each from one run with 5 jobs.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic at each level, and needs 26 and 14 of them caught. The lane level runs the same bench with the mutant in the ``ppu_lane`` module, so every lane carries it. The figures below are for the twelve-run bench on the RTL of the bench runs above, each from one run with 2 jobs.
 
 .. list-table::
    :header-rows: 1
@@ -205,15 +263,17 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in control lo
      - control logic
      - time
    * - top
-     - ``build/signoff-dev/h6-top-mut``
+     - ``build/h_bench/top_mut``
      - 29 of 30
      - 20 of 20
-     - 7 min
+     - 14 min
    * - lane
-     - ``build/signoff-dev/h6-lane-mut``
+     - ``build/h_bench/lane_mut``
      - 28 of 30 (1 set aside)
      - 19 of 20
-     - 3 min
+     - 4 min
+
+The eleven-run bench gave the same counts and the same survivors (``build/signoff-dev/h6-top-mut`` and ``h6-lane-mut``, 7 and 3 min with 5 jobs).
 
 Before the checks of the previous section and the clamp setups, the top level caught 22 of 30. The new checks catch these mutants of that draw:
 
@@ -368,6 +428,10 @@ Not covered
 - The ``treq`` round robin is checked with every lane requesting, not with a changing set of lanes.
 - Scan shift and ``scan_out`` are not exercised by this bench (``scan_en`` stays at 0); the scan shift simulation of the netlists covers them.
 - Channel counts other than ``CHANNELS_PER_CYCLE`` = 4 are not run.
-- The 16-cycle reset is tested, but not shorter resets, and not a reset in each cycle of a transfer.
+- Resets are tested at 16 cycles, the specification's minimum, and longer. Shorter resets, which the interface forbids, are not run.
+- The block has one reset, ``rst_n``, and the lanes' resets are stages of its pipeline, so a lane's reset is never asserted alone. The lane level runs this bench, so its runs see the lane reset only together with the top's.
+- The only transfers between the free clock and the gated clock are the wake-up and the reset pipeline. ``reset_sweep`` starts a reset in each cycle of a wake-up and around the closing of the root gate, and offers the first word in each cycle of the release. Four-state behaviour at power-up is checked on the netlists by the four-state simulation, not here.
+- Within a fill, a configuration drain or a batch close, the cycle in which a reset starts is reached only at random, not swept.
+- While its reset holds ``treq_valid`` low, ``ppu_tile_arb`` still grants one pending request a cycle and drops it, so a reset of 16 cycles empties all 16 pending entries. A lost reset of those entries therefore cannot show after a reset in traffic, and only a random power-up (``reset_sweep``) finds it.
 - Image sizes beyond the ranges of the specification are not sent through the block, and the case setups keep to 1921 x 961.
 - The age limit is checked as an upper bound on the time to a result. A batch closed earlier than the specification allows is not detected.
