@@ -85,6 +85,66 @@ Bench runs are named as in the verification plan (Volcano-PPU verification). Scr
      - A batch closes 4,096 cycles after its first point. The interface states the bound.
      - bench ``batch_close`` (partial batch under traffic for other lanes)
 
+Review of the clocking change
+-----------------------------
+
+The clock structure was changed for the fourth routed top: the trunk buffer beside the pin in rows at the top of the middle channel, a repeated H-tree with one leaf buffer for each lane, SLVT tree cells at both levels and hold margins of 5 ps. Before it was built, a reviewer who saw only the statement of work and the specification worked concrete cases through it. Its findings, with the run that covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - case
+     - severity
+     - action
+     - covered by
+   * - C1
+     - The chain hop from lane 1 to lane 2 (and lane 6 to lane 5) crosses columns, so its launch and capture clocks diverge at the root node, about 390 ps at SS and 210 ps at FF a side. Derates and uncertainty need about 29 ps of hold, while the data path is about 20 ps and the channels hold no cells for hold buffers. The lane's budgets give no minimum delay.
+     - blocking
+     - None in the design yet. Flat timing judges the hop at every corner, and hold repair at the top sees the lanes' views.
+     - flat hold at FF of the chain hops ``u_lane1`` to ``u_lane2`` and ``u_lane6`` to ``u_lane5``
+   * - C2
+     - Spine and lane port registers diverge at the tap (about 275 ps at SS and 150 to 165 ps at FF a side), and the 30 ps balance window adds to the derate, so a 5 ps margin may leave misses that only flat timing sees.
+     - should fix
+     - Margins derived path by path from flat against stand-alone hold (specification, Sizes and margins). Flat hold at FF is the measure.
+     - flat hold at FF in both modes, hold-buffer area by level
+   * - C3
+     - The top's register tree must reach the lanes' port registers below the tap, and delay stages ahead of an early column's tap also delay that column's lanes.
+     - should fix
+     - The column's registers are balanced to its lanes through ``top_delay_c`` between the tap and the register tree; only the column-to-column stages sit ahead of the tap.
+     - clock tree step of the fourth top, flat lane skew
+   * - C4
+     - The split adds up to 595 ps, but the H-tree has no slack (about 180 ps needed against 185) and M4 routing adds about 25 ps. At FF, wire-heavy and cell-heavy branches balanced at SS drift about 20 ps apart.
+     - should fix
+     - SLVT tree cells at both levels. The H-tree's nets are not yet held to M6 and M7 by the flow; ``check-shape`` measures their layers.
+     - flat insertion at SS, TT and FF, ``check-shape`` (``top_clock_tree_layer_pct``)
+   * - C5
+     - The root gate's enable register, clocked 250 ps ahead of the mean, takes that time from every status path into it, and the stage picked differs by corner.
+     - should fix
+     - Kept; its paths are judged flat.
+     - flat setup at SS into ``u_clock.gate_enable``, flat hold at FF out of it
+   * - C6
+     - The free and gated branches diverge at the trunk end, about 240 ps a side at FF, so 32 ps of hold is needed between them, and padding buffers do not track wire.
+     - should fix
+     - The free branch copies the gated path cell for cell beside the original cells, and its balance is printed at SS and FF.
+     - clock tree step at SS and FF, flat hold at FF into ``ppu_input``
+   * - C7
+     - The root gate's test enable must be ``scan_en``, shift hold from the early enable register into gated flops can be large, and cross-column chain shares diverge at the root.
+     - should fix
+     - The root gate's test enable is ``scan_en`` in the RTL (``ppu_clock``). Shift hold is judged flat and in sign-off.
+     - flat hold at FF in ``shift``, scan shift simulation of every chain
+   * - C8
+     - The rows at the head of the middle channel need rails and a connection to the grid, and the lane core of 40,784 um2 sits slightly below the 40,900 um2 that 52% needs.
+     - note
+     - The rows are made by the tap step before the grid, so the grid's rails and straps cover them.
+     - sign-off grid and IR checks, ``check-shape`` (lane utilization)
+   * - C9
+     - Not defined: where the lane skew is measured, the idle power corner, the SLVT tree's leakage, the clock pin's load and the flat SLVT count.
+     - note
+     - Lane skew is the spread of arrivals over all lanes' registers (integration notes, Clock). The flat SLVT share is ``all_slvt_cell_pct`` of ``check-cells``.
+     - ``make flat-timing``, ``make check-cells``
+
 Results of the runs
 -------------------
 

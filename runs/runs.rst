@@ -270,3 +270,25 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      - hold buffers 6.4% of 6,701 um2 (4,235), against 12.1% (8,475) with 15 ps
      - top_clock_tree.rst
+   * - fourth top tree, trial 9: clk pin on the west edge, repeated trunk, lane leaves, SLVT tree (old lane's views)
+     - top
+     - b790668 (working tree, pin moved by script in the third top's placement)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - lane clk pins at 416 to 444 ps SS (third top 469 to 479)
+     - top_clock_tree.rst
+   * - fourth top tree, trial 10: clk pin at the north centre, trunk buffer in the middle channel's head rows, repeated H-tree, lane leaves, SLVT tree, 5 ps hold margin (old lane's views, third top's die)
+     - top
+     - f4bbf06
+     - global route
+     - -6.8
+     -
+     - +5.0
+     - 0
+     -
+     - lane clk pins at 333 to 341 ps SS; hold buffers 4.2% (2,674)
+     - top_clock_tree.rst

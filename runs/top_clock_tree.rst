@@ -145,3 +145,41 @@ Global route left no overflow (11.2% of the tracks used). Repair after it: 246 s
    worst slack min -4.51
 
 A trial of the same flow with a 5 ps hold margin instead of 15 (``HOLD_SLACK_MARGIN=5`` on the ORFS command line, tree and global route from the third top's placement, own work folder, seven threads): hold repair after the tree found 1,383 endpoints inside the margin (6,531 with 15 ps); after global route ``make check-cells`` on ``5_1_grt.odb`` reads 4,235 hold buffers, 6.4% of the top's cell area, against 8,475 and 12.1% for the third top at the same stage, with worst slack -18.3 ps setup and -11.9 ps hold at global-route parasitics (third top: -24.4 and -4.5). It was not routed; the build keeps 15 ps.
+
+Fourth top: pin buffer, repeated H-tree and lane leaves (commit f4bbf06)
+-----------------------------------------------------------------------
+
+The clock insertion of the third top was 880 ps at SS flat against 595 ps. At its tree step the clk port's BUFx2 (from the SDC) drove 180 um of wire to the trunk buffer, which had been legalised to the spine's edge because the channel under the north pin has no rows: 225 ps from the pin to the root gate, against 130 ps planned with the gate. Two trials ran the new tree step on the old lane's views (``old3`` copies of the lane of dbf830a), three threads, own work folders, arrivals at SS with placement parasitics read by the sign-off SDC helper at each pin.
+
+- Trial 9: the pin moved to the west edge at the spine's centre line (on M6), the trunk's first buffer in the spine beside it and a repeater midway to the root gate; SLVT tree cells and gates; one leaf buffer for each lane. From the third top's placement with the pin moved by script.
+- Trial 10: the pin back at the centre of the north edge, over the middle channel. The channels keep their rows (tapcell's minimum row width 6 um instead of 14), and placement blockages close every channel row except the top 16 um of the middle channel, where the trunk's first buffer stands. A repeater midway on each of the root node's two 250 um branches. Floorplan and placement again, with the third top's die.
+
+.. list-table:: Clock arrival at SS, tree step (ps)
+   :header-rows: 1
+
+   * - pin
+     - third top
+     - trial 9 (west pin)
+     - trial 10 (north pin, channel buffer)
+   * - trunk buffer input
+     - 183.9
+     - 11.5
+     - 11.5
+   * - root gate CLK
+     - 224.8
+     - 206.4
+     - 92.3
+   * - root gate GCLK
+     - 246.4
+     - 230.3
+     - 114.8
+   * - column taps, output
+     - 456.9 to 469.6
+     - 393.0 to 420.3
+     - 310.5 to 316.5
+   * - lane clk pins
+     - 469.0 to 478.8
+     - 416.0 to 444.0
+     - 332.6 to 341.2
+
+From the west pin the trunk runs 500 um, and the repeated trunk cost 160 ps to the gate, so trial 9 gained only 30 ps at the lanes. Trial 10 brings the trunk, its buffer and the gate to 115 ps (budget 130) and the gate to the lanes' pins to 222 ps (budget 185): the root node to each mid node still takes 100 ps over 250 um with its repeater. Column means after balancing stood at 596 to 608 ps with the old lane's 266.5 ps to its port registers. At global route (5 ps hold margin): no overflow, worst slack -6.8 ps setup and +5.0 ps hold, 263 slew violations repaired by 209 buffers, and ``check-cells`` on ``5_1_grt.odb`` reads 2,674 hold buffers, 4.2% of the top's cell area (third top 12.1%). Trial 10's flow is the build's.
