@@ -67,3 +67,55 @@ Run after the checks' reset guard
    OPEN  rtl          5 of 6 items passed      (unpacked arrays of lane_sort, on the pending list)
    PASS  slack 36 of 36, clocks 10 of 10, gatesim 22 of 22, equiv, lvs, drc, ir, coverage, mutants and the rest
    SIGNOFF OPEN ppu_lane (not signed off): 24 passed; open: rtl, routing, electrical
+
+Fourth routed lane (commit d5e44b6)
+-----------------------------------
+
+The lane was built again from RTL with the packed ``lane_sort`` arrays, a die of 241.542 x 172.53 um sized for 52% from the routed lane's cell area, 2.16 um between the two rows of tile banks, an SLVT clock tree with x4 SLVT gates, a 5 ps hold margin and design repair 20% inside the slew and capacitance limits after the tree and global route (eight threads, ``make lane-abstract``). The SRAM clock chains were balanced against a fresh register mean in every round and the best round kept: the rounds did not settle (worst SRAM 26.6 to 94.6 ps off its target, with arrivals that moved by some 85 ps between rounds at an unchanged chain length, also with names unique to each round), and two tile banks stand 35 and 43 ps after the registers' mean at the tree step, the other eight 17 to 59 ps before it. Global route left no overflow (+10.0 ps setup, +4.0 ps hold at its parasitics, 96 slew buffers); detailed routing took 30 minutes and ended with 0 markers. A first attempt was stopped after two rounds of the SRAM chains, whose lengths went negative through a sign error; a second was restarted after two global-route runs had written into the same folder.
+
+``signoff run signoff/ppu_lane.toml -j 6 --record`` (the first run failed only on the three pending rows that no longer fail: rtl, routing and electrical; the second, with the pending list renewed):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ppu_lane (not signed off): 27 passed; open: slack
+   fail hold/func/FF: -0.006092 ns, u_tile_buffer.g_capture[0].captured[76]$_DFF_P_/QN to
+        u_interp.g_channel[1].value_q[0][4]$_DFF_P_/D; 8 of 15725 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed lane of dbf830a
+     - fourth routed lane
+   * - die, utilization
+     - 44,552 um2, 49.1%
+     - 41,673 um2, 52.2%
+   * - setup, worst (SS)
+     - +6.2 ps
+     - +12.2 ps
+   * - hold, worst (FF)
+     - +1.1 ps
+     - -6.1 ps (8 endpoints)
+   * - slew over the limit
+     - 24 to 40 pins
+     - none
+   * - routing markers (M4 spacing)
+     - 4
+     - 0
+   * - rtl check
+     - 39 registers unpaired
+     - passes
+   * - clock latency (SS, with the SDC's driver), register skew
+     - 366 ps, 118 ps
+     - 275.6 ps, 61.3 ps
+   * - port-register latency from the pin, SS / TT / FF
+     - 266.5 / 202.4 / 166.1 ps
+     - 224.1 / 178.6 / 155.3 ps
+   * - IR drop
+     - 0.92%
+     - 0.60%
+   * - power on the workload (SRAM an estimate)
+     - 51.1 mW
+     - 51.8 mW
+
+The hold misses are internal paths from the capture registers into the interpolator, which read +4.0 ps with global-route parasitics; the lane has no ECO stage in the build, so they stand in ``signoff/pending``.

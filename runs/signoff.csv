@@ -6,18 +6,18 @@ ppu_lane,bench_idle_end_ns,11827
 ppu_lane,bench_idle_start_ns,9941
 ppu_lane,bench_points_per_kcycle,500
 ppu_lane,bench_points_per_kcycle_two_lanes,250
-ppu_lane,cell_area_um2,7414.72
-ppu_lane,core_area_um2,43633.2
-ppu_lane,die_area_um2,44552.5
+ppu_lane,cell_area_um2,7286.79
+ppu_lane,core_area_um2,40783.5
+ppu_lane,die_area_um2,41673.2
 ppu_lane,excepted_endpoints,0
 ppu_lane,exceptions,1
-ppu_lane,hold_slack_ns,0.001085
+ppu_lane,hold_slack_ns,-0.006092
 ppu_lane,period_ns,0.943
-ppu_lane,power_mw,51.136
-ppu_lane,setup_slack_ns,0.006156
-ppu_lane,synth_cells,47257
+ppu_lane,power_mw,51.8125
+ppu_lane,setup_slack_ns,0.012186
+ppu_lane,synth_cells,47761
 ppu_lane,timed_endpoints,38943
-ppu_lane,wire_length_um,442680
+ppu_lane,wire_length_um,424638
 volcano_ppu,bench_busy_end_ns,7807
 volcano_ppu,bench_busy_start_ns,3944
 volcano_ppu,bench_cycles,12541
