@@ -292,3 +292,25 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      - lane clk pins at 333 to 341 ps SS; hold buffers 4.2% (2,674)
      - top_clock_tree.rst
+   * - fourth routed lane
+     - lane
+     - d5e44b6
+     - sign-off (SIGNOFF OPEN, 27 passed)
+     - +12.2 (SS, extracted)
+     - 0
+     - -6.1 (FF, 8 endpoints)
+     - 0
+     - 0
+     - 7,287 cells + 13,853 macros on 41,673 um2 die (52.2%)
+     - lane_signoff.rst
+   * - fourth top, first attempt
+     - top
+     - 76e39ce (tree of f4bbf06 on the fourth lane)
+     - detailed route, stopped at the 18th iteration
+     - -37.5 (global route)
+     -
+     - -7.5 (global route)
+     - 0
+     - 171 (router)
+     -
+     - top_signoff.rst

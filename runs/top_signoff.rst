@@ -183,3 +183,16 @@ The top's sign-off step was then run again alone in the same folder (``signoff r
    figures: setup_slack_ns=-0.08638 hold_slack_ns=-0.034544 power_mw=437.17 cell_area_um2=7023.2
 
 This is the first single run of the second routed top's design to give a verdict. Its netlist holds the same instances and nets as the recorded second top, but its routing differs (the SPEF is not the same file), so its figures differ a little: setup -86.4 ps on 199 endpoints against -99.0 ps on 210, hold -34.5 ps on 12 endpoints against -35.5 ps on 13. The lane's rebuild, by contrast, gave the recorded lane's figures to the last digit.
+
+Fourth top, first attempt (the lane of d5e44b6, commit 76e39ce)
+----------------------------------------------------------------
+
+Built with ``make top-final`` on eight threads from the fourth routed lane's views. The tree step balanced the columns' registers to their lanes' port registers within 7 ps at SS and the column means to 550.7 to 564.7 ps (third top 669 ps); the free-clock registers stood at 559.5 ps against a mean of 563.1 ps, and at FF 3.2 ps before it. Global route left no overflow; repair after it met setup (+10.5 ps) and left hold at -7.5 ps on ``u_fill_bus.beat_data[151]`` (``RSZ-0064``), with -37.5 ps of setup in the final estimate. Detailed routing did not converge:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 171.    (15th iteration)
+   116 Short, 49 Metal Spacing, 6 Lef58EolKeepOut, all at y = 177.5 to 178.0 um on M5 and M6
+   violation type: Short  srcs: net:res_data\[1210\] net:VSS  bbox = (938.9970, 177.4890) - (939.1070, 177.5040) on Layer M6
+
+Every marker lay on the spine edge of the lower lane row (y = 177.93 um), where the lanes' pins are: with the new lane height, a pair of the top grid's M6 straps (offset 0.513 um, pitch 5.4 um) lay across that edge, and the wires from the pins had no room to leave. The run was stopped at the 18th iteration, the M6 offset set to 4.2 um (the pairs now stand 1.5 um below the lower row's edge and 1.0 um above the upper row's, checked on the new floorplan), and the top built again from its floorplan.
