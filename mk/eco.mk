@@ -1,0 +1,82 @@
+# ECO ON THE ROUTED LEVELS
+# After the route stage, flow/scripts/eco.tcl repairs slew, capacitance, setup and hold with the
+# level's own extracted parasitics and routes only the nets that it changed, so that the finish
+# stage can read its 6_1_fill.odb. It works in the build that ECO_LANE_BUILD or ECO_TOP_BUILD names:
+# the flow's own by default, or a copy of a routed build (results/asap7/NAME/base/5_route.odb and
+# 5_route.sdc).
+ECO_LANE_BUILD ?= $(LANE_BUILD)
+ECO_TOP_BUILD ?= $(TOP_BUILD)
+ECO_LANE_VIEWS ?= $(CURDIR)/$(LANE_VIEWS)
+ECO_THREADS ?= $(NUM_CORES)
+ECO_DR_PASSES ?= 6
+
+ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/eco_procs.tcl flow/scripts/hold_cells.tcl
+ECO_SETTINGS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 \
+  ECO_DR_TILE=14 ECO_DR_PASSES=$(ECO_DR_PASSES) NUM_CORES=$(ECO_THREADS)
+eco_run = run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(ECO_SETTINGS)
+
+# The parasitics that the repair reads: the level's own extraction by default, or sign-off's.
+eco_spef = $(abspath $(1))/objects/asap7/$(2)/base/eco_before.spef
+ECO_LANE_SPEF ?= $(call eco_spef,$(ECO_LANE_BUILD),ppu_lane)
+ECO_TOP_SPEF ?= $(call eco_spef,$(ECO_TOP_BUILD),volcano_ppu)
+
+# The top frees the hold cells HB1xp67 to HB4xp67 for hold repair, as its global-route repair does,
+# and first resizes the hold cells on its fill-bus inputs (eco_top_fill_bus.tcl).
+ECO_TOP_SETTINGS = ECO_HOLD_CELLS=1 ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_top_fill_bus.tcl \
+  LANE_VIEWS=$(ECO_LANE_VIEWS)
+
+.PHONY: lane-eco lane-eco-final top-eco top-eco-final
+
+# The flow's own build waits for its route stage; a copy needs only its routed database.
+eco_input = $(if $(filter $(1),$(2)),$(1)/route.done,$(2)/results/asap7/$(3)/base/5_route.odb)
+
+$(ECO_LANE_BUILD)/eco.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) $(LANE_ROUTE) $(ECO_SCRIPTS)
+$(ECO_TOP_BUILD)/eco.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) $(ECO_SCRIPTS) \
+  flow/scripts/eco_top_fill_bus.tcl
+
+# Extraction and repair, then routing, which takes most of the memory.
+$(ECO_LANE_BUILD)/eco_repair.done: $(ECO_LANE_BUILD)/eco.hash \
+  $(call eco_input,$(LANE_BUILD),$(ECO_LANE_BUILD),ppu_lane)
+	$(if $(filter $(ECO_LANE_SPEF),$(call eco_spef,$(ECO_LANE_BUILD),ppu_lane)), \
+	  $(LANE_BACK_ORFS) WORK_HOME=$(abspath $(ECO_LANE_BUILD)) $(call eco_run,eco_extract,5_4_eco_extract) \
+	  ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=$(ECO_LANE_SPEF))
+	$(LANE_BACK_ORFS) WORK_HOME=$(abspath $(ECO_LANE_BUILD)) $(call eco_run,eco,5_4_eco) \
+	  ECO_SPEF=$(ECO_LANE_SPEF)
+	touch $@
+
+$(ECO_LANE_BUILD)/eco.done: $(ECO_LANE_BUILD)/eco_repair.done
+	$(LANE_BACK_ORFS) WORK_HOME=$(abspath $(ECO_LANE_BUILD)) $(call eco_run,eco_route,5_5_eco_route)
+	touch $@
+
+$(ECO_TOP_BUILD)/eco_repair.done: $(ECO_TOP_BUILD)/eco.hash \
+  $(call eco_input,$(TOP_BUILD),$(ECO_TOP_BUILD),volcano_ppu)
+	$(if $(filter $(ECO_TOP_SPEF),$(call eco_spef,$(ECO_TOP_BUILD),volcano_ppu)), \
+	  $(TOP_BACK_ORFS) WORK_HOME=$(abspath $(ECO_TOP_BUILD)) $(ECO_TOP_SETTINGS) \
+	  $(call eco_run,eco_extract,5_4_eco_extract) ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=$(ECO_TOP_SPEF))
+	$(TOP_BACK_ORFS) WORK_HOME=$(abspath $(ECO_TOP_BUILD)) $(ECO_TOP_SETTINGS) $(call eco_run,eco,5_4_eco) \
+	  ECO_SPEF=$(ECO_TOP_SPEF)
+	touch $@
+
+$(ECO_TOP_BUILD)/eco.done: $(ECO_TOP_BUILD)/eco_repair.done
+	$(TOP_BACK_ORFS) WORK_HOME=$(abspath $(ECO_TOP_BUILD)) $(ECO_TOP_SETTINGS) \
+	  $(call eco_run,eco_route,5_5_eco_route)
+	touch $@
+
+# The finish stage on the ECO's database: the final report, its SPEF and netlist, and the GDS. The
+# flow's do-finish would copy 5_route.odb over 6_1_fill.odb, so only its later steps run.
+$(ECO_LANE_BUILD)/eco_final.done: $(ECO_LANE_BUILD)/eco.done
+	$(LANE_BACK_ORFS) WORK_HOME=$(abspath $(ECO_LANE_BUILD)) do-6_final.sdc do-6_report
+	$(LANE_BACK_ORFS) WORK_HOME=$(abspath $(ECO_LANE_BUILD)) $(GDS_EMPTY) do-gds
+	touch $@
+
+$(ECO_TOP_BUILD)/eco_final.done: $(ECO_TOP_BUILD)/eco.done
+	$(TOP_BACK_ORFS) WORK_HOME=$(abspath $(ECO_TOP_BUILD)) LANE_VIEWS=$(ECO_LANE_VIEWS) \
+	  do-6_final.sdc do-6_report
+	$(TOP_BACK_ORFS) WORK_HOME=$(abspath $(ECO_TOP_BUILD)) LANE_VIEWS=$(ECO_LANE_VIEWS) $(GDS_EMPTY) do-gds
+	touch $@
+
+lane-eco: $(ECO_LANE_BUILD)/eco.done
+lane-eco-final: $(ECO_LANE_BUILD)/eco_final.done
+top-eco: $(ECO_TOP_BUILD)/eco.done
+top-eco-final: $(ECO_TOP_BUILD)/eco_final.done
