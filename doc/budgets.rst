@@ -199,7 +199,7 @@ Hold
 
 The minimum delays of 0 let an input change at the lane's mean clock arrival. The views show how early it may really change. The latest hold time at a lane's pin, counted from the port registers' mean arrival, is -17.2, -14.7 and -11.9 ps at SS, TT and FF (``fill_data``), so an input may change up to about 12 ps before that mean and still meet hold inside. The top keeps its side by balancing the spine registers to that mean and by its own hold repair.
 
-Hold repair in the lane's flow leaves a margin of 15 ps (``HOLD_SLACK_MARGIN`` in the lane's clock-tree settings). The reason given for it (specification, Hold margins) is that hold inside the lane reads 4 to 6 ps worse in flat timing than alone. The runs so far do not bear that out. The worst hold path of the lane is the same alone and flat (``u_tile_buffer.g_capture[0].captured[95]`` to ``u_interp.g_channel[3].value_q[0][11]``):
+Hold repair in the lane's flow left a margin of 15 ps until the fourth routed lane (``HOLD_SLACK_MARGIN`` in the lane's clock-tree settings), for hold inside the lane that was taken to read 4 to 6 ps worse in flat timing than alone. The runs did not bear that out. The worst hold path of the lane is the same alone and flat (``u_tile_buffer.g_capture[0].captured[95]`` to ``u_interp.g_channel[3].value_q[0][11]``):
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ Hold repair in the lane's flow leaves a margin of 15 ps (``HOLD_SLACK_MARGIN`` i
      - +1.0 to +2.3
      - -0.1 to +1.2
 
-The lane alone is from its sign-off (routed lane, commit dbf830a), the flat figures from the hold path reports of ``make flat-timing`` on the third routed top (commit 076a031) with that lane. Flat reads at most 0.1 ps worse (``u_lane2`` at FF) and up to 5.9 ps better. No path between the spine and a lane is among the 20 worst hold paths at FF in that run, the last of which has +7.5 ps. The margin is not what sets the lane's final hold either. The lane was repaired to 15 ps and ended at +1.1 ps at FF with the parasitics of detailed routing, while its hold buffers take 6.0% of its cell area against the limit of 10%. The top's flow lowers its own margin from 15 to 5 ps in the build now being made, and the lane's margin can follow once that build's flat run confirms the table above.
+The lane alone is from its sign-off (routed lane, commit dbf830a), the flat figures from the hold path reports of ``make flat-timing`` on the third routed top (commit 076a031) with that lane. Flat reads at most 0.1 ps worse (``u_lane2`` at FF) and up to 5.9 ps better. No path between the spine and a lane is among the 20 worst hold paths at FF in that run, the last of which has +7.5 ps. The margin was therefore lowered to 5 ps at both levels (specification, Hold margins). The fourth routed lane (commit d5e44b6), repaired to 5 ps, reads +4.0 ps at its global route and -6.1 ps at FF in its sign-off, on 8 internal paths from the capture registers into the interpolator, with hold buffers at 3.8% of its cell area (6.0% before). The detailed route's parasitics, not the flat difference, set that miss.
 
 Clock latency
 -------------
@@ -236,19 +236,19 @@ The top balances the spine registers of each column against the mean clock arriv
      - all registers, with the driving cell (ps)
      - run
    * - SS
-     - 266.5
-     - 339.8
-     - lane views and sign-off, routed lane (dbf830a)
+     - 224.1
+     - 275.6
+     - lane views and sign-off, fourth routed lane (d5e44b6)
    * - TT
-     - 202.4
-     - 251.7
-     - lane views and sign-off, routed lane (dbf830a)
+     - 178.6
+     - 210.9
+     - lane views and sign-off, fourth routed lane (d5e44b6)
    * - FF
-     - 166.1
-     - 202.9
-     - lane views and sign-off, routed lane (dbf830a)
+     - 155.3
+     - 177.5
+     - lane views and sign-off, fourth routed lane (d5e44b6)
 
-The clocking budget gives the lane's tree 240 ps at SS (specification, Clocking), and the port registers take 266.5 ps. The mean over all registers includes the ``BUFx2`` that the lane's constraints put on ``clk`` and the pin's wire. The build now being made uses SLVT clock buffers and x4 SLVT clock gates in the lane to shorten its tree. The top's tree uses the SS figure alone, so at TT and FF the balance rests on the two trees scaling alike across corners. With the views at FF every path between the spine and a lane holds by at least 23.2 ps (table above).
+The clocking budget gives the lane's tree 240 ps at SS (specification, Clocking), and the port registers take 224.1 ps (266.5 ps on the routed lane of dbf830a, whose tree was LVT). The mean over all registers includes the ``BUFx2`` that the lane's constraints put on ``clk`` and the pin's wire. The top's tree uses the SS figure alone, so at TT and FF the balance rests on the two trees scaling alike across corners. With the views of dbf830a at FF every path between the spine and a lane held by at least 23.2 ps (table above); that table was not measured again on the fourth top.
 
 What the top assumes of each lane
 ---------------------------------

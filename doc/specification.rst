@@ -209,7 +209,7 @@ Lane port budgets
    Every lane port is registered at the lane's edge, flop to flop across a channel in one cycle. We give 60% of the period outside the lane and 40% inside: an input arrives 566 ps after the clock at its port register's mean arrival, and an output must leave within 377 ps. In ``shift`` the budget is 40% of 10 ns at each side.
 
 Hold margins
-   Hold is repaired with a margin on top of the 8 ps hold uncertainty and the 5% derates, which every check already applies. The margin covers what flat timing, with the other level's real clock and parasitics, reads worse than the level alone. Path by path on the routed lane of dbf830a and the third routed top (flat timing of commit 076a031 against each level's sign-off run), the lane's worst hold paths read at most 0.1 ps worse flat at FF (better at TT and SS), and the top's at most 1.2 ps worse (the point-bus stage ``data_stage[2][46]``, -6.0 ps alone and -7.2 ps flat). Both levels repair hold to 5 ps. With 15 ps at the top, 12.1% of the top's cell area went to hold buffers, and at 5 ps the same top took half as many at global route. The lane repairs to 5 ps as well. Its earlier margin of 15 ps was set before any flat run existed.
+   Hold is repaired with a margin on top of the 8 ps hold uncertainty and the 5% derates, which every check already applies. The margin covers what flat timing, with the other level's real clock and parasitics, reads worse than the level alone. Path by path on the routed lane of dbf830a and the third routed top (flat timing of commit 076a031 against each level's sign-off run), the lane's worst hold paths read at most 0.1 ps worse flat at FF (better at TT and SS), and the top's at most 1.2 ps worse (the point-bus stage ``data_stage[2][46]``, -6.0 ps alone and -7.2 ps flat). Both levels repair hold to 5 ps. With 15 ps at the top, 12.1% of the top's cell area went to hold buffers, and at 5 ps the same top took half as many at global route. The lane repairs to 5 ps as well. Its earlier margin of 15 ps was set before any flat run existed. The fourth routed lane, repaired to 5 ps at global-route parasitics, missed hold at FF by 6.1 ps on 8 internal paths after detailed routing, so the margin must also cover what detailed routing adds, which a level's ECO stage on the routed database would repair.
 
 Clocking
 --------
