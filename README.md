@@ -2,42 +2,36 @@
 
 Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sensor-fusion chip. It routes each lidar point by azimuth to the lanes of the one or two cameras that see it, projects it through the camera's 3x4 matrix, sorts points by image tile, and returns the bilinear-interpolated INT8 feature vector (32 channels) at the point's pixel. It is built in ASAP7 at 1.06 GHz (943 ps) as one top level, `volcano_ppu`, and one hardened lane, `ppu_lane`, placed eight times.
 
-The design is **not signed off**. The lane is routed to GDS and its full `signoff run` ends SIGNOFF OPEN (24 checks pass; rtl, routing and electrical stand in `signoff/pending`). The top has been routed three times; the third routed top, which `make` now builds (commit 076a031), had one full `signoff run`: SIGNOFF OPEN, 25 checks pass, including drc, LVS, equivalence, the RTL check, the gate-level bench and IR drop; slack, clocks and electrical are open with their rows in `signoff/pending`, and levels is open while the lane is. `make signoff` has run from an empty build folder (commit ae4a994, the second routed top); its top sign-off step was killed for memory and run again alone (runs/top_signoff.rst). RTL freeze is declared at commit 993baea (Volcano-PPU specification, RTL freeze), with one change since, to simulation-only checks.
+![Top floorplan: eight lanes about the spine, cell density in the spine](runs/volcano_ppu_floorplan.png)
 
-![Routed lane, M2 to M7](runs/ppu_lane_final.png)
-
-![Routed top, M2 to M7](runs/volcano_ppu_final.png)
+The design is **not signed off**. The fourth routed lane (flow of commit d5e44b6) had a full `signoff run`: SIGNOFF OPEN, 27 checks pass, and only slack is open (8 internal hold paths at FF, -6.1 ps). The fourth routed top (flow of commit 1cbcaa1, on that lane) was built this session and had every sign-off check except drc in one run, with drc in a run of its own (see the status below for what finished): slack, clocks and electrical are open with their rows in `signoff/pending`. Release 1.0 has not been made: `make signoff` has not run from a clean clone on this flow.
 
 ## Targets and measured results
 
-Figures are from the runs named. The lane's come from its sign-off runs on the routed lane of commit dbf830a (runs/lane_signoff.rst; the second run at commit 0bb9e8c gave the same figures). The top's come from the third routed top, built from commit 076a031 (runs/top_signoff.rst): its full `signoff run`, and flat timing from `make flat-timing` with the extracted SPEF of both levels.
+The lane's figures come from its sign-off run (runs/lane_signoff.rst), the top's from its sign-off run and the project's own checks on the fourth routed top with that lane (runs/top_signoff.rst, runs/top_clock_tree.rst). Flat timing reads both levels' netlists with their extracted SPEF (`make flat-timing`).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| lane setup and hold, every mode and corner | not negative | setup +6.2 ps (func SS), hold +1.1 ps (FF) | runs/lane_signoff.rst | dbf830a |
-| top setup and hold, lanes as views | not negative | func SS setup -62.3 ps (`feat_in_data` into the fill bus, 3 endpoints); hold -11.6 ps at FF (5 endpoints, 4 of them `feat_in_data`), -4.6 ps at TT (1); shift setup met; pulse width met | `signoff run` | 076a031 |
-| top clock tree | lane port registers within 30 ps of the spine registers | within 8 ps in every column at SS, column means within 8 ps of each other (clock tree step) | runs/top_clock_tree.rst | 076a031 |
-| port skew (sign-off clocks check) | 47 ps | met at both levels (top: 60 ps at SS and 51 ps at FF on the second routed top) | `signoff run` | 076a031, dbf830a |
-| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | 0bb9e8c |
-| rate with two lanes busy | no goal | 250 | bench `two_lanes` | 0bb9e8c |
-| lane cells | planned 52,000 (locked), 26,000 in the plan | 47,257 at synthesis, 54,609 placed | runs/lane_signoff.rst | dbf830a |
-| lane utilization, aspect | 52%, about 1.4:1 | 49.1%, 1.39 | `make check-shape` | dbf830a |
-| lane clock | 240 ps in the lane | 340 ps mean at SS with the SDC's BUFx2 on `clk`, 266.5 ps at the port registers from the pin | runs/lane_clock_tree.rst | dbf830a |
-| SRAM clock lead | about 50 ps | 30 to 55 ps | runs/lane_clock_tree.rst | dbf830a |
-| clock-pin slew at TT | 60 ps | lane 47 ps; top 60.36 ps on one pin (`u_point_bus.g_lane[4].credit_stage[2]`), every other pin within 60 ps | `signoff run` | dbf830a, 076a031 |
-| IR drop | 2% | lane 0.92%; top 1.82% (2.13% on the first routed top) | `signoff run` | dbf830a, 076a031 |
-| power on the workload | no limit | lane 51.1 mW, of which 39.3 mW SRAM (estimate); top 437.5 mW with eight lanes | `signoff run` | dbf830a, 076a031 |
-| coverage | 90% lines and branches | lane 100% / 100%, top 99.6% / 99.5% | `signoff run` | 0bb9e8c |
-| mutants, lane | 85% of 30, 70% of 20 in control | 93%, 95% | runs/lane_signoff.rst | 0bb9e8c |
-| four-state simulation after reset | no unknown control output | 1,924 cycles, none unknown (synthesised netlists) | `make fourstate` | 076a031 |
-| scan shift, lane | every chain | 4 of 4 (1,680, 1,680, 1,680, 1,681 flops), final netlist | `make scan-shift-lane` | dbf830a |
-| scan shift, top | every chain | 8 of 8 chains of 8,042 flops (head and tail beside the pins), final netlists, Verilator, 258 s | `make scan-shift-top` | 076a031 |
-| hold-buffer area | under 10% at each level | lane 6.0%; top 12.1% (8,475 hold buffers of 864.8 um2) | `make check-cells` | dbf830a, 076a031 |
-| SLVT share | 28% at most | lane 9.6%, top 3.1%, whole block 9.0% | `make check-cells` | 076a031 |
-| channels between lanes | 12 um at most | 10.02 um | `make check-shape` | 076a031 |
-| routing layers | lane M1 to M5, top to M7 | lane M5, top M7 | `make check-shape` | 076a031 |
-| idle power ratio | 15% | 0.93% on the final netlists with their SPEF (standard cells 1.42 mW idle, 153.1 mW busy; SRAM power 238.4 mW busy, estimate); 0.89% on the second routed top; 5.05% on the synthesised netlists | `make power-ratio` | 076a031 |
-| flat timing, both levels | setup and hold not negative, insertion 595 ps, lane skew 100 ps | func: setup -75.6 ps at SS (`feat_in_data`), +83 ps at TT, +132 ps at FF; hold +7.4 / +5.2 / -7.2 ps (SS / TT / FF); shift: setup met at every corner, hold as func; insertion 880 / 705 / 611 ps; lane skew 141 / 138 / 135 ps | `make flat-timing` | 076a031 |
+| lane setup and hold, every mode and corner | not negative | setup +12.2 ps (func SS); hold -6.1 ps at FF on 8 endpoints (capture registers into the interpolator) | lane `signoff run` | d5e44b6 |
+| top setup and hold, lanes as views | not negative | func SS setup -35.0 ps on 7 `feat_in_data` inputs into the fill bus, -0.2 ps on one output (`treq_tile_x[2]`); hold -7.6 ps at FF on 16 `feat_in_data` inputs; TT hold met; shift setup met | top `signoff run` | 1cbcaa1 |
+| flat timing, both levels | setup and hold not negative | func setup -41.9 / +94.4 / +162.8 ps (SS / TT / FF); hold -6.3 / -3.9 / -4.0 ps | `make flat-timing` | 1cbcaa1 |
+| clock insertion, flat | 595 ps at every corner | 674.4 / 536.5 / 474.4 ps (third top 880 / 705 / 611) | `make flat-timing` | 1cbcaa1 |
+| skew across all lanes, flat | 100 ps | 84.2 / 70.9 / 71.9 ps (third top 141 / 138 / 135) | `make flat-timing` | 1cbcaa1 |
+| lane tree | 240 ps from the pin to the port registers at SS | 224.1 ps (SS), 178.6 (TT), 155.3 (FF); register spread 61.3 ps | lane views, lane `signoff run` | d5e44b6 |
+| trunk and root gate | 130 ps at SS | 115 ps from the pin to the gate's output (tree step, placement parasitics); the first buffer 6.9 um from the pin | runs/top_clock_tree.rst, `make check-shape` | 1cbcaa1 |
+| port skew (sign-off clocks check) | 47 ps | lane met; top 49.4 ps at SS on 2 of 965 port registers (`u_fill_bus.beat_valid`) | `signoff run` | d5e44b6, 1cbcaa1 |
+| hold-buffer area | under 10% at each level | lane 3.8%, top 2.1% (third top 12.1%) | `make check-cells` | d5e44b6, 1cbcaa1 |
+| SLVT share | 28% at most | lane 10.7%, top 5.4%, whole block 10.2% | `make check-cells` | 1cbcaa1 |
+| slew | 320 ps (Liberty) | lane none over; top 51 pins at SS (worst 420.7 ps) | `signoff run` | d5e44b6, 1cbcaa1 |
+| lane outline | 52%, about 1.4:1, die at most 41,800 um2 | 52.2%, 1.40, 41,673 um2 | `make check-shape`, lane `signoff run` | d5e44b6 |
+| top outline | die at most 400,000 um2 | 1006.968 x 395.86 um, 398,619 um2 | floorplan | 1cbcaa1 |
+| channels between lanes | 12 um at most | 10.03 um | `make check-shape` | 1cbcaa1 |
+| routing layers | lane M1 to M5, top to M7; trunk and H-tree on M6/M7 | lane M5, top M7; trunk and H-tree 42.4% on M6/M7 (80% asked) | `make check-shape` | 1cbcaa1 |
+| IR drop | lane 1%, top 2% | lane 0.60%, top 1.97% | `signoff run` | d5e44b6, 1cbcaa1 |
+| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | 4fdcfb0 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lane 100% / 100%, top 99.6% / 99.5%; mutants top 29/30 and 20/20 (30 of 30 control in the top's sign-off run), lane 28/30 and 19/20 | `signoff run` | 4fdcfb0, 1cbcaa1 |
+| scan shift | every chain | lane 4 of 4 (final netlist) | `make scan-shift-lane` | d5e44b6 |
+| routing markers | none | lane 0, top 0 (detailed route) | flow | d5e44b6, 1cbcaa1 |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
 
@@ -54,7 +48,7 @@ Every SRAM-based timing and power figure rests on the fakeram views, which are t
 | `flow/` | OpenROAD-flow-scripts configuration by level and stage, and the project's Tcl hooks |
 | `mk/` | make targets of the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, integration notes, lane budgets, design review, verification plan |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 | `scripts/` | the project's own checks, the CI script and the sign-off script |
 
@@ -66,33 +60,33 @@ The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), 
 
 `build/` may be a link to a cache folder; a fresh checkout creates it as a plain folder. Every stage is redone when the content of its inputs changes, and each level reads `config.mk` up to placement, `backend.mk` for the clock tree and (the lane) `route.mk` for routing.
 
-- `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its floorplan and constraint checks, and `signoff run --early` on the placed lane. It ends with a line `N passed, N failed`. The top's flow needs the routed lane's views, so it is left out of CI.
-- `make signoff` (`scripts/signoff.sh`) builds the lane to GDS and its views, then runs the lane's `signoff run` beside the top's build, then the top's `signoff run` beside the project's own checks, and ends with `N passed, N failed`. The flow runs on eight threads (`NUM_CORES`, the count that the recorded builds used; at that count the lane's rebuild from an empty folder gave the recorded netlist and views byte for byte, while the top's netlist came out the same and its routing slightly different), the lane's run on six and the top's on ten. Two sign-off runs of the top at once, with the own checks beside them, exceeded this machine's 47 GB once; run one top sign-off at a time.
-- `make lane-final`, `make lane-abstract`, `make top-final` build the levels; `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing` and `power-ratio` run the own checks, each with a `-fails` target that feeds it a bad input.
+- `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane, and the top's early run on its synthesised netlist, which is synthesised against views written from the placed lane (their timing is not the routed lane's). It ends with a line `N passed, N failed`. The top's flow needs the routed lane's views, so it is left out of CI.
+- `make` (`make all`) builds both levels to GDS with their hand-off views. `make signoff` (`scripts/signoff.sh`) builds the lane to GDS and its views, then runs the lane's `signoff run` beside the top's build, then the top's `signoff run` beside the project's own checks, the views and the pictures, and ends with `N passed, N failed`. The flow runs on eight threads (`NUM_CORES`), the lane's run on six and the top's on ten. One top sign-off run needs 8.5 to 11 GB; two at once with the own checks exceeded this machine's 47 GB once.
+- `make lane-final`, `make lane-abstract`, `make top-final` build the levels; `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing`, `power-ratio` and `check-views` run the own checks, each with a `-fails` target that feeds it a bad input. `make pictures` draws each level's floorplan with cell density and its clock tree, `make pin-map` writes the pin table of the integration notes from the top's DEF.
+- `make lane-eco` and `make top-eco` run the ECO stage on a routed level (runs/eco_trials.rst). It is not part of `make` or `make signoff`: on the routed lane of dbf830a it cleared every slew miss but left 1,066 router markers after one repair pass.
 
-Hand-off views: GDS, netlist, SPEF and SDC of each level in `build/<level>/results/asap7/<level>/base/6_final.*`, the lane's LEF and Liberty for SS, TT and FF in `build/ppu_lane/abstract/`, each written in a session of its own from an SDC without driving cells, with its port-register latency.
+Hand-off views (`make views`): for each level in `build/<level>/views/`, the GDS, netlist, LEF, Liberty at SS, TT and FF (each written in a session of its own from an SDC without driving cells, with the port-register latency), SPEF for each corner (the platform has one extraction model, so the three are the same) and the SDC of each mode. `make check-views` reads each LEF back against its GDS and times one input and one output path of each Liberty against the routed netlist. Chip integration is described in the integration notes (doc/integration.rst).
 
 ## Status
 
 Closed:
 
-- Specification, interface, design review and verification plan; eleven bench runs pass; `workload` gives 500 points per 1,000 cycles.
+- Specification, interface, integration notes, lane budgets, design review (R1 to R12, S1, S2, and C1 to C9 on the clocking change) and verification plan; twelve bench runs pass, among them `reset_sweep` (resets of minimum length at random cycles of random traffic from a random power-up state, and in every cycle of a wake-up and of the gate closing); `workload` gives 500 points per 1,000 cycles.
 - Mutants and coverage meet their bars at both levels, and coverage is part of CI.
-- Lane: clock tree (x4 LVT clock gates, SRAM clocks 30 to 55 ps early), global routing with no overflow, detailed routing, GDS, views for SS, TT and FF with the port-register latency, and a full `signoff run` (twice, the second after the checks' reset guard): 24 checks pass, including setup and hold in both modes at every corner, clocks, DRC, LVS, equivalence, the gate-level bench and IR drop (runs/lane_signoff.rst).
-- Top: eight scan chains, each from a register beside its `scan_in` pin through a share of the top's flops and its lane's four chains to a register beside its `scan_out` pin (all eight shift correctly on the final netlists); a `scan_en` buffer tree; the clock tree built from the floorplan (trunk, root gate at the spine centre, column taps, lanes balanced to the spine registers within 8 ps, the four columns brought to one target, a free branch copied from the gated path, the root gate's enable register beside its stage, far sinks of the builder's clusters buffered); global routing with no overflow; detailed routing with no marker (47 min); GDS.
-- Top sign-off: the third routed top had one full `signoff run`, SIGNOFF OPEN: 25 checks pass, among them drc (853 sampled windows), equivalence, the RTL check, the gate-level bench (22 runs), LVS, IR drop (1.82%) and port skew; the first routed top had a full run too (runs/top_signoff.rst).
-- `make signoff` ran from an empty build folder at commit ae4a994 (the second routed top): both levels built from RTL (the lane's netlist and views byte for byte those recorded), the lane's sign-off OPEN as recorded, and every own check ran; its top sign-off step was killed by the kernel's out-of-memory killer while another sign-off run shared the machine, and was run again alone: SIGNOFF OPEN, 25 passed, open slack, clocks, electrical and levels (setup -86.4 ps at SS, hold -34.5 ps at FF; its routing differs from the recorded second top's, which read -99.0 and -35.5 ps).
-- Own checks, each with a failing-input target, run on the final netlists and databases: four-state simulation (passes), scan shift (lane 4 of 4, top 8 of 8), cell mix and layout shape, flat timing at SS, TT and FF in both modes, idle power ratio.
-- `make test` passes on a clean clone with an empty HOME (4 passed, 0 failed, commit 4d94573, 20 minutes; the later commits change records, docs and the wording of one pending row).
-- RTL freeze at commit 993baea; the one change since (simulation-only checks wait for the first reset) leaves the lane's netlist unchanged.
+- Lane (fourth routed, flow of d5e44b6): die 241.542 x 172.53 um at 52.2% for the planned 52%, 2.16 um between the tile-bank rows (the M4 spacing markers are gone), `lane_sort`'s arrays packed (the rtl check passes), SLVT clock tree (224.1 ps from the pin to the port registers at SS, was 266.5), hold margin 5 ps, design repair 20% inside the slew and capacitance limits (no slew miss after routing). Full `signoff run`: SIGNOFF OPEN, 27 passed, including drc, LVS, equivalence, the rtl check, the gate-level bench, clocks and IR drop (0.60%).
+- Top (fourth routed, flow of 1cbcaa1): die 1006.968 x 395.86 um (398,619 um2, within the 400,000 um2 goal); the trunk's first buffer in rows at the head of the middle channel, 6.9 um from the `clk` pin; an H-tree with a repeater on each 250 um branch and one leaf buffer for each lane; SLVT tree cells; hold margin 5 ps. Detailed routing with no marker. Sign-off, every check but drc in one run: 24 pass, among them LVS, equivalence, the rtl check, the gate-level bench (24 runs), routing, IR drop (1.97%), goals; drc in a run of its own (runs/top_signoff.rst says how far it came).
+- Flat, against the third routed top: insertion 674 / 536 / 474 ps at SS / TT / FF (was 880 / 705 / 611), so TT and FF meet the 595 ps limit; skew across all lanes 84 / 71 / 72 ps, within 100 ps at every corner (was 141 / 138 / 135); hold buffers 2.1% of the top's cell area (was 12.1%) and 3.8% of the lane's.
+- Hand-off views of both levels (`make views`) with their read-back checks; pictures of each level's floorplan and clock tree in runs/; the top's early sign-off run in CI.
+- `make test` passes on a clean clone with an empty HOME (6 passed, 0 failed, commit 3e61a47, 20 minutes; the later commits change the flow scripts of the top's global-route repair, docs and records).
 
-Open (each with its row in `signoff/pending` where sign-off judges it):
+Open (each with its row in `signoff/pending`; rows without a colon are the project's own checks):
 
-- Top timing on the third routed top: `feat_in_data` into the fill bus's input registers misses setup at SS on 3 endpoints (-62.3 ps; each carries a 201 ps hold cell that repair after global routing added) and hold at FF on 4 others (-11.6 ps) and at TT on 1 (-4.6 ps); one point-bus stage misses hold at FF by 6.0 ps. The likely fixes are one-cell changes on the routed top (a smaller hold cell on the setup misses, a hold cell on the hold misses), for an ECO step that the top does not have yet.
-- Top electrical: 40 pins over the 320 ps slew limit at SS (worst 405 ps) and 1 at TT (322 ps), after repair at global-route parasitics with a 20% margin. One clock pin at 60.36 ps against the 60 ps clock-slew limit at TT.
-- Top hold-buffer area 12.1% against 10% (8,475 hold buffers); a 5 ps hold margin in place of 15 gave 6.4% at global route in a trial (runs/top_clock_tree.rst), not yet routed.
-- Lane misses on the pending list: the rtl check cannot pair 39 registers of `lane_sort`'s unpacked arrays (outputs all proved equal; the arrays will be declared packed), 4 M4 spacing markers between the macro rows (needs a wider row gap), and 24 to 40 pins over the 320 ps slew limit after routing. An ECO on the routed lane was tried four times and is not part of the build: the detailed router reworked the whole lane each time, and the repair sized its new buffers without parasitics (runs/eco_trials.rst). The top's 20% slew margin at global route has not been tried on the lane.
-- Clock insertion is over budget at every corner, 880 ps flat at SS against 595 ps, and lane skew is 141 ps against 100 ps (one lane alone spreads 118 ps): the lane's tree takes 266.5 ps to its port registers (240 planned), and the SDC's BUFx2 on `clk` drives about 180 um of trunk, since the channel under the pin has no rows for a buffer.
-- Lane utilization ends at 49.1% against the planned 52%.
-- `make signoff` has not run end to end on the flow of the third routed top (commit 076a031); that top was built and signed off stage by stage.
-
+- Top timing: `feat_in_data` into the fill bus's input registers misses setup at SS on 7 endpoints (-35.0 ps) and hold at FF on 16 others (-7.6 ps); one output (`treq_tile_x[2]`) misses by 0.2 ps. The hold cells that global-route repair puts on those inputs cost 121 ps at SS, and the 5% derates on about 550 ps of clock on each side take the rest. The ECO stage, which resizes those cells with extracted parasitics (setup -78.7 to -15.4 ps before routing on the third top), is not part of the build, since its routing left 1,066 markers on the lane.
+- Top clocks: port skew 49.4 ps against 47 ps on 2 of 965 port registers at SS (`u_fill_bus.beat_valid`).
+- Top electrical: 51 pins over the 320 ps slew limit at SS (worst 420.7 ps), after repair at global-route parasitics with a 20% margin.
+- Lane: 8 internal hold paths at FF (-6.1 ps), repaired to 5 ps at global-route parasitics.
+- Flat: setup -41.9 ps at SS (the `feat_in_data` miss; a scan hop into `u_input.skid_data[53]/SI` at -31.3 ps is timed by the script at the functional period, while sign-off times it against the shift clock), hold -6.3 / -3.9 / -4.0 ps (lane result registers into `u_merge` at SS and TT, the lane's own paths at FF), insertion 674 ps at SS against 595 ps.
+- The trunk and H-tree nets run 42.4% on M6 and M7 against 80%; the flow routes them on M4 to M7 with every other clock net.
+- The SRAM clock chains of the lane did not settle at the tree step: two tile banks stand 35 and 43 ps after the registers' mean, the others 17 to 59 ps before it (runs/lane_signoff.rst).
+- Release 1.0: `make signoff` has not run from a clean clone on this flow, so no release commit is named. The last end-to-end run was at commit ae4a994 (the second routed top).
+- RTL freeze at commit 993baea; two changes since, each with its reason in the specification (RTL freeze): simulation-only checks that wait for the first reset, and the packed `lane_sort` arrays.
