@@ -1,7 +1,7 @@
 Volcano-PPU integration notes
 =============================
 
-``volcano_ppu`` is placed in the chip as one hard block. It contains the top logic in a horizontal spine and eight instances of the hardened lane ``ppu_lane``, which stay inside the block and are never placed by the chip. These notes give what the chip needs to place the block, clock and supply it, and connect its feature source and result consumer. The function and the port protocols are in the specification (Volcano-PPU specification) and the interface document (Volcano-PPU interface). Every measured figure below names the run that made it. The present figures come from the third routed top (commit 076a031) with the routed lane of commit dbf830a, and they will be replaced by those of the build with the outline given here.
+``volcano_ppu`` is placed in the chip as one hard block. It contains the top logic in a horizontal spine and eight instances of the hardened lane ``ppu_lane``, which stay inside the block and are never placed by the chip. These notes give what the chip needs to place the block, clock and supply it, and connect its feature source and result consumer. The function and the port protocols are in the specification (Volcano-PPU specification) and the interface document (Volcano-PPU interface). Every measured figure below names the run that made it. The figures come from the fourth routed top (flow of commit 1cbcaa1) with the fourth routed lane (flow of commit d5e44b6), unless a row names another run.
 
 Outline
 -------
@@ -66,25 +66,25 @@ The insertion delay is the latest register arrival from the ``clk`` pin, with th
      - 60 at TT
      - specification, Clocking; sign-off clocks check
    * - SS
-     - 880.0
-     - 140.9
-     - 749.9
-     - 65.5
-     - flat timing, third routed top (076a031)
+     - 674.4
+     - 84.2
+     - 581.2
+     - 63.6
+     - flat timing and top sign-off, fourth routed top (1cbcaa1)
    * - TT
-     - 705.3
-     - 137.8
-     - 580.9
-     - 60.4
-     - flat timing, third routed top (076a031)
+     - 536.5
+     - 70.9
+     - 462.3
+     - 43.5
+     - flat timing and top sign-off, fourth routed top (1cbcaa1)
    * - FF
-     - 610.6
-     - 135.4
-     - 489.0
-     - 58.6
-     - flat timing, third routed top (076a031)
+     - 474.4
+     - 71.9
+     - 398.3
+     - 41.0
+     - flat timing and top sign-off, fourth routed top (1cbcaa1)
 
-Note that the insertion is over its limit at every corner and the lane skew too. In the block's own sign-off, which times the lanes by their views, the registers of the top's own logic arrive at 742.2, 570.9 and 478.0 ps on average (SS, TT, FF) and every register on a port path lies within 47 ps of that mean (clocks check, third routed top). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it.
+Note that the insertion is over its limit at SS by 79 ps and meets it at TT and FF, and the lane skew meets its limit at every corner. The mean register arrival is the block's own sign-off figure, which times the lanes by their views; every register on a port path lies within 47 ps of it except two at SS (``u_fill_bus.beat_valid`` at 49.4 ps). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it. The clock-pin slew column is the flat figure; sign-off reads 43.5 ps at TT, within 60 ps.
 
 Port budgets
 ------------
@@ -141,11 +141,11 @@ The block has eight chains. Chain k runs from ``scan_in[k]`` through a share of 
    * - 0 to 3
      - 8,043 (1,321, 6,721, 1)
      - inverted
-     - scan shift, third routed top (076a031)
+     - scan shift, fourth routed top (1cbcaa1)
    * - 4 to 7
      - 8,042 (1,320, 6,721, 1)
      - true
-     - scan shift, third routed top (076a031)
+     - scan shift, fourth routed top (1cbcaa1)
 
 ``scan_en`` must be held at 0 in functional operation, where the constraints hold it by case analysis. In ``shift`` it is timed as an ordinary input with the shift budget and reaches its loads through a buffer tree. Its paths are timed only against the 10 ns shift clock, so a test program should leave at least 10 ns between a change of ``scan_en`` and the next clock edge. ``scan_en`` is also the test enable of every clock gate in the block, which lets the gated registers shift.
 
@@ -166,16 +166,16 @@ The 3% static IR-drop limit of each rail is shared as 1.0% inside the lane and 2
      - run
    * - lane
      - 1.0%
-     - 0.92% (6.4 mV)
+     - 0.60% (4.2 mV)
      -
-     - lane sign-off, routed lane (dbf830a)
+     - lane sign-off, fourth routed lane (d5e44b6)
    * - top
      - 2.0%
-     - 1.82% (12.7 mV)
-     - 1.80%
-     - top sign-off, third routed top (076a031)
+     - 1.97%
+     -
+     - top sign-off, fourth routed top (1cbcaa1)
 
-The block draws 437.5 mW on the bench's sustained workload, 409.1 mW of it in the lanes (top sign-off, third routed top, commit 076a031). Both figures rest on the memory power estimate below.
+The block draws 441.6 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, fourth routed top, commit 1cbcaa1). The figure rests on the memory power estimate below.
 
 Feature source
 --------------
@@ -195,7 +195,7 @@ Results leave on ``res_out`` in any order. The consumer must write each result t
 Timing
 ------
 
-Every port path of the block meets its budget at every corner but the feature input, whose registers at the east end miss by a few tens of ps.
+Every port path of the block meets its budget at every corner but the feature input, whose registers at the east end miss by a few tens of ps, and one tile-request output by 0.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -205,29 +205,29 @@ Every port path of the block meets its budget at every corner but the feature in
      - where
      - run
    * - setup, ``func``, SS, lanes as views
-     - -62.3 (3 endpoints)
-     - ``feat_in_data`` into the fill bus
-     - top sign-off, third routed top (076a031)
+     - -35.0 (7 endpoints)
+     - ``feat_in_data`` into the fill bus; ``treq_tile_x[2]`` output at -0.2
+     - top sign-off, fourth routed top (1cbcaa1)
    * - hold, FF, lanes as views
-     - -11.6 (5 endpoints)
-     - four ``feat_in_data`` inputs, one point-bus stage at -6.0
-     - top sign-off, third routed top (076a031)
+     - -7.6 (16 endpoints)
+     - ``feat_in_data`` inputs into the fill bus
+     - top sign-off, fourth routed top (1cbcaa1)
    * - hold, TT, lanes as views
-     - -4.6 (1 endpoint)
-     - ``feat_in_data[60]``
-     - top sign-off, third routed top (076a031)
-   * - setup, ``func``, SS, flat
-     - -75.6
-     - ``feat_in_data[22]`` into the fill bus
-     - flat timing, third routed top (076a031)
-   * - hold, FF, flat
-     - -7.2
-     - point-bus stage, ``data_stage[2][46]`` to ``data_stage[3][46]``
-     - flat timing, third routed top (076a031)
-   * - setup, ``shift``, SS, flat
-     - +1,302.8
+     - +6.0
      -
-     - flat timing, third routed top (076a031)
+     - top sign-off, fourth routed top (1cbcaa1)
+   * - setup, ``func``, SS, flat
+     - -41.9
+     - ``feat_in_data[14]`` into the fill bus
+     - flat timing, fourth routed top (1cbcaa1)
+   * - hold, SS / TT / FF, flat
+     - -6.3 / -3.9 / -4.0
+     - ``u_lane3`` results into ``u_merge`` (SS, TT), a lane's own capture path (FF)
+     - flat timing, fourth routed top (1cbcaa1)
+   * - setup, ``shift``, SS, lanes as views
+     - +3,904.8
+     -
+     - top sign-off, fourth routed top (1cbcaa1)
 
 Estimates
 ---------
@@ -235,8 +235,8 @@ Estimates
 The fakeram views are typical only, and their power is a placeholder. Every figure that rests on them is an estimate:
 
 - the timing of every path through a memory at every corner, where the views stand in with derates of 0.90 and 1.10, twice those of the cells (lane sign-off and flat timing);
-- the memory clock lead of 30 to 55 ps in each lane (lane clock tree, dbf830a);
-- the block's power and each lane's, of which the memories take 39.3 mW of the lane's 51.1 mW on the workload (lane sign-off, dbf830a);
+- the memory clock lead in each lane, 17 to 59 ps ahead of the registers' mean at eight banks and 35 and 43 ps behind it at two (lane clock tree, d5e44b6);
+- the block's power and each lane's, of which the memories take 39.3 mW of the lane's 51.8 mW on the workload (lane sign-off, d5e44b6);
 - the IR drop at both levels, since the lanes' draw sets it;
 - the memory part of the idle power ratio (238.4 mW busy on the final netlists, commit 076a031).
 

@@ -314,3 +314,25 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      - 171 (router)
      -
      - top_signoff.rst
+   * - fourth top, second attempt
+     - top
+     - beb99f9
+     - global route, stopped (GRT-0228 in setup repair of a scan hop)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_signoff.rst
+   * - fourth routed top
+     - top
+     - 1cbcaa1
+     - sign-off without drc (slack, clocks, electrical open); drc stopped after 49 of 808 windows
+     - -35.0 (SS, extracted, lanes as views)
+     -
+     - -7.6 (FF)
+     - 0
+     - 0 (router)
+     - 6,306 um2 of top cells; die 398,619 um2; hold buffers 2.1%
+     - top_signoff.rst

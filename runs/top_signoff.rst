@@ -196,3 +196,81 @@ Built with ``make top-final`` on eight threads from the fourth routed lane's vie
    violation type: Short  srcs: net:res_data\[1210\] net:VSS  bbox = (938.9970, 177.4890) - (939.1070, 177.5040) on Layer M6
 
 Every marker lay on the spine edge of the lower lane row (y = 177.93 um), where the lanes' pins are: with the new lane height, a pair of the top grid's M6 straps (offset 0.513 um, pitch 5.4 um) lay across that edge, and the wires from the pins had no room to leave. The run was stopped at the 18th iteration, the M6 offset set to 4.2 um (the pairs now stand 1.5 um below the lower row's edge and 1.0 um above the upper row's, checked on the new floorplan), and the top built again from its floorplan.
+
+Fourth top, second attempt: global route stopped
+-------------------------------------------------
+
+With the M6 pairs moved, floorplan, placement and the tree ran again (column means 544.9 to 552.5 ps at SS, free-clock registers within 3 ps of the top's mean at FF, the enable register's clock at 293.5 ps, 807 hold buffers after the tree). Repair after global route stopped in the incremental global route:
+
+.. code-block:: text
+
+   30* | 4 | 12 | 0 | 0 | 0 | -0.0% | -451.068 | -170.9 | -682.0 | 9 | u_input.skid_data\[53\]$_DFF_P_/SI
+   40* | 1 | 10 | 0 | 0 | 0 | -0.0% |  -64.974 | -170.9 | -282.2 | 9 | u_input.skid_data\[53\]$_DFF_P_/SI
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (31, 354) usage=65535 limit=3300
+
+Setup repair ran back and forth on a scan hop near the west pins, and the global router's edge usage wrapped below zero. The flow times scan hops at the functional period, while sign-off holds ``scan_en`` at 0 in ``func`` and judges the hops against the 10 ns shift clock, so the repair hook after global route now leaves the setup of paths into SI out of repair (their hold is still repaired). The rerun of global route: no overflow, setup repaired to +13.0 ps and hold to +5.0 ps (145 hold buffers), with -117.1 ps of setup and -0.2 ps of hold in the hook's final estimate.
+
+Fourth routed top (flow of commit 1cbcaa1)
+------------------------------------------
+
+The third attempt ran global route with the scan hops out of setup repair, then detailed routing (0 markers, ten optimization iterations) and the finish stage, on eight threads. Sign-off ran in two parts beside the own checks: ``signoff run --only`` every check but drc, with ``--record``, on eight threads, and drc alone on five.
+
+.. code-block:: text
+
+   SIGNOFF FAIL volcano_ppu (not signed off): 24 passed; failed: slack, clocks; open: electrical, levels;
+     not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+   fail setup/func/SS: -0.035002 ns, feat_in_data[14] to u_fill_bus.beat_data[14]$_DFF_P_/D; 7 of 26271 endpoints miss
+   fail output_setup/func/SS: -0.000204 ns, u_tile_arb.treq_tile_x[2]$_DFFE_PP_/QN to treq_tile_x[2]; 1 of 315 endpoints miss
+   fail hold/func/FF: -0.007644 ns, feat_in_data[431] to u_fill_bus.beat_data[431]$_DFF_P_/D; 16 of 26271 endpoints miss
+   fail port_skew/func/SS/clk: 0.049373 ns (at most 0.04715), u_fill_bus.beat_valid$_SDFF_PN0_/CLK at 0.6306, mean 0.5812
+   fail slew/func/SS: 51 pins over; worst _22447_/Y 0.4207 ns (at most 0.32)
+
+Slack and clocks failed because the pending list of the third top named other items (the TT hold miss and the clock-pin slew are gone); the rows were written again for these misses, and ``--only slack,clocks,electrical`` ran again with them (below). The drc run was stopped for the session's end after 49 of its 808 windows in about 20 minutes (the third top's 853 windows took 86 minutes on six threads with nothing beside them), so drc is not judged on the fourth top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third top (076a031)
+     - fourth top (1cbcaa1)
+   * - die
+     - 423,619 um2
+     - 398,619 um2 (goal 400,000)
+   * - setup, func SS
+     - -62.3 ps, 3 endpoints
+     - -35.0 ps, 7 endpoints; one output -0.2 ps
+   * - hold, FF / TT
+     - -11.6 ps (5) / -4.6 ps (1)
+     - -7.6 ps (16) / met
+   * - port skew
+     - met
+     - 49.4 ps at SS on 2 of 965 (47.15 ps)
+   * - clock-pin slew at TT
+     - 60.36 ps on one pin
+     - met
+   * - slew over 320 ps at SS
+     - 40 pins, 405 ps
+     - 51 pins, 420.7 ps
+   * - mean register arrival at SS (sign-off)
+     - about 669 ps at the tree step
+     - 581.2 ps
+   * - IR drop
+     - 1.82%
+     - 1.97%
+   * - power on the workload
+     - 437.5 mW
+     - 441.6 mW
+   * - hold buffers, share of the top's cell area
+     - 12.1% (8,475)
+     - 2.1%
+   * - flat insertion SS / TT / FF
+     - 880 / 705 / 611 ps
+     - 674.4 / 536.5 / 474.4 ps
+   * - flat skew across lanes SS / TT / FF
+     - 141 / 138 / 135 ps
+     - 84.2 / 70.9 / 71.9 ps
+   * - flat setup / hold at SS, TT, FF
+     - -75.6 / +83 / +132; +7.4 / +5.2 / -7.2 ps
+     - -41.9 / +94.4 / +162.8; -6.3 / -3.9 / -4.0 ps
+
+The ``feat_in_data`` conflict remains the top's main miss: hold repair after global route puts HB4xp67 cells (121 ps at SS) on the inputs whose hold is short at FF, and with about 550 ps of clock on each side the 5% derates cost some 55 ps of the 470 ps budget. Flat hold misses at SS and TT are paths from ``u_lane3``'s result registers into ``u_merge.g_lane[3].capture_data``, which the top alone reads with the lane's views and meets; at FF the flat miss is the lane's own capture-to-interpolator path. Flat timing also times the scan hop from ``u_lane4``'s scan output into ``u_input.skid_data[53]/SI`` at the functional period (-31.3 ps at SS); sign-off holds ``scan_en`` at 0 in ``func`` and meets it in ``shift``.

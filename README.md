@@ -29,7 +29,7 @@ The lane's figures come from its sign-off run (runs/lane_signoff.rst), the top's
 | routing layers | lane M1 to M5, top to M7; trunk and H-tree on M6/M7 | lane M5, top M7; trunk and H-tree 42.4% on M6/M7 (80% asked) | `make check-shape` | 1cbcaa1 |
 | IR drop | lane 1%, top 2% | lane 0.60%, top 1.97% | `signoff run` | d5e44b6, 1cbcaa1 |
 | sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | 4fdcfb0 |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lane 100% / 100%, top 99.6% / 99.5%; mutants top 29/30 and 20/20 (30 of 30 control in the top's sign-off run), lane 28/30 and 19/20 | `signoff run` | 4fdcfb0, 1cbcaa1 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lane 100% / 100%, top 99.6% / 99.5%; mutants top 29/30 and 20/20 (the same in the top's sign-off run), lane 28/30 and 19/20 | `signoff run` | 4fdcfb0, 1cbcaa1 |
 | scan shift | every chain | lane 4 of 4 (final netlist) | `make scan-shift-lane` | d5e44b6 |
 | routing markers | none | lane 0, top 0 (detailed route) | flow | d5e44b6, 1cbcaa1 |
 
