@@ -162,6 +162,6 @@ On the fourth routed top (flow of commit 1cbcaa1) with the fourth routed lane (f
 - C2: flat hold misses at SS and TT are on a lane-to-spine path, which the top alone meets with the lanes' views, so the 5 ps margin does not cover that divergence there. Hold buffers are 2.1% of the top's cell area and 3.8% of the lane's.
 - C3, C4: the column means came within 7.6 ps of each other at the tree step; flat insertion is 674.4 / 536.5 / 474.4 ps at SS / TT / FF against 595 ps, and lane skew 84.2 / 70.9 / 71.9 ps against 100 ps. The trunk and H-tree nets run 42.4% on M6 and M7.
 - C5: flat setup at SS has no miss into ``u_clock.gate_enable`` or the root gate.
-- C6: the free-clock registers stood 3.0 ps after the top's mean at FF at the tree step (359.4 against 357.3 ps).
+- C6: the free-clock registers stood 3.0 ps after the top's mean at FF at the tree step (360.3 against 357.3 ps).
 - C7: all eight chains shift on the final netlists; flat hold in ``shift`` equals ``func`` (-6.3 / -3.9 / -4.0 ps).
 - C8: the sign-off grid and IR checks pass (IR 1.97% at the top), and the lane's utilization is 52.2%.
