@@ -30,7 +30,7 @@ The block is a rectangle. The lanes stand in two rows of four about a 40 um spin
 
 The lane positions are those of the floorplan script before the lanes are snapped to tracks, which moves them by a few tens of nm (the third routed top measured 10.02 um channels). The third routed top had a die of 1034.832 x 409.36 um with lanes of 248.508 x 179.28 um and abutted rows of tile banks.
 
-The block's signals are routed on M2 to M7 (the lanes up to M5, the spine, the clock tree and the east pins up to M7) and its supply grid takes M8 and M9, so the chip should route no signal across it. The fakeram macros have no layout in the block's GDS (their cells are empty), so the chip must merge the layout of its memories into the 80 instances of ``fakeram7_64x256`` and ``fakeram_256x64``. The block is handed over as GDS, netlist, SPEF and the SDC of each mode, with its LEF and its Liberty at SS, TT and FF from the hand-off views step (``make views``). No recorded top has been through that step yet.
+The block's signals are routed on M2 to M7 (the lanes up to M5, the spine, the clock tree and the east pins up to M7) and its supply grid takes M8 and M9, so the chip should route no signal across it. The fakeram macros have no layout in the block's GDS (their cells are empty), so the chip must merge the layout of its memories into the 80 instances of ``fakeram7_64x256`` and ``fakeram_256x64``. The block is handed over as GDS, netlist, SPEF and the SDC of each mode, with its LEF and its Liberty at SS, TT and FF from the hand-off views step (``make views``), each read back once by ``make check-views`` (fourth routed top, passed).
 
 Pins
 ----
@@ -39,7 +39,7 @@ Every signal pin stands on the die edge, 0.5 um long. The point input, reset and
 
 The clock pin stands on M7 at the centre of the north edge, over the middle channel between the lane columns. The top 16 um of that channel keeps its rows for the trunk's first buffer, and every other channel row is blocked.
 
-The table below is generated from the DEF of the third routed top (commit 076a031), whose die was larger, so its coordinates will change with the new outline. The order of the pins and their layers stay as they are.
+The table below is generated from the DEF of the fourth routed top (flow of commit 1cbcaa1).
 
 .. include:: pin_map.rst
 
