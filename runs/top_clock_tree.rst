@@ -183,3 +183,14 @@ The clock insertion of the third top was 880 ps at SS flat against 595 ps. At it
      - 332.6 to 341.2
 
 From the west pin the trunk runs 500 um, and the repeated trunk cost 160 ps to the gate, so trial 9 gained only 30 ps at the lanes. Trial 10 brings the trunk, its buffer and the gate to 115 ps (budget 130) and the gate to the lanes' pins to 222 ps (budget 185): the root node to each mid node still takes 100 ps over 250 um with its repeater. Column means after balancing stood at 596 to 608 ps with the old lane's 266.5 ps to its port registers. At global route (5 ps hold margin): no overflow, worst slack -6.8 ps setup and +5.0 ps hold, 263 slew violations repaired by 209 buffers, and ``check-cells`` on ``5_1_grt.odb`` reads 2,674 hold buffers, 4.2% of the top's cell area (third top 12.1%). Trial 10's flow is the build's.
+
+The fourth top's own tree step (flow of commit 1cbcaa1, fourth routed lane's views, eight threads), at SS with placement parasitics:
+
+.. code-block:: text
+
+   clock tree: round 2, column means 552.5 551.5 544.9 547.1 ps, target 552.5 ps, column stages 2 1 1 0
+   clock tree: round 2, free-clock registers 559.4 ps, top registers 551.3 ps, 8 extra stages
+   clock tree: at FF, free-clock registers 360.3 ps, top registers 357.3 ps
+   clock tree: u_clock.gate_enable$_DFF_P_ from free_copy_6, 292.9 ps at the stage, 293.5 ps at its clock pin
+
+Repair after the tree inserted 807 hold buffers. Sign-off reads the top's mean register arrival at 581.2 / 462.3 / 398.3 ps (SS / TT / FF) and flat timing the insertion at 674.4 / 536.5 / 474.4 ps (runs/top_signoff.rst).

@@ -225,7 +225,7 @@ The third attempt ran global route with the scan hops out of setup repair, then 
    fail port_skew/func/SS/clk: 0.049373 ns (at most 0.04715), u_fill_bus.beat_valid$_SDFF_PN0_/CLK at 0.6306, mean 0.5812
    fail slew/func/SS: 51 pins over; worst _22447_/Y 0.4207 ns (at most 0.32)
 
-Slack and clocks failed because the pending list of the third top named other items (the TT hold miss and the clock-pin slew are gone); the rows were written again for these misses, and ``--only slack,clocks,electrical`` ran again with them (below). The drc run was stopped for the session's end after 49 of its 808 windows in about 20 minutes (the third top's 853 windows took 86 minutes on six threads with nothing beside them), so drc is not judged on the fourth top.
+Slack and clocks failed because the pending list of the third top named other items (the TT hold miss and the clock-pin slew are gone); the rows were written again for these misses, and ``--only slack,clocks,electrical`` ran again with them (own ``--out``): ``SIGNOFF PARTIAL``, open slack (26 of 30 items), clocks (9 of 10) and electrical (11 of 13), every miss on the pending list. The drc run was stopped for the session's end after 49 of its 808 windows in about 20 minutes (the third top's 853 windows took 86 minutes on six threads with nothing beside them), so drc is not judged on the fourth top.
 
 .. list-table::
    :header-rows: 1
