@@ -78,7 +78,7 @@ Closed:
 - Flat, against the third routed top: insertion 674 / 536 / 474 ps at SS / TT / FF (was 880 / 705 / 611), so TT and FF meet the 595 ps limit; skew across all lanes 84 / 71 / 72 ps, within 100 ps at every corner (was 141 / 138 / 135); hold buffers 2.1% of the top's cell area (was 12.1%) and 3.8% of the lane's.
 - Hand-off views of both levels (`make views`): every LEF read back against its GDS and one input and one output path of each Liberty at SS, TT and FF against the routed netlist (`make check-views`, all 8 items pass on the fourth pair); integration notes with the pin map generated from the top's DEF; pictures of each level's floorplan and clock tree in runs/; the top's early sign-off run in CI.
 - Own checks on the fourth pair: scan shift top 8 of 8 chains (279 s) and lane 4 of 4; four-state simulation passes (1,924 cycles, synthesised netlists); `check-cells` and `check-shape` pass but for the tree's layers.
-- `make test` passes on a clean clone with an empty HOME (6 passed, 0 failed, commit 3e61a47, 20 minutes; the later commits change the flow scripts of the top's global-route repair, docs and records).
+- `make test` passes on a clean clone with an empty HOME (6 passed, 0 failed, at commits 3e61a47 and dc780f7, about 20 minutes each; the later commits change docs and records only).
 
 Open (each with its row in `signoff/pending`; rows without a colon are the project's own checks):
 
