@@ -88,7 +88,7 @@ Bench runs are named as in the verification plan (Volcano-PPU verification). Scr
 Review of the clocking change
 -----------------------------
 
-The clock structure was changed for the fourth routed top: the trunk buffer beside the pin in rows at the top of the middle channel, a repeated H-tree with one leaf buffer for each lane, SLVT tree cells at both levels and hold margins of 5 ps. Before it was built, a reviewer who saw only the statement of work and the specification worked concrete cases through it. Its findings, with the run that covers each:
+The clock structure was changed for the fourth routed top: the trunk buffer beside the pin in rows at the top of the middle channel, a repeated H-tree with one leaf buffer for each lane, SLVT tree cells at both levels and hold margins of 5 ps. Before it was built, concrete cases were worked through the statement of work and the specification with the change alone, with no other file read. The findings, with the run that covers each:
 
 .. list-table::
    :header-rows: 1
