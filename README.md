@@ -4,7 +4,7 @@ Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sen
 
 ![Top floorplan: eight lanes about the spine, cell density in the spine](runs/volcano_ppu_floorplan.png)
 
-The design is **not signed off**. The fourth routed lane (flow of commit d5e44b6) had a full `signoff run`: SIGNOFF OPEN, 27 checks pass, and only slack is open (8 internal hold paths at FF, -6.1 ps). The fourth routed top (flow of commit 1cbcaa1, on that lane) was built this session and had every sign-off check except drc in one run, with drc in a run of its own (see the status below for what finished): slack, clocks and electrical are open with their rows in `signoff/pending`. Release 1.0 has not been made: `make signoff` has not run from a clean clone on this flow.
+The design is **not signed off**. The fourth routed lane (flow of commit d5e44b6) had a full `signoff run`: SIGNOFF OPEN, 27 checks pass, and only slack is open (8 internal hold paths at FF, -6.1 ps). The fourth routed top (flow of commit 1cbcaa1, on that lane) had every sign-off check but drc in one run: 24 pass, and slack, clocks and electrical are open with their rows in `signoff/pending`. Its drc run was stopped after 49 of 808 windows, so drc is not judged on it (the third routed top passed drc). Release 1.0 has not been made: `make signoff` has not run from a clean clone on this flow.
 
 ## Targets and measured results
 
@@ -74,7 +74,7 @@ Closed:
 - Specification, interface, integration notes, lane budgets, design review (R1 to R12, S1, S2, and C1 to C9 on the clocking change) and verification plan; twelve bench runs pass, among them `reset_sweep` (resets of minimum length at random cycles of random traffic from a random power-up state, and in every cycle of a wake-up and of the gate closing); `workload` gives 500 points per 1,000 cycles.
 - Mutants and coverage meet their bars at both levels, and coverage is part of CI.
 - Lane (fourth routed, flow of d5e44b6): die 241.542 x 172.53 um at 52.2% for the planned 52%, 2.16 um between the tile-bank rows (the M4 spacing markers are gone), `lane_sort`'s arrays packed (the rtl check passes), SLVT clock tree (224.1 ps from the pin to the port registers at SS, was 266.5), hold margin 5 ps, design repair 20% inside the slew and capacitance limits (no slew miss after routing). Full `signoff run`: SIGNOFF OPEN, 27 passed, including drc, LVS, equivalence, the rtl check, the gate-level bench, clocks and IR drop (0.60%).
-- Top (fourth routed, flow of 1cbcaa1): die 1006.968 x 395.86 um (398,619 um2, within the 400,000 um2 goal); the trunk's first buffer in rows at the head of the middle channel, 6.9 um from the `clk` pin; an H-tree with a repeater on each 250 um branch and one leaf buffer for each lane; SLVT tree cells; hold margin 5 ps. Detailed routing with no marker. Sign-off, every check but drc in one run: 24 pass, among them LVS, equivalence, the rtl check, the gate-level bench (24 runs), routing, IR drop (1.97%), goals; drc in a run of its own (runs/top_signoff.rst says how far it came).
+- Top (fourth routed, flow of 1cbcaa1): die 1006.968 x 395.86 um (398,619 um2, within the 400,000 um2 goal); the trunk's first buffer in rows at the head of the middle channel, 6.9 um from the `clk` pin; an H-tree with a repeater on each 250 um branch and one leaf buffer for each lane; SLVT tree cells; hold margin 5 ps. Detailed routing with no marker. Sign-off, every check but drc in one run: 24 pass, among them LVS, equivalence, the rtl check, the gate-level bench (24 runs), routing, IR drop (1.97%) and goals; drc not judged (its run stopped after 49 of 808 windows).
 - Flat, against the third routed top: insertion 674 / 536 / 474 ps at SS / TT / FF (was 880 / 705 / 611), so TT and FF meet the 595 ps limit; skew across all lanes 84 / 71 / 72 ps, within 100 ps at every corner (was 141 / 138 / 135); hold buffers 2.1% of the top's cell area (was 12.1%) and 3.8% of the lane's.
 - Hand-off views of both levels (`make views`): every LEF read back against its GDS and one input and one output path of each Liberty at SS, TT and FF against the routed netlist (`make check-views`, all 8 items pass on the fourth pair); integration notes with the pin map generated from the top's DEF; pictures of each level's floorplan and clock tree in runs/; the top's early sign-off run in CI.
 - Own checks on the fourth pair: scan shift top 8 of 8 chains (279 s) and lane 4 of 4; four-state simulation passes (1,924 cycles, synthesised netlists); `check-cells` and `check-shape` pass but for the tree's layers.
