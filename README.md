@@ -32,6 +32,7 @@ The lane's figures come from its sign-off run (runs/lane_signoff.rst), the top's
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lane 100% / 100%, top 99.6% / 99.5%; mutants top 29/30 and 20/20 (the same in the top's sign-off run), lane 28/30 and 19/20 | `signoff run` | 4fdcfb0, 1cbcaa1 |
 | scan shift | every chain | lane 4 of 4 (final netlist) | `make scan-shift-lane` | d5e44b6 |
 | routing markers | none | lane 0, top 0 (detailed route) | flow | d5e44b6, 1cbcaa1 |
+| idle power ratio | 15% | 1.06% on the final netlists with their SPEF (standard cells 1.67 mW idle, 157.8 mW busy; SRAM 238.4 mW busy, estimate) | `make power-ratio` | 1cbcaa1 |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
 
@@ -77,7 +78,7 @@ Closed:
 - Top (fourth routed, flow of 1cbcaa1): die 1006.968 x 395.86 um (398,619 um2, within the 400,000 um2 goal); the trunk's first buffer in rows at the head of the middle channel, 6.9 um from the `clk` pin; an H-tree with a repeater on each 250 um branch and one leaf buffer for each lane; SLVT tree cells; hold margin 5 ps. Detailed routing with no marker. Sign-off, every check but drc in one run: 24 pass, among them LVS, equivalence, the rtl check, the gate-level bench (24 runs), routing, IR drop (1.97%) and goals; drc not judged (its run stopped after 49 of 808 windows).
 - Flat, against the third routed top: insertion 674 / 536 / 474 ps at SS / TT / FF (was 880 / 705 / 611), so TT and FF meet the 595 ps limit; skew across all lanes 84 / 71 / 72 ps, within 100 ps at every corner (was 141 / 138 / 135); hold buffers 2.1% of the top's cell area (was 12.1%) and 3.8% of the lane's.
 - Hand-off views of both levels (`make views`): every LEF read back against its GDS and one input and one output path of each Liberty at SS, TT and FF against the routed netlist (`make check-views`, all 8 items pass on the fourth pair); integration notes with the pin map generated from the top's DEF; pictures of each level's floorplan and clock tree in runs/; the top's early sign-off run in CI.
-- Own checks on the fourth pair: scan shift top 8 of 8 chains (279 s) and lane 4 of 4; four-state simulation passes (1,924 cycles, synthesised netlists); `check-cells` and `check-shape` pass but for the tree's layers.
+- Own checks on the fourth pair: scan shift top 8 of 8 chains (279 s) and lane 4 of 4; four-state simulation passes (1,924 cycles, synthesised netlists); idle power ratio 1.06%; `check-cells` and `check-shape` pass but for the tree's layers.
 - `make test` passes on a clean clone with an empty HOME (6 passed, 0 failed, at commits 3e61a47 and dc780f7, about 20 minutes each; the later commits change docs and records only).
 
 Open (each with its row in `signoff/pending`; rows without a colon are the project's own checks):
