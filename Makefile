@@ -72,7 +72,8 @@ $(LANE_BUILD)/cts.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) flow/scripts/lan
 $(LANE_BUILD)/grt.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) $(LANE_ROUTE) \
   flow/scripts/grt_repair.tcl flow/scripts/lane_grt_layers.tcl
 $(LANE_BUILD)/route.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) $(LANE_ROUTE)
-$(LANE_BUILD)/final.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) $(LANE_ROUTE) flow/scripts/top_layer_rc.tcl
+$(LANE_BUILD)/final.hash: HASHED = $(LANE_CONFIG) $(LANE_BACKEND) $(LANE_ROUTE) flow/scripts/top_layer_rc.tcl \
+  $(ECO_VT_SCRIPTS)
 
 $(LANE_BUILD)/cts.done: $(LANE_BUILD)/cts.hash $(LANE_BUILD)/check.done
 	$(LANE_BACK_ORFS) do-cts
@@ -89,8 +90,11 @@ $(LANE_BUILD)/route.done: $(LANE_BUILD)/route.hash $(LANE_BUILD)/grt.done
 # The fakeram macros come with no layout, so their cells stay empty in the GDS.
 GDS_EMPTY = GDS_ALLOW_EMPTY='fakeram.*'
 
+# The finish stage with the metal-free hold ECO (mk/eco.mk) between the fill and the final report.
 $(LANE_BUILD)/final.done: $(LANE_BUILD)/final.hash $(LANE_BUILD)/route.done
-	$(LANE_BACK_ORFS) do-finish
+	$(LANE_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(call eco_vt,$(LANE_BACK_ORFS),$(LANE_BUILD),$(ECO_VT_LANE))
+	$(LANE_BACK_ORFS) do-6_final.sdc do-6_report elapsed
 	$(LANE_BACK_ORFS) $(GDS_EMPTY) do-gds
 	touch $@
 
@@ -219,7 +223,7 @@ $(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_ct
 $(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl \
   flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl
 $(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
-$(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl
+$(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl $(ECO_VT_SCRIPTS)
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/check.done
 	$(TOP_BACK_ORFS) do-cts
@@ -233,8 +237,11 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.done
 	$(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The finish stage with the metal-free ECO (mk/eco.mk) for hold, setup and slew.
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.done
-	$(TOP_BACK_ORFS) do-finish
+	$(TOP_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(call eco_vt,$(TOP_BACK_ORFS),$(TOP_BUILD),$(ECO_VT_TOP))
+	$(TOP_BACK_ORFS) do-6_final.sdc do-6_report elapsed
 	$(TOP_BACK_ORFS) $(GDS_EMPTY) do-gds
 	touch $@
 

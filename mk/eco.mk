@@ -80,3 +80,30 @@ lane-eco: $(ECO_LANE_BUILD)/eco.done
 lane-eco-final: $(ECO_LANE_BUILD)/eco_final.done
 top-eco: $(ECO_TOP_BUILD)/eco.done
 top-eco-final: $(ECO_TOP_BUILD)/eco_final.done
+
+# METAL-FREE ECO
+# flow/scripts/eco_vt.tcl moves cells to another threshold flavour of the same layout, on the
+# level's own extraction of 6_1_fill.odb, and writes 6_1_fill.odb again; no wire changes, so the
+# finish stage's report and GDS follow without routing. The extraction runs in a session of its
+# own. $(1) is the flow's make command for the level, $(2) its build folder, $(3) its settings.
+# The lane mends hold only (5 ps margin, 15 ps of setup kept). The top also mends setup to 10 ps
+# and slew, keeping 10 ps of hold: its own extraction read setup 7 ps better and hold 6 ps worse
+# than sign-off's on the fourth routed top.
+ECO_VT_SCRIPTS = flow/scripts/eco_vt.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_procs.tcl
+ECO_VT_LANE = ECO_VT_HOLD_MARGIN=5 ECO_VT_SETUP_KEEP=15 ECO_VT_HOLD_KEEP=10 ECO_VT_ROUNDS=20
+ECO_VT_TOP = $(ECO_VT_LANE) ECO_VT_FAST=1 ECO_VT_SETUP_MARGIN=10
+eco_vt = $(1) WORK_HOME=$(abspath $(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_vt_extract ECO_EXTRACT_ODB=6_1_fill.odb \
+	  ECO_EXTRACT_SPEF=$(abspath $(2))/objects/eco_vt.spef && \
+	$(1) WORK_HOME=$(abspath $(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_vt ECO_VT_ODB=6_1_fill.odb ECO_VT_SDC=6_1_fill.sdc ECO_VT_OUT=6_1_fill \
+	  ECO_SPEF=$(abspath $(2))/objects/eco_vt.spef $(3)
+
+# Trials on a copy of a routed level (results/asap7/NAME/base/6_1_fill.odb, .sdc and 5_route.sdc).
+ECO_VT_LANE_BUILD ?= build/h_vt
+ECO_VT_TOP_BUILD ?= build/h_vt_top
+.PHONY: lane-eco-vt-trial top-eco-vt-trial
+lane-eco-vt-trial:
+	$(call eco_vt,$(LANE_BACK_ORFS) NUM_CORES=4,$(ECO_VT_LANE_BUILD),$(ECO_VT_LANE))
+top-eco-vt-trial:
+	$(call eco_vt,$(TOP_BACK_ORFS) NUM_CORES=4,$(ECO_VT_TOP_BUILD),$(ECO_VT_TOP))
