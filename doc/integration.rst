@@ -39,7 +39,7 @@ Every signal pin stands on the die edge, 0.5 um long. The point input, reset and
 
 The clock pin stands on M7 at the centre of the north edge, over the middle channel between the lane columns. The top 16 um of that channel keeps its rows for the trunk's first buffer, and every other channel row is blocked.
 
-The table below is generated from the DEF of the fourth routed top (flow of commit 1cbcaa1).
+The table below is generated from the DEF of the fourth routed top (flow of commit 1cbcaa1); ``make pin-map`` on the release build of commit c5dc179 writes the same table.
 
 .. include:: pin_map.rst
 
@@ -66,25 +66,25 @@ The insertion delay is the latest register arrival from the ``clk`` pin, with th
      - 60 at TT
      - specification, Clocking; sign-off clocks check
    * - SS
-     - 674.4
-     - 84.2
-     - 581.2
+     - 730.3
+     - 135.3
+     - 599.2
      - 63.6
-     - flat timing and top sign-off, fourth routed top (1cbcaa1)
+     - flat timing and top sign-off, release 1.0 (c5dc179)
    * - TT
-     - 536.5
-     - 70.9
-     - 462.3
-     - 43.5
-     - flat timing and top sign-off, fourth routed top (1cbcaa1)
+     - 586.4
+     - 116.3
+     - 474.5
+     - 43.7
+     - flat timing and top sign-off, release 1.0 (c5dc179)
    * - FF
-     - 474.4
-     - 71.9
-     - 398.3
-     - 41.0
-     - flat timing and top sign-off, fourth routed top (1cbcaa1)
+     - 508.2
+     - 109.7
+     - 407.1
+     - 41.3
+     - flat timing and top sign-off, release 1.0 (c5dc179)
 
-Note that the insertion is over its limit at SS by 79 ps and meets it at TT and FF, and the lane skew meets its limit at every corner. The mean register arrival is the block's own sign-off figure, which times the lanes by their views; every register on a port path lies within 47 ps of it except two at SS (``u_fill_bus.beat_valid`` at 49.4 ps). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it. The clock-pin slew column is the flat figure; sign-off reads 43.5 ps at TT, within 60 ps.
+Note that the insertion is over its limit at SS by 135 ps and meets it at TT and FF, and the lane skew is over its limit at every corner: the lanes of the two western columns reach their registers 50 to 69 ps after those of the eastern ones, from the delay stages that the tree step put on the column taps (specification, Clocking; the pending rows name the cause). The mean register arrival is the block's own sign-off figure, which times the lanes by their views; every register on a port path lies within 47 ps of it at every corner (35.1 / 38.1 / 41.8 ps at SS / TT / FF). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it. The clock-pin slew column is the flat figure; sign-off reads 43.7 ps at TT, within 60 ps.
 
 Port budgets
 ------------
@@ -141,11 +141,11 @@ The block has eight chains. Chain k runs from ``scan_in[k]`` through a share of 
    * - 0 to 3
      - 8,043 (1,321, 6,721, 1)
      - inverted
-     - scan shift, fourth routed top (1cbcaa1)
+     - scan shift, release 1.0 (c5dc179)
    * - 4 to 7
      - 8,042 (1,320, 6,721, 1)
      - true
-     - scan shift, fourth routed top (1cbcaa1)
+     - scan shift, release 1.0 (c5dc179)
 
 ``scan_en`` must be held at 0 in functional operation, where the constraints hold it by case analysis. In ``shift`` it is timed as an ordinary input with the shift budget and reaches its loads through a buffer tree. Its paths are timed only against the 10 ns shift clock, so a test program should leave at least 10 ns between a change of ``scan_en`` and the next clock edge. ``scan_en`` is also the test enable of every clock gate in the block, which lets the gated registers shift.
 
@@ -167,15 +167,15 @@ The 3% static IR-drop limit of each rail is shared as 1.0% inside the lane and 2
    * - lane
      - 1.0%
      - 0.60% (4.2 mV)
-     -
-     - lane sign-off, fourth routed lane (d5e44b6)
+     - 0.57% (4.0 mV)
+     - lane sign-off, release 1.0 (c5dc179)
    * - top
      - 2.0%
      - 1.97%
-     -
-     - top sign-off, fourth routed top (1cbcaa1)
+     - 1.90%
+     - top sign-off, release 1.0 (c5dc179)
 
-The block draws 441.6 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, fourth routed top, commit 1cbcaa1). The figure rests on the memory power estimate below.
+The block draws 441.5 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, release 1.0, commit c5dc179). The figure rests on the memory power estimate below.
 
 Feature source
 --------------
@@ -195,7 +195,7 @@ Results leave on ``res_out`` in any order. The consumer must write each result t
 Timing
 ------
 
-Every port path of the block meets its budget at every corner but the feature input, whose registers at the east end miss by a few tens of ps, and one tile-request output by 0.2 ps.
+Every port path of the block meets its budget at every corner. Hold misses by up to 5.4 ps at FF on 13 endpoints, four of the five named ones inside the block's spine and one on the input ``pt_in_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -205,29 +205,29 @@ Every port path of the block meets its budget at every corner but the feature in
      - where
      - run
    * - setup, ``func``, SS, lanes as views
-     - -35.0 (7 endpoints)
-     - ``feat_in_data`` into the fill bus; ``treq_tile_x[2]`` output at -0.2
-     - top sign-off, fourth routed top (1cbcaa1)
+     - +1.2
+     - inside the spine; outputs +15.9 (``treq_tile_y[3]``)
+     - top sign-off, release 1.0 (c5dc179)
    * - hold, FF, lanes as views
-     - -7.6 (16 endpoints)
-     - ``feat_in_data`` inputs into the fill bus
-     - top sign-off, fourth routed top (1cbcaa1)
-   * - hold, TT, lanes as views
-     - +6.0
+     - -5.4 (13 endpoints)
+     - bus stages between columns; the input ``pt_in_valid`` at -5.1
+     - top sign-off, release 1.0 (c5dc179)
+   * - hold, TT / SS, lanes as views
+     - +4.2 / +11.9
      -
-     - top sign-off, fourth routed top (1cbcaa1)
-   * - setup, ``func``, SS, flat
-     - -41.9
-     - ``feat_in_data[14]`` into the fill bus
-     - flat timing, fourth routed top (1cbcaa1)
+     - top sign-off, release 1.0 (c5dc179)
+   * - setup, ``func``, SS / TT / FF, flat
+     - +1.2 / +100.4 / +144.9
+     -
+     - flat timing, release 1.0 (c5dc179)
    * - hold, SS / TT / FF, flat
-     - -6.3 / -3.9 / -4.0
-     - ``u_lane3`` results into ``u_merge`` (SS, TT), a lane's own capture path (FF)
-     - flat timing, fourth routed top (1cbcaa1)
+     - +13.3 / +8.9 / -5.8
+     - bus stages between columns (FF)
+     - flat timing, release 1.0 (c5dc179)
    * - setup, ``shift``, SS, lanes as views
-     - +3,904.8
+     - +3,830.5
      -
-     - top sign-off, fourth routed top (1cbcaa1)
+     - top sign-off, release 1.0 (c5dc179)
 
 Estimates
 ---------
@@ -236,20 +236,18 @@ The fakeram views are typical only, and their power is a placeholder. Every figu
 
 - the timing of every path through a memory at every corner, where the views stand in with derates of 0.90 and 1.10, twice those of the cells (lane sign-off and flat timing);
 - the memory clock lead in each lane, 17 to 59 ps ahead of the registers' mean at eight banks and 35 and 43 ps behind it at two (lane clock tree, d5e44b6);
-- the block's power and each lane's, of which the memories take 39.3 mW of the lane's 51.8 mW on the workload (lane sign-off, d5e44b6);
+- the block's power and each lane's, of which the memories take 39.3 mW of the lane's 51.8 mW on the workload (lane sign-off, d5e44b6; the release's lane reads 51.8 mW as well);
 - the IR drop at both levels, since the lanes' draw sets it;
-- the memory part of the idle power ratio (238.4 mW busy on the final netlists, commit 076a031).
+- the memory part of the idle power ratio (238.4 mW busy on the final netlists, release 1.0, commit c5dc179).
 
 The sign-off configuration also carries the specification's estimate of 1.5 mW for each tile bank and 1.0 mW for each point memory.
 
 Not signed off
 --------------
 
-The block is not signed off. The third routed top's full ``signoff run`` ended SIGNOFF OPEN with 25 checks passing, and the lane's ended OPEN with 24 (run records Top sign-off and Lane sign-off). Open at the time of those runs:
+The hardened lane is signed off: its ``signoff run`` in the release run of commit c5dc179 ended SIGNOFF PASS with 28 checks passing. The block is not signed off: its run in the same release passed 25 checks, drc and LVS among them, and ended FAIL on two out-of-date entries (a pending row for port skew, which now passes, and a recorded setup figure, which improved); with those renewed, slack and electrical read OPEN (run record: Release 1.0 sign-off run). Open in the release:
 
-- Top timing: the setup and hold misses of the timing table above.
-- Top electrical: 40 pins over the 320 ps slew limit at SS and 1 at TT, and one clock pin at 60.36 ps against the 60 ps clock-slew limit at TT.
-- Lane: the RTL check cannot pair 39 registers of ``lane_sort``, 4 M4 spacing markers stand between the rows of tile banks, and 24 to 40 pins are over the slew limit after routing.
-- Clock insertion and lane skew are over their limits at every corner (table above).
-- The top's hold buffers take 12.1% of its cell area against 10%.
-- The build with the outline of these notes has not been routed or signed off. Its pin map, clock, IR and timing figures are not known yet.
+- Top hold: 13 endpoints at FF miss by up to 5.4 ps (timing table above).
+- Top electrical: 2 pins over the 320 ps slew limit at SS (347.2 ps) and 1 at TT.
+- Flat clock targets: insertion 730.3 ps at SS against 595 ps, lane skew 135.3 / 116.3 / 109.7 ps against 100 ps (clock table above), and hold -5.8 ps at FF read flat.
+- The trunk and H-tree nets run 60.9% on M6 and M7 against 80%.

@@ -336,3 +336,36 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      - 0 (router)
      - 6,306 um2 of top cells; die 398,619 um2; hold buffers 2.1%
      - top_signoff.rst
+   * - threshold-flavour ECO trials on the fourth pair
+     - lane, top
+     - 64bab0a
+     - finish-stage ECO on copies of the routed levels (own extraction)
+     - lane +12.19, top -28.13 to +11.49
+     -
+     - lane -6.09 to +4.83, top -13.62 to -8.59 (FF)
+     -
+     -
+     - 98 and 338 cells to another flavour, no cell added
+     - eco_vt.rst
+   * - release 1.0, lane
+     - lane
+     - c5dc179
+     - SIGNOFF PASS (make signoff from a clean clone)
+     - +12.2 (SS, extracted)
+     -
+     - +4.8 (FF)
+     - 0
+     - 0 (router)
+     - 7,286.8 um2 of cells; die 41,673 um2
+     - release_1_0.rst
+   * - release 1.0, top
+     - top
+     - c5dc179
+     - SIGNOFF FAIL (out-of-date port-skew row and recorded setup figure); slack and electrical open
+     - +1.2 (SS, extracted, lanes as views)
+     -
+     - -5.4 (FF, 13 endpoints)
+     - 0
+     - 0 (router); drc pass
+     - 6,255.7 um2 of top cells; die 398,620 um2; hold buffers 1.8%
+     - release_1_0.rst

@@ -4,37 +4,43 @@ Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sen
 
 ![Top floorplan: eight lanes about the spine, cell density in the spine](runs/volcano_ppu_floorplan.png)
 
-The design is **not signed off**. The fourth routed lane (flow of commit d5e44b6) had a full `signoff run`: SIGNOFF OPEN, 27 checks pass, and only slack is open (8 internal hold paths at FF, -6.1 ps). The fourth routed top (flow of commit 1cbcaa1, on that lane) had every sign-off check but drc in one run: 24 pass, and slack, clocks and electrical are open with their rows in `signoff/pending`. Its drc run was stopped after 49 of 808 windows, so drc is not judged on it (the third routed top passed drc). Release 1.0 has not been made: `make signoff` has not run from a clean clone on this flow.
+**Release 1.0 is commit c5dc179.** Its `make signoff` ran once from a clean clone with an empty `build/` (06:06 to 09:22 UTC on 2026-12-26, run record: Release 1.0 sign-off run). The hardened lane `ppu_lane` is **signed off: SIGNOFF PASS**, 28 checks, drc and LVS among them. The block `volcano_ppu` is **not signed off**: 25 checks pass, drc, LVS, equivalence, the gate-level bench, IR drop and the lane's level among them; slack is open on 13 hold endpoints at FF (-5.4 ps) and electrical on 2 slew pins at SS (347.2 ps against 320), and the run's verdict is FAIL because two rows were out of date: the port-skew row, whose miss is gone (the row is removed since), and the recorded setup figure, which improved from -35.0 to +1.2 ps (recorded since). With those entries renewed, `signoff run --only slack,clocks,electrical,record --record` on the release's top reads slack and electrical OPEN and clocks PASS, and writes the new figures to runs/signoff.csv. Flat timing and two of the project's own checks fail (below).
 
 ## Targets and measured results
 
-The lane's figures come from its sign-off run (runs/lane_signoff.rst), the top's from its sign-off run and the project's own checks on the fourth routed top with that lane (runs/top_signoff.rst, runs/top_clock_tree.rst). Flat timing reads both levels' netlists with their extracted SPEF (`make flat-timing`).
+Every figure in this table comes from the release run at commit c5dc179 (`make signoff`, run record: Release 1.0 sign-off run): the levels' `signoff run`, the project's own checks and flat timing, which reads both levels' final netlists with their extracted SPEF (`make flat-timing`).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| lane setup and hold, every mode and corner | not negative | setup +12.2 ps (func SS); hold -6.1 ps at FF on 8 endpoints (capture registers into the interpolator) | lane `signoff run` | d5e44b6 |
-| top setup and hold, lanes as views | not negative | func SS setup -35.0 ps on 7 `feat_in_data` inputs into the fill bus, -0.2 ps on one output (`treq_tile_x[2]`); hold -7.6 ps at FF on 16 `feat_in_data` inputs; TT hold met; shift setup met | top `signoff run` | 1cbcaa1 |
-| flat timing, both levels | setup and hold not negative | func setup -41.9 / +94.4 / +162.8 ps (SS / TT / FF); hold -6.3 / -3.9 / -4.0 ps | `make flat-timing` | 1cbcaa1 |
-| clock insertion, flat | 595 ps at every corner | 674.4 / 536.5 / 474.4 ps (third top 880 / 705 / 611) | `make flat-timing` | 1cbcaa1 |
-| skew across all lanes, flat | 100 ps | 84.2 / 70.9 / 71.9 ps (third top 141 / 138 / 135) | `make flat-timing` | 1cbcaa1 |
-| lane tree | 240 ps from the pin to the port registers at SS | 224.1 ps (SS), 178.6 (TT), 155.3 (FF); register spread 61.3 ps | lane views, lane `signoff run` | d5e44b6 |
-| trunk and root gate | 130 ps at SS | 115 ps from the pin to the gate's output (tree step, placement parasitics); the first buffer 6.9 um from the pin | runs/top_clock_tree.rst, `make check-shape` | 1cbcaa1 |
-| port skew (sign-off clocks check) | 47 ps | lane met; top 49.4 ps at SS on 2 of 965 port registers (`u_fill_bus.beat_valid`) | `signoff run` | d5e44b6, 1cbcaa1 |
-| hold-buffer area | under 10% at each level | lane 3.8%, top 2.1% (third top 12.1%) | `make check-cells` | d5e44b6, 1cbcaa1 |
-| SLVT share | 28% at most | lane 10.7%, top 5.4%, whole block 10.2% | `make check-cells` | 1cbcaa1 |
-| slew | 320 ps (Liberty) | lane none over; top 51 pins at SS (worst 420.7 ps) | `signoff run` | d5e44b6, 1cbcaa1 |
-| lane outline | 52%, about 1.4:1, die at most 41,800 um2 | 52.2%, 1.40, 41,673 um2 | `make check-shape`, lane `signoff run` | d5e44b6 |
-| top outline | die at most 400,000 um2 | 1006.968 x 395.86 um, 398,619 um2 | floorplan | 1cbcaa1 |
-| channels between lanes | 12 um at most | 10.03 um | `make check-shape` | 1cbcaa1 |
-| routing layers | lane M1 to M5, top to M7; trunk and H-tree on M6/M7 | lane M5, top M7; trunk and H-tree 42.4% on M6/M7 (80% asked) | `make check-shape` | 1cbcaa1 |
-| IR drop | lane 1%, top 2% | lane 0.60%, top 1.97% | `signoff run` | d5e44b6, 1cbcaa1 |
-| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | 4fdcfb0 |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lane 100% / 100%, top 99.6% / 99.5%; mutants top 29/30 and 20/20 (the same in the top's sign-off run), lane 28/30 and 19/20 | `signoff run` | 4fdcfb0, 1cbcaa1 |
-| scan shift | every chain | lane 4 of 4 (final netlist) | `make scan-shift-lane` | d5e44b6 |
-| routing markers | none | lane 0, top 0 (detailed route) | flow | d5e44b6, 1cbcaa1 |
-| idle power ratio | 15% | 1.06% on the final netlists with their SPEF (standard cells 1.67 mW idle, 157.8 mW busy; SRAM 238.4 mW busy, estimate) | `make power-ratio` | 1cbcaa1 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane `signoff run` | c5dc179 |
+| lane setup and hold, every mode and corner | not negative | setup +12.2 ps (func SS), hold +4.8 ps (FF), after the threshold-flavour ECO (hold -6.1 ps before it) | lane `signoff run` | c5dc179 |
+| top setup and hold, lanes as views | not negative | setup +1.2 ps (func SS; outputs +15.9 ps); hold -5.4 ps at FF on 13 endpoints (bus stages between columns, one input), +4.2 ps at TT, +11.9 ps at SS; shift setup +3,830 ps | top `signoff run` | c5dc179 |
+| flat timing, both levels | setup and hold not negative | setup +1.2 / +100.4 / +144.9 ps (SS / TT / FF); hold +13.3 / +8.9 / -5.8 ps | `make flat-timing` | c5dc179 |
+| clock insertion, flat | 595 ps at every corner | 730.3 / 586.4 / 508.2 ps (fourth top 674 / 536 / 474) | `make flat-timing` | c5dc179 |
+| skew across all lanes, flat | 100 ps | 135.3 / 116.3 / 109.7 ps (fourth top 84 / 71 / 72) | `make flat-timing` | c5dc179 |
+| lane tree | 240 ps from the pin to the port registers at SS | 224.1 ps (SS), 178.6 (TT), 155.3 (FF) | lane views | c5dc179 |
+| port skew (sign-off clocks check) | 47 ps | lane 22.5 ps, top 35.1 / 38.1 / 41.8 ps at SS / TT / FF | `signoff run` | c5dc179 |
+| hold-buffer area | under 10% at each level | lane 3.8%, top 1.8% | `make check-cells` | c5dc179 |
+| SLVT share | 28% at most | lane 10.7%, top 5.6%, whole block 10.3% | `make check-cells` | c5dc179 |
+| slew | 320 ps (Liberty) | lane none over; top 2 pins at SS (347.2 ps), 1 at TT | `signoff run` | c5dc179 |
+| lane outline | 52%, about 1.4:1, die at most 41,800 um2 | 52.2%, 1.40, 41,673 um2 | `make check-shape`, lane `signoff run` | c5dc179 |
+| top outline | die at most 400,000 um2 | 1006.968 x 395.86 um, 398,619 um2 | top `signoff run` (goals) | c5dc179 |
+| channels between lanes | 12 um at most | 10.03 um | `make check-shape` | c5dc179 |
+| routing layers | lane M1 to M5, top to M7; trunk and H-tree on M6/M7 | lane M5, top M7; trunk and H-tree 60.9% on M6/M7 (80% asked) | `make check-shape` | c5dc179 |
+| IR drop | lane 1%, top 2% | lane 0.60%, top 1.97% | `signoff run` | c5dc179 |
+| drc | no marker in the judged rules | lane pass (90 of 450 windows, as the command samples them), top pass (3,248 s) | `signoff run` | c5dc179 |
+| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | c5dc179 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lane 100% / 100%, top 99.6% / 99.5%; mutants lane 28/30 and 19/20, top 29/30 and 20/20 (survivors in the verification plan) | `signoff run` | c5dc179 |
+| scan shift | every chain | lane 4 of 4, top 8 of 8 (final netlists) | `make scan-shift-lane`, `scan-shift-top` | c5dc179 |
+| routing markers | none | lane 0, top 0 (detailed route) | flow | c5dc179 |
+| idle power ratio | 15% | 1.06% (standard cells 1.68 mW idle, 157.6 mW busy; SRAM 238.4 mW busy, estimate) | `make power-ratio` | c5dc179 |
+| power on the workload | | lane 51.8 mW, block 441.5 mW (estimate: SRAM views) | `signoff run` | c5dc179 |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
+
+## Release 1.0
+
+Release 1.0 is commit **c5dc179**. What chip integration takes from it: the GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of `volcano_ppu` and of `ppu_lane` from `make views`, with the integration notes (doc/integration.rst) and the lane budgets (doc/budgets.rst). The lane is signed off; the block is not (13 hold endpoints at FF by up to 5.4 ps, 2 slew pins, and the flat clock targets above), and every SRAM figure is an estimate on typical-only views. The release run, its steps, figures and what failed are in its run record (Release 1.0 sign-off run). Later commits change records, documents, the pending rows and the recorded figures only, not the design or the flow.
 
 ## Layout of the repository
 
@@ -64,7 +70,7 @@ The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), 
 - `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane, and the top's early run on its synthesised netlist, which is synthesised against views written from the placed lane (their timing is not the routed lane's). It ends with a line `N passed, N failed`. The top's flow needs the routed lane's views, so it is left out of CI.
 - `make` (`make all`) builds both levels to GDS with their hand-off views. `make signoff` (`scripts/signoff.sh`) builds the lane to GDS and its views, then runs the lane's `signoff run` beside the top's build, then the top's `signoff run` beside the project's own checks, the views and the pictures, and ends with `N passed, N failed`. The flow runs on eight threads (`NUM_CORES`), the lane's run on six and the top's on ten. One top sign-off run needs 8.5 to 11 GB; two at once with the own checks exceeded this machine's 47 GB once.
 - `make lane-final`, `make lane-abstract`, `make top-final` build the levels; `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing`, `power-ratio` and `check-views` run the own checks, each with a `-fails` target that feeds it a bad input. `make pictures` draws each level's floorplan with cell density and its clock tree, `make pin-map` writes the pin table of the integration notes from the top's DEF.
-- `make lane-eco` and `make top-eco` run the ECO stage on a routed level (runs/eco_trials.rst). It is not part of `make` or `make signoff`: on the routed lane of dbf830a it cleared every slew miss but left 1,066 router markers after one repair pass.
+- Each level's finish stage runs a metal-free ECO after the fill step (`flow/scripts/eco_vt.tcl`, settings in `mk/eco.mk`): on the level's own extraction it moves cells to a slower threshold flavour of the same layout to mend hold (both levels, 5 ps margin, 15 ps of setup kept) and, at the top, to a faster one for setup (10 ps margin) and slew, keeping 10 ps of hold. No cell is added or moved, so no wire changes (runs, Metal-free ECO by threshold flavour). `make lane-eco` and `make top-eco` run an older ECO stage with repair and incremental routing on a routed level (runs, ECO on the routed lane, trials); it is not part of `make`: on the routed lane of dbf830a it cleared every slew miss but left 1,066 router markers after one repair pass.
 
 Hand-off views (`make views`): for each level in `build/<level>/views/`, the GDS, netlist, LEF, Liberty at SS, TT and FF (each written in a session of its own from an SDC without driving cells, with the port-register latency), SPEF for each corner (the platform has one extraction model, so the three are the same) and the SDC of each mode. `make check-views` reads each LEF back against its GDS and times one input and one output path of each Liberty against the routed netlist. Chip integration is described in the integration notes (doc/integration.rst).
 
@@ -72,23 +78,20 @@ Hand-off views (`make views`): for each level in `build/<level>/views/`, the GDS
 
 Closed:
 
-- Specification, interface, integration notes, lane budgets, design review (R1 to R12, S1, S2, and C1 to C9 on the clocking change) and verification plan; twelve bench runs pass, among them `reset_sweep` (resets of minimum length at random cycles of random traffic from a random power-up state, and in every cycle of a wake-up and of the gate closing); `workload` gives 500 points per 1,000 cycles.
-- Mutants and coverage meet their bars at both levels, and coverage is part of CI.
-- Lane (fourth routed, flow of d5e44b6): die 241.542 x 172.53 um at 52.2% for the planned 52%, 2.16 um between the tile-bank rows (the M4 spacing markers are gone), `lane_sort`'s arrays packed (the rtl check passes), SLVT clock tree (224.1 ps from the pin to the port registers at SS, was 266.5), hold margin 5 ps, design repair 20% inside the slew and capacitance limits (no slew miss after routing). Full `signoff run`: SIGNOFF OPEN, 27 passed, including drc, LVS, equivalence, the rtl check, the gate-level bench, clocks and IR drop (0.60%).
-- Top (fourth routed, flow of 1cbcaa1): die 1006.968 x 395.86 um (398,619 um2, within the 400,000 um2 goal); the trunk's first buffer in rows at the head of the middle channel, 6.9 um from the `clk` pin; an H-tree with a repeater on each 250 um branch and one leaf buffer for each lane; SLVT tree cells; hold margin 5 ps. Detailed routing with no marker. Sign-off, every check but drc in one run: 24 pass, among them LVS, equivalence, the rtl check, the gate-level bench (24 runs), routing, IR drop (1.97%) and goals; drc not judged (its run stopped after 49 of 808 windows).
-- Flat, against the third routed top: insertion 674 / 536 / 474 ps at SS / TT / FF (was 880 / 705 / 611), so TT and FF meet the 595 ps limit; skew across all lanes 84 / 71 / 72 ps, within 100 ps at every corner (was 141 / 138 / 135); hold buffers 2.1% of the top's cell area (was 12.1%) and 3.8% of the lane's.
-- Hand-off views of both levels (`make views`): every LEF read back against its GDS and one input and one output path of each Liberty at SS, TT and FF against the routed netlist (`make check-views`, all 8 items pass on the fourth pair); integration notes with the pin map generated from the top's DEF; pictures of each level's floorplan and clock tree in runs/; the top's early sign-off run in CI.
-- Own checks on the fourth pair: scan shift top 8 of 8 chains (279 s) and lane 4 of 4; four-state simulation passes (1,924 cycles, synthesised netlists); idle power ratio 1.06%; `check-cells` and `check-shape` pass but for the tree's layers.
-- `make test` passes on a clean clone with an empty HOME (6 passed, 0 failed, at commits 3e61a47 and dc780f7, about 20 minutes each; the later commits change docs and records only).
+- Specification, interface, integration notes, lane budgets, design review (R1 to R12, S1, S2, and C1 to C9 on the clocking change) and verification plan; twelve bench runs pass, among them `reset_sweep`; `workload` gives 500 points per 1,000 cycles.
+- Release 1.0 (commit c5dc179): `make signoff` from a clean clone with an empty `build/`, 196 minutes, 11 steps passed and 3 failed (check-shape, flat-timing, the top's sign-off), each listed in the run record with its figures.
+- The lane is signed off (SIGNOFF PASS in the release run): die 241.542 x 172.53 um at 52.2%, 2.16 um between the tile-bank rows, packed `lane_sort` arrays, SLVT clock tree (224.1 ps from the pin to the port registers at SS), hold repaired to 5 ps at global route and again, after routing, by the threshold-flavour ECO of the finish stage (98 cells to a slower flavour; the 8 hold misses of -6.1 ps at FF are gone, +4.8 ps).
+- Top: setup now met at every corner (+1.2 ps at SS, was -35.0 on `feat_in_data`), the output miss and port skew gone (35.1 ps at SS against 47), slew misses down from 51 pins to 2, all by the top's threshold-flavour ECO (321 cells). drc (3,248 s), LVS, equivalence, the rtl check, the gate-level bench (24 runs), IR drop (1.97%), the lane's level and goals pass.
+- Hand-off views of both levels (`make views`), every LEF read back against its GDS and one input and one output path of each Liberty at SS, TT and FF against the routed netlist (`make check-views` passes in the release run); integration notes with the generated pin map; pictures of each level's floorplan and clock tree in runs/ (from the release run); the top's early sign-off run in CI.
+- Own checks in the release run: scan shift top 8 of 8 chains and lane 4 of 4, four-state simulation, idle power ratio 1.06%, `check-cells` pass.
+- `make test` passes on a clean clone with an empty HOME (6 passed, 0 failed at commit c5dc179, 19 minutes; see the closing line of this section for later commits).
 
-Open (each with its row in `signoff/pending`; rows without a colon are the project's own checks):
+Open (each with its row in `signoff/pending`, where rows without a colon are the project's own checks; the rows give the attempts made):
 
-- Top timing: `feat_in_data` into the fill bus's input registers misses setup at SS on 7 endpoints (-35.0 ps) and hold at FF on 16 others (-7.6 ps); one output (`treq_tile_x[2]`) misses by 0.2 ps. The hold cells that global-route repair puts on those inputs cost 121 ps at SS, and the 5% derates on about 550 ps of clock on each side take the rest. The ECO stage, which resizes those cells with extracted parasitics (setup -78.7 to -15.4 ps before routing on the third top), is not part of the build, since its routing left 1,066 markers on the lane.
-- Top clocks: port skew 49.4 ps against 47 ps on 2 of 965 port registers at SS (`u_fill_bus.beat_valid`).
-- Top electrical: 51 pins over the 320 ps slew limit at SS (worst 420.7 ps), after repair at global-route parasitics with a 20% margin.
-- Lane: 8 internal hold paths at FF (-6.1 ps), repaired to 5 ps at global-route parasitics.
-- Flat: setup -41.9 ps at SS (the `feat_in_data` miss; a scan hop into `u_input.skid_data[53]/SI` at -31.3 ps is timed by the script at the functional period, while sign-off times it against the shift clock), hold -6.3 / -3.9 / -4.0 ps (lane result registers into `u_merge` at SS and TT, the lane's own paths at FF), insertion 674 ps at SS against 595 ps.
-- The trunk and H-tree nets run 42.4% on M6 and M7 against 80%; the flow routes them on M4 to M7 with every other clock net.
-- The SRAM clock chains of the lane did not settle at the tree step: two tile banks stand 35 and 43 ps after the registers' mean, the others 17 to 59 ps before it (runs/lane_signoff.rst).
-- Release 1.0: `make signoff` has not run from a clean clone on this flow, so no release commit is named. The last end-to-end run was at commit ae4a994 (the second routed top).
-- RTL freeze at commit 993baea; two changes since, each with its reason in the specification (RTL freeze): simulation-only checks that wait for the first reset, and the packed `lane_sort` arrays.
+- Top hold: 13 endpoints at FF miss by up to 5.4 ps; of the five that the report names, four are stage registers of the point and fill buses between neighbouring columns and one is the input `pt_in_valid`. Every cell on those paths is already RVT, so the threshold-flavour ECO cannot mend them; added delay on the routed top needs a routed ECO that routes clean, which the project's routed ECO stage does not yet do (1,066 markers on the lane of dbf830a).
+- Top slew: 2 pins over 320 ps at SS (347.2 ps), 1 at TT.
+- Flat: insertion 730 ps at SS against 595 (TT and FF meet it) and lane skew 135 / 116 / 110 ps against 100 at every corner, both worse than the fourth top (674 ps, 84 ps): the tree step's column balancing put 3, 2, 1 and 1 delay stages on the column taps, balancing each column's mean over its top registers and its lanes' port registers, and so left the lanes of columns 0 and 1 50 to 69 ps later than those of columns 2 and 3 (the column taps read 415 / 396 / 345 / 348 ps at SS). Hold -5.8 ps at FF (the sign-off hold miss, read flat).
+- The trunk and H-tree nets run 60.9% on M6 and M7 against 80%; the flow routes them on M4 to M7 with every other clock net, and the global router has no layer range for one net.
+- The SRAM clock chains of the lane did not settle at the tree step: two tile banks stand 35 and 43 ps after the registers' mean (runs, Lane sign-off).
+- The lock check was not applicable in the release run, which ran in a clone with no lock beside it; in the working checkout the lane's run compared the lock and passed (2 of 2 items).
+- RTL freeze at commit 993baea; two changes since, each with its reason in the specification (RTL freeze).
