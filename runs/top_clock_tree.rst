@@ -194,3 +194,35 @@ The fourth top's own tree step (flow of commit 1cbcaa1, fourth routed lane's vie
    clock tree: u_clock.gate_enable$_DFF_P_ from free_copy_6, 292.9 ps at the stage, 293.5 ps at its clock pin
 
 Repair after the tree inserted 807 hold buffers. Sign-off reads the top's mean register arrival at 581.2 / 462.3 / 398.3 ps (SS / TT / FF) and flat timing the insertion at 674.4 / 536.5 / 474.4 ps (runs/top_signoff.rst).
+
+Release top and a trial of the column balance
+---------------------------------------------
+
+The release top (``make signoff`` at commit c5dc179; run record: Release 1.0 sign-off run) differs from the fourth top from synthesis on, since it reads the views of the ECO'd lane. Its tree step, at SS with placement parasitics:
+
+.. code-block:: text
+
+   clock tree: round 1, column means 514.9 527.0 537.7 541.7 ps, target 541.7 ps, column stages 0 0 0 0
+   clock tree: round 2, column means 552.0 547.5 537.7 541.7 ps, target 552.0 ps, column stages 2 1 0 0
+   clock tree: round 3, column means 552.0 547.5 558.8 562.8 ps, target 562.8 ps, column stages 2 1 1 1
+   clock tree: round 4, column means 568.4 564.1 558.8 562.8 ps, target 568.4 ps, column stages 3 2 1 1
+
+Each round adds a 16 ps stage to a column that is more than 10 ps early, which overshoots, and the target follows the latest column up: three rounds added 27 ps to the insertion. The column means are taken over the top's registers that each column tap reaches through any buffer or gate (``column_of``), while the lanes, which hang from the same taps, had been balanced to the column's registers below the tap alone. After routing, the column taps read 415.4 / 396.1 / 344.7 / 348.3 ps and the lanes' ``clk`` pins 439 / 420 / 370 / 380 ps by column (an STA session on the final netlist and SPEF with the lanes' slow views), and flat timing reads lane skew 135.3 ps and insertion 730.3 ps at SS (fourth top 84.2 and 674.4 ps).
+
+Trial (tree step only, not in the flow): the same placed top (``3_place.odb`` of the release build, lanes' views of the release), with the column means taken from the lanes' port registers (the mean of each column's two lane ``clk`` pins plus the lane's 224.1 ps) instead of the top's registers. The change to ``flow/scripts/top_cts_post.tcl``, in a copy named by ``POST_CTS_TCL`` on the command line:
+
+.. code-block:: tcl
+
+   # in place of the loop over [top_arrivals] that fills by_column:
+   set means {}
+   foreach column {0 1 2 3} {
+     set pins [list [dict get $::lane_clock_pins $column] [dict get $::lane_clock_pins [expr {7 - $column}]]]
+     lappend means [expr {[mean_of [lmap iterm $pins {slow_arrival [[$iterm getInst] getName]/clk}]] + $lane_latency}]
+   }
+
+.. code-block:: text
+
+   clock tree: round 1, column means 528.0 527.5 533.2 535.7 ps, target 535.7 ps, column stages 0 0 0 0
+   clock tree: round 2, free-clock registers 538.1 ps, top registers 534.6 ps, 9 extra stages
+
+The lanes of the four columns then stand within 8.2 ps of one another with no column stage, and the top's registers' mean falls from 565.7 to 534.6 ps at the tree step (31 ps less insertion). The trial stopped after the balancing, in the post-tree repair, because its copy of the script could not find ``hold_cells.tcl`` beside it; it was neither routed nor signed off. Whether the fill bus's registers then keep their port skew, which the column-level balance was added for on the second top, is not known yet: the next top build with this change must show it at global route before detailed routing.

@@ -90,7 +90,7 @@ Open (each with its row in `signoff/pending`, where rows without a colon are the
 
 - Top hold: 13 endpoints at FF miss by up to 5.4 ps; of the five that the report names, four are stage registers of the point and fill buses between neighbouring columns and one is the input `pt_in_valid`. Every cell on those paths is already RVT, so the threshold-flavour ECO cannot mend them; added delay on the routed top needs a routed ECO that routes clean, which the project's routed ECO stage does not yet do (1,066 markers on the lane of dbf830a).
 - Top slew: 2 pins over 320 ps at SS (347.2 ps), 1 at TT.
-- Flat: insertion 730 ps at SS against 595 (TT and FF meet it) and lane skew 135 / 116 / 110 ps against 100 at every corner, both worse than the fourth top (674 ps, 84 ps): the tree step's column balancing put 3, 2, 1 and 1 delay stages on the column taps, balancing each column's mean over its top registers and its lanes' port registers, and so left the lanes of columns 0 and 1 50 to 69 ps later than those of columns 2 and 3 (the column taps read 415 / 396 / 345 / 348 ps at SS). Hold -5.8 ps at FF (the sign-off hold miss, read flat).
+- Flat: insertion 730 ps at SS against 595 (TT and FF meet it) and lane skew 135 / 116 / 110 ps against 100 at every corner, both worse than the fourth top (674 ps, 84 ps): the tree step's column balancing put 3, 2, 1 and 1 delay stages on the column taps, balancing each column's mean over its top registers and its lanes' port registers, and so left the lanes of columns 0 and 1 50 to 69 ps later than those of columns 2 and 3 (the column taps read 415 / 396 / 345 / 348 ps at SS). A trial of the tree step with the column means taken from the lanes instead put no stage on any tap and the lanes within 8.2 ps (runs, Top clock tree); it is not in the flow and has not been routed. Hold -5.8 ps at FF (the sign-off hold miss, read flat).
 - The trunk and H-tree nets run 60.9% on M6 and M7 against 80%; the flow routes them on M4 to M7 with every other clock net, and the global router has no layer range for one net.
 - The SRAM clock chains of the lane did not settle at the tree step: two tile banks stand 35 and 43 ps after the registers' mean (runs, Lane sign-off).
 - The lock check was not applicable in the release run, which ran in a clone with no lock beside it; in the working checkout the lane's run compared the lock and passed (2 of 2 items).
