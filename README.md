@@ -84,7 +84,7 @@ Closed:
 - Top: setup now met at every corner (+1.2 ps at SS, was -35.0 on `feat_in_data`), the output miss and port skew gone (35.1 ps at SS against 47), slew misses down from 51 pins to 2, all by the top's threshold-flavour ECO (321 cells). drc (3,248 s), LVS, equivalence, the rtl check, the gate-level bench (24 runs), IR drop (1.97%), the lane's level and goals pass.
 - Hand-off views of both levels (`make views`), every LEF read back against its GDS and one input and one output path of each Liberty at SS, TT and FF against the routed netlist (`make check-views` passes in the release run); integration notes with the generated pin map; pictures of each level's floorplan and clock tree in runs/ (from the release run); the top's early sign-off run in CI.
 - Own checks in the release run: scan shift top 8 of 8 chains and lane 4 of 4, four-state simulation, idle power ratio 1.06%, `check-cells` pass.
-- `make test` passes on a clean clone with an empty HOME (6 passed, 0 failed at commit c5dc179, 19 minutes; see the closing line of this section for later commits).
+- `make test` passes on a clean clone with an empty HOME: 6 passed, 0 failed at the release commit c5dc179 (19 minutes) and at 4657a48 (15 minutes); the later commits change records, documents and the text of pending rows only.
 
 Open (each with its row in `signoff/pending`, where rows without a colon are the project's own checks; the rows give the attempts made):
 
