@@ -215,19 +215,15 @@ $(TOP_BUILD)/check.done: $(TOP_BUILD)/check.hash $(TOP_BUILD)/place.done
 	touch $@
 
 # TOP CLOCK TREE AND ROUTING
-# These stages read flow/volcano_ppu/route.mk, which includes backend.mk (the clock tree's settings)
-# and config.mk, so that each stage is redone only when the settings it reads change.
 TOP_BACKEND = flow/volcano_ppu/backend.mk
-TOP_ROUTE = flow/volcano_ppu/route.mk
-TOP_BACK_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_ROUTE)
+TOP_BACK_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND)
 
 $(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_cts_pre.tcl \
   flow/scripts/top_cts_post.tcl flow/scripts/hold_cells.tcl constraints/volcano_ppu.flow.sdc
-$(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/scripts/grt_repair.tcl \
-  flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl flow/scripts/top_grt_layers.tcl
-$(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE)
-$(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/scripts/top_layer_rc.tcl \
-  $(ECO_VT_SCRIPTS)
+$(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl \
+  flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl
+$(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
+$(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl $(ECO_VT_SCRIPTS)
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/check.done
 	$(TOP_BACK_ORFS) do-cts
