@@ -273,3 +273,16 @@ Sign-off on the finished trial (``signoff run signoff/volcano_ppu.toml --only sl
      - -10.93 ps
 
 Lane skew meets its 100 ps at every corner, and insertion meets 595 ps at TT and FF; at SS it stays 78 ps over. Port skew still passes, so the fill bus's input registers did not need the old column-level balance. Hold at FF is worse (worst path ``u_clock.input_seen`` to ``u_config.state[1]``, then ``u_fill_bus.g_lane[7].valid_stage[1]`` and ``u_input.skid_cfg``); why these paths lost hold against the release top was not traced. The finish stage's ECO found no further flavour move for them, so what is left needs added delay (the routed hold ECO, ``flow/scripts/eco_hold.tcl``).
+
+Clock nets on M6 and M7 at global route (trial, not in the flow)
+----------------------------------------------------------------
+
+Why the top lost hold at FF: an STA session on the global-route database of the sign-off run at commit a07fabb (``5_1_grt.odb``, global-route parasitics, fast corner) read ``u_clock.input_seen`` to ``u_config.state[1]`` at +14.22 ps and ``u_fill_bus.g_lane[7].valid_stage[2]`` to ``[1]`` at +6.49 ps, where sign-off read -9.49 and -9.21 ps. On the first path the launch clock (the free branch) reached its register at 384.0 ps at global route and at 359.1 ps in sign-off, the capture clock (column tap 0) at 425.3 and 429.0 ps: the free branch's long stages from ``wire28268`` to ``free_copy_3`` came out 22.7 ps faster with the extracted wires, and the west branch repeater's net, routed wholly on M4 and M5, 18 ps slower. Global-route repair had left both paths above its 5 ps margin, so the hold miss comes from the clock wires' estimate at global route, not from repair. The tree step estimates every clock wire with M6's resistance, while the global router gave the clock nets M4 to M7.
+
+Trial (commit 9631d2c, reverted in d27f184): ``flow/volcano_ppu/route.mk`` set ``MIN_CLK_ROUTING_LAYER`` to M6 for the routing stages and a hook before global route set the router's clock range to M6-M7, which the router gives to every clock net that drives no register's clock pin (trunk, H-tree, taps, delay chains, the register trees' inner levels). Run: a copy of the a07fabb build, ``make top-grt``, 8 threads; only the global-route stage ran again.
+
+- Global route took 790 s (73 s before): 30 extra iterations against overflow, then the router dropped the non-default rule of ``clknet_0_gate_branch_14`` and ended with no overflow.
+- The column tree's east branch ``column_tree_east_clk`` (from ``column_tree_east`` at x 755 um to ``column_tap_2`` at x 620 um) was routed on M2 and M3 in a staircase along the spine; at SS the input slew of ``column_tap_2`` was 403 ps and the stage 170 ps.
+- Repair after global route inserted 393 hold buffers (a07fabb: 5) and ended at worst setup -61.67 ps on ``treq_tile_x[3]`` and ``[1]``, launched below column tap 2 (a07fabb: -20.35 ps), hold +5.00 ps.
+
+The spine's M6, the range's only horizontal layer, carries the buses between the columns, and the router found no room on it along the spine for that branch. The trial was stopped at global route and the flow keeps M4 as the clock nets' lowest layer.
