@@ -223,7 +223,8 @@ $(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_ct
 $(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl \
   flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl
 $(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
-$(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl $(ECO_VT_SCRIPTS)
+$(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl $(ECO_VT_SCRIPTS) \
+  $(ECO_HOLD_SCRIPTS) constraints/volcano_ppu.func.sdc
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/check.done
 	$(TOP_BACK_ORFS) do-cts
@@ -237,11 +238,12 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.done
 	$(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The finish stage with the metal-free ECO (mk/eco.mk) for hold, setup and slew. The routed hold
-# ECO (mk/eco.mk, top-eco-hold-trial) is not part of it: its routing did not come clean.
+# The finish stage with the metal-free ECO (mk/eco.mk) for hold, setup and slew, then delay cells
+# for the hold misses that it leaves, routed in place (the routed hold ECO, mk/eco.mk).
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.done
 	$(TOP_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(call eco_vt,$(TOP_BACK_ORFS),$(TOP_BUILD),$(ECO_VT_TOP))
+	$(call eco_hold,$(TOP_BACK_ORFS),$(TOP_BUILD),$(CURDIR)/constraints/volcano_ppu.func.sdc)
 	$(TOP_BACK_ORFS) do-6_final.sdc do-6_report elapsed
 	$(TOP_BACK_ORFS) $(GDS_EMPTY) do-gds
 	touch $@

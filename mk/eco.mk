@@ -108,22 +108,22 @@ lane-eco-vt-trial:
 top-eco-vt-trial:
 	$(call eco_vt,$(TOP_BACK_ORFS) NUM_CORES=4,$(ECO_VT_TOP_BUILD),$(ECO_VT_TOP))
 
-# ROUTED HOLD ECO (trials only, not in the build)
+# ROUTED HOLD ECO
 # flow/scripts/eco_hold.tcl puts delay cells before the capturing pins that still miss hold after
 # the metal-free ECO, with the level's own extraction of 6_1_fill.odb (taken before the threshold
 # swaps, which change no wire) and the SDC $(3), legalises them, routes only the nets that they
 # change and writes 6_1_fill.odb again when the routing is clean; with no pin under the margin it
 # leaves the database as it is. $(1) is the flow's make command for the level, $(2) its build
 # folder. It reads the SDC as sign-off does, on the same kind of extraction: on the routed trial
-# top it read the worst hold path at -10.93 ps, as sign-off did. Its routing kept over 100 router
-# markers on the trial tops, though the router reads 110 of them on the unchanged routed top as
-# well (runs/eco_hold.rst); until a criterion for the markers it adds is in place and a pass over
-# the top takes less than about 30 minutes, the finish stage does not call it.
+# top it read the worst hold path at -10.93 ps, as sign-off did. The top's finish stage calls it.
+# The router reads the clock tree's non-default rules as over 100 spacing markers on a reloaded
+# routed top, so the stage drops those rules for its own routing (runs/eco_hold.rst).
 ECO_HOLD_SCRIPTS = flow/scripts/eco_hold.tcl flow/scripts/eco_procs.tcl
 ECO_HOLD_SETTINGS = ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_KEEP=15 ECO_DR_TILE=14 ECO_DR_PASSES=8 \
   ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R'
-# The router's result depends on its thread count, so the stage runs at a fixed ECO_HOLD_THREADS.
-ECO_HOLD_THREADS = 4
+# The router's result depends on its thread count, so the stage runs at a fixed ECO_HOLD_THREADS,
+# the flow's eight.
+ECO_HOLD_THREADS = 8
 eco_hold = $(1) WORK_HOME=$(abspath $(2)) NUM_CORES=$(ECO_HOLD_THREADS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_hold ECO_HOLD_ODB=6_1_fill.odb ECO_HOLD_SDC=$(3) \

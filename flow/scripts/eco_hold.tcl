@@ -244,6 +244,23 @@ puts "eco_hold: [llength $added] cells added, [llength $to_route] nets to route"
 # (eco_detailed_route, ECO_DR_TILE and ECO_DR_PASSES). Where the routing is not clean, the
 # database is left as the threshold-flavour ECO wrote it, and the log says so: the hold misses then
 # stand as sign-off reads them.
+# The clock tree's nets carry the tree builder's non-default rules (double spacing on M1 to M3).
+# Read back from the database, the router takes their routed wires to the cells' pins as spacing
+# markers against the rails and neighbouring nets: a first pass over the unchanged routed top
+# (sign-off run of commit a07fabb) read 110 markers, every one of them on M1 or M2 and on a net
+# with such a rule, where the route stage had ended at none. The rules are dropped for this
+# routing, so that the router works on the nets that the ECO changed, and given back before the
+# database is written; the clock wires keep the geometry that the route stage gave them, and a new
+# wire keeps at least the layer's own spacing from them.
+set ndr_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend ndr_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco_hold: non-default rules dropped on [expr {[llength $ndr_nets] / 2}] nets for the routing"
 set_thread_count $::env(NUM_CORES)
 set code [catch {eco_detailed_route $block $to_route} markers]
 if {$code != 0} {
@@ -253,6 +270,9 @@ if {$code != 0} {
 if {$markers > 0 || ![design_is_routed]} {
   puts "eco_hold: routing left $markers markers; the database stays as the threshold-flavour ECO wrote it"
   exit
+}
+foreach {net rule} $ndr_nets {
+  $net setNonDefaultRule $rule
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
