@@ -8,7 +8,7 @@ Stage: ``flow/scripts/eco_hold.tcl`` in the top's finish stage (Makefile, ``fina
 Trials
 ------
 
-All on copies of routed tops (``6_1_fill.odb`` after the threshold-flavour ECO, with its ``eco_vt.spef``), ``make top-eco-hold-trial``, four threads.
+All on copies of routed tops (``6_1_fill.odb`` after the threshold-flavour ECO, with its ``eco_vt.spef``), ``make top-eco-hold-trial``, four threads (trial 4: eight).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,19 @@ All on copies of routed tops (``6_1_fill.odb`` after the threshold-flavour ECO, 
      - the flow's SDC; no cell
      - the router's own schedule (``detailed_route -droute_end_iter 1``, which still went on to pass 1)
      - pass 0: 25.9 min, 110 markers (M2 metal spacing 95, M1 metal spacing 15); stopped in pass 1
+   * - control 2
+     - the top of the sign-off run at commit a07fabb: its route stage's ``5_2_route.odb``, nothing changed
+     - the flow's SDC; no cell
+     - the router's first pass only (``detailed_route -droute_end_iter 0 -output_drc``), four threads
+     - 28.2 min, 110 markers (M2 metal spacing 95, M1 metal spacing 15), marker report written
+   * - 4
+     - the top of the sign-off run at commit a07fabb (``6_1_fill.odb`` after its threshold-flavour ECO)
+     - sign-off's functional SDC; 9 cells (7 BUFx2, 2 HB1xp67), own timing -9.49 to +3.30 ps at FF, setup unchanged at +16.08 ps at SS
+     - as 3, with the non-default rules of the clock tree's 62 nets dropped for the routing (commit 89e9718 gives them back before the database is written; this trial ran the script before that line was added and wrote the database without them)
+     - pass 0 ended at 0 markers (at most 7 during the sweep); 513 s for the whole stage at eight threads, peak memory 15.8 GB; database written
 
 In trials 1 and 2 the markers grew across the whole sweep of pass 0 (6 at 10%, 53 at 40%, 120 at 100% in trial 1), although only 16 and 18 nets were without a wire, and the full rip-up of pass 1 left them (120 to 115). So they stand where the router does not rip up, and they are not caused by the fill, since trial 2 routed without it. The control settles it: the router reads 110 markers of the same kinds on the routed top exactly as its own route stage wrote it (that stage ended at 0 markers, and sign-off's drc passed on the release top), so nearly all the markers are the router's reading of a reloaded routed level, not the ECO's. Trial 3 added 3 M2 shorts to them. The threshold flavours are not the cause either: the LEF masters of the R, L and SL flavours of 14 cells that the ECO swaps have the same pins and obstructions apart from the implant layer (a comparison of the masters' geometry in the database). Neither trial wrote the router's marker report, so where the markers stand was not read.
 
-The script writes the database only when the routing is clean; otherwise it leaves it as the threshold-flavour ECO wrote it and says so in its log (``6_0_eco_hold.log``). It was in the top's finish stage from commit 82550ba to a07fabb; since no trial routed clean, and a pass over the whole top takes about 30 minutes at the stage's four threads, the finish stage no longer calls it (commit a07fabb). ``make top-eco-hold-trial`` still runs it on a copy. Open: where the 110 markers stand and why the router finds them only after a reload (no marker report was written: each trial was stopped before the router's end); a criterion for the stage that counts only the markers beyond those of the unchanged level, with sign-off's drc as the judge of the result; and the time of one pass over the whole top.
+Control 2 wrote the report. Every one of the 110 markers is a metal-spacing marker on M1 or M2 between a net that carries one of the tree builder's non-default rules (``CTS_NDR_*``: double spacing, 36 nm on M1 to M3 against the layer's 18 nm) and a rail, a cell or another net, at the clock wires' connections to the cells' pins; the 62 nets with such a rule are the top's clock-tree nets (a script over the report and the database's rules, not committed). The route stage itself had ended at none, so the router holds these wires to the rule's spacing only when it reads them back. Trial 4 drops the rules for the ECO's routing: pass 0 then ended clean and the database was written. Sign-off's drc checks the layers' own rules, not the tree's non-default spacing.
+
+The script writes the database only when the routing is clean; otherwise it leaves it as the threshold-flavour ECO wrote it and says so in its log (``6_0_eco_hold.log``). It was in the top's finish stage from commit 82550ba to a07fabb; since no trial had routed clean, and a pass over the whole top took about 30 minutes at four threads, the finish stage stopped calling it at a07fabb. After trial 4 it is in the finish stage again (commit 89e9718), at eight threads, the flow's count, with the clock tree's rules dropped for its routing and given back before the database is written. What the first full build with it gives is in the run record of the sign-off run that follows it. A new wire of the ECO may come within the layer's own spacing of a clock wire, where the tree's rule asks for double; the stage does not check that.
