@@ -424,3 +424,25 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      - drc pass at both levels
      - as the run at a07fabb
      - signoff_a07fabb.rst
+   * - clock nets on M6 and M7 at global route (trial, reverted)
+     - top
+     - 9631d2c, on a copy of the a07fabb build
+     - global route; stopped there
+     - -61.7 (SS, global-route parasitics, after repair)
+     -
+     - +5.0 (FF, after repair; 393 hold buffers)
+     - 0 (after 13 min and a dropped non-default rule)
+     -
+     - column_tree_east_clk routed on M2 and M3 along the spine
+     - top_clock_tree.rst
+   * - routed hold ECO, control 2 and trial 4
+     - top
+     - 89e9718 (trial 4 without the rules given back), on a copy of the a07fabb top
+     - delay cells before the capturing pins, routed in place with the clock tree's non-default rules dropped
+     -
+     -
+     - own timing -9.49 to +3.30 (FF)
+     -
+     - control 2: 110 router markers, all on NDR clock nets; trial 4: 0 markers
+     - 9 cells, 513 s at eight threads
+     - eco_hold.rst
