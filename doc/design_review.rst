@@ -172,3 +172,9 @@ In the sign-off run at a07fabb (run record: Sign-off run at a07fabb), whose tree
 - C4: flat insertion is 672.5 / 543.3 / 475.3 ps at SS / TT / FF against 595 ps; at SS the latest register is one of the top's own, and the lanes' registers end at 648.9 ps. The trunk and H-tree nets run 61.8% on M6 and M7.
 - C1, C2: flat hold at FF is -9.5 ps, the top's own sign-off miss (``u_clock.input_seen`` to ``u_config.state[1]``), read flat; SS and TT meet it (+13.0 and +8.9 ps).
 - C7: all eight chains shift on the final netlists; flat hold in ``shift`` equals ``func``.
+
+In the sign-off run at 89e9718 (run record: Sign-off run at 89e9718), whose top finish stage ends with the routed hold ECO:
+
+- C1, C2: flat hold is met at every corner (+12.4 / +8.9 / +2.2 ps at SS / TT / FF) in both modes; the top alone reads +2.2 ps at FF on the same path (``u_fill_bus.g_lane[7].valid_stage[2]`` to ``[1]``). Hold buffers stay 1.8% of the top's cell area and 3.8% of the lane's; the ECO added 10 cells. The 7 endpoints that missed in the run at a07fabb had lost their hold after global route through the clock wires' estimate, the free branch 25 ps earlier at FF with the extracted wires (C6's divergence between the free and gated branches, read at the wires rather than at the tree step).
+- C3, C4: flat lane skew 97.2 / 88.1 / 87.5 ps against 100 ps; flat insertion 668.2 / 539.6 / 472.7 ps against 595 ps, the latest clock pin at SS one of the top's registers. The trunk and H-tree nets run 61.8% on M6 and M7; holding the clock nets without register pins to M6 and M7 at global route was tried and reverted (run record: Top clock tree).
+- C7: all eight chains shift on the final netlists; flat hold in ``shift`` equals ``func``.

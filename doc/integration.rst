@@ -66,25 +66,25 @@ The insertion delay is the latest register arrival from the ``clk`` pin, with th
      - 60 at TT
      - specification, Clocking; sign-off clocks check
    * - SS
-     - 672.5
-     - 96.8
-     - 567.5
+     - 668.2
+     - 97.2
+     - 567.8
      - 63.6
-     - flat timing and top sign-off, sign-off run at a07fabb
+     - flat timing and top sign-off, sign-off run at 89e9718
    * - TT
-     - 543.3
-     - 87.7
-     - 451.9
+     - 539.6
+     - 88.1
+     - 452.1
      - 42.8
-     - flat timing and top sign-off, sign-off run at a07fabb
+     - flat timing and top sign-off, sign-off run at 89e9718
    * - FF
-     - 475.3
-     - 87.1
-     - 390.8
-     - 39.9
-     - flat timing and top sign-off, sign-off run at a07fabb
+     - 472.7
+     - 87.5
+     - 391.0
+     - 39.8
+     - flat timing and top sign-off, sign-off run at 89e9718
 
-Note that the insertion is over its limit at SS by 78 ps and meets it at TT and FF; the latest register at SS is one of the top's own (672.5 ps), and the lanes' registers end at 648.9 ps. The lane skew meets its limit at every corner. Release 1.0 read 730.3 ps and 135.3 ps at SS, from delay stages that its tree step put on the column taps (specification, Clocking). The mean register arrival is the block's own sign-off figure, which times the lanes by their views; every register on a port path lies within 47 ps of it at every corner (28.9 / 25.5 / 28.3 ps at SS / TT / FF). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it. The clock-pin slew column is the flat figure; sign-off reads 42.5 ps at TT, within 60 ps.
+Note that the insertion is over its limit at SS by 73 ps and meets it at TT and FF; the latest clock pin at SS is one of the top's registers (668.2 ps), and the lanes' registers end at 649.3 ps. The lane skew meets its limit at every corner. Release 1.0 read 730.3 ps and 135.3 ps at SS, from delay stages that its tree step put on the column taps (specification, Clocking). The mean register arrival is the block's own sign-off figure, which times the lanes by their views; every register on a port path lies within 47 ps of it at every corner (29.4 / 25.9 / 28.6 ps at SS / TT / FF). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it. The clock-pin slew column is the flat figure; sign-off reads 42.4 ps at TT, within 60 ps.
 
 Port budgets
 ------------
@@ -141,11 +141,11 @@ The block has eight chains. Chain k runs from ``scan_in[k]`` through a share of 
    * - 0 to 3
      - 8,043 (1,321, 6,721, 1)
      - inverted
-     - scan shift, sign-off run at a07fabb
+     - scan shift, sign-off run at 89e9718
    * - 4 to 7
      - 8,042 (1,320, 6,721, 1)
      - true
-     - scan shift, sign-off run at a07fabb
+     - scan shift, sign-off run at 89e9718
 
 ``scan_en`` must be held at 0 in functional operation, where the constraints hold it by case analysis. In ``shift`` it is timed as an ordinary input with the shift budget and reaches its loads through a buffer tree. Its paths are timed only against the 10 ns shift clock, so a test program should leave at least 10 ns between a change of ``scan_en`` and the next clock edge. ``scan_en`` is also the test enable of every clock gate in the block, which lets the gated registers shift.
 
@@ -168,14 +168,14 @@ The 3% static IR-drop limit of each rail is shared as 1.0% inside the lane and 2
      - 1.0%
      - 0.60% (4.2 mV)
      - 0.57% (4.0 mV)
-     - lane sign-off, sign-off run at a07fabb (as release 1.0)
+     - lane sign-off, sign-off run at 89e9718 (as release 1.0)
    * - top
      - 2.0%
      - 1.97% (13.8 mV)
      - 1.90% (13.3 mV)
-     - top sign-off, sign-off run at a07fabb
+     - top sign-off, sign-off run at 89e9718
 
-The block draws 441.5 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, sign-off run at a07fabb; release 1.0 read the same). The figure rests on the memory power estimate below.
+The block draws 441.5 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, sign-off run at 89e9718; release 1.0 read the same). The figure rests on the memory power estimate below.
 
 Feature source
 --------------
@@ -195,7 +195,7 @@ Results leave on ``res_out`` in any order. The consumer must write each result t
 Timing
 ------
 
-Every port path of the block meets its setup budget at every corner. Hold misses by up to 9.5 ps at FF on 7 endpoints; the worst is inside the block's spine (``u_clock.input_seen`` to ``u_config.state[1]``), and two of the five that the report names are on the inputs ``pt_in_cfg`` (-5.8 ps, into ``u_input.skid_cfg``) and ``feat_in_data[229]`` (-3.6 ps), whose hold budget is 0.
+Every port path of the block meets its setup and hold budgets at every corner, and every path inside it meets setup and hold. The inputs ``pt_in_cfg`` and ``feat_in_data[229]``, which missed hold by 5.8 and 3.6 ps in the sign-off run at a07fabb, now pass through a delay cell of the routed hold ECO before their input registers; their hold budget stays 0.
 
 .. list-table::
    :header-rows: 1
@@ -205,29 +205,29 @@ Every port path of the block meets its setup budget at every corner. Hold misses
      - where
      - run
    * - setup, ``func``, SS, lanes as views
-     - +16.4
-     - the output ``treq_tile_y[2]``; inside the spine +23.2
-     - top sign-off, sign-off run at a07fabb
+     - +17.4
+     - the output ``treq_tile_y[2]``; the worst input path +22.6 (``feat_in_data[80]`` into ``u_fill_bus.beat_data[80]``)
+     - top sign-off, sign-off run at 89e9718
    * - hold, FF, lanes as views
-     - -9.5 (7 endpoints)
-     - inside the spine (``u_config.state[1]``)
-     - top sign-off, sign-off run at a07fabb
+     - +2.2
+     - inside the spine (``u_fill_bus.g_lane[7].valid_stage[1]``)
+     - top sign-off, sign-off run at 89e9718
    * - hold, TT / SS, lanes as views
-     - +4.8 / +9.3
-     - the input ``feat_in_data[229]`` at TT
-     - top sign-off, sign-off run at a07fabb
+     - +9.6 / +16.8
+     - the input ``feat_in_data[81]``
+     - top sign-off, sign-off run at 89e9718
    * - setup, ``func``, SS / TT / FF, flat
-     - +12.2 / +110.3 / +160.9
+     - +12.2 / +108.9 / +158.5
      -
-     - flat timing, sign-off run at a07fabb
+     - flat timing, sign-off run at 89e9718
    * - hold, SS / TT / FF, flat
-     - +13.0 / +8.9 / -9.5
-     - the sign-off hold miss (FF)
-     - flat timing, sign-off run at a07fabb
-   * - setup, ``shift``, SS, lanes as views
-     - +3,904.4
+     - +12.4 / +8.9 / +2.2
      -
-     - top sign-off, sign-off run at a07fabb
+     - flat timing, sign-off run at 89e9718
+   * - setup, ``shift``, SS, lanes as views
+     - +3,910.4
+     -
+     - top sign-off, sign-off run at 89e9718
 
 Estimates
 ---------
@@ -238,15 +238,14 @@ The fakeram views are typical only, and their power is a placeholder. Every figu
 - the memory clock lead in each lane, 17 to 59 ps ahead of the registers' mean at eight banks and 35 and 43 ps behind it at two (lane clock tree, d5e44b6);
 - the block's power and each lane's, of which the memories take 39.3 mW of the lane's 51.8 mW on the workload (lane sign-off, d5e44b6; the release's lane reads 51.8 mW as well);
 - the IR drop at both levels, since the lanes' draw sets it;
-- the memory part of the idle power ratio (238.4 mW busy on the final netlists, sign-off run at a07fabb, as in release 1.0).
+- the memory part of the idle power ratio (238.4 mW busy on the final netlists, sign-off run at 89e9718, as in release 1.0).
 
 The sign-off configuration also carries the specification's estimate of 1.5 mW for each tile bank and 1.0 mW for each point memory.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The hardened lane is signed off: its ``signoff run`` ended SIGNOFF PASS with 28 checks passing in release 1.0 (commit c5dc179) and again in the sign-off run at a07fabb, whose lane is byte for byte the same. The block is not signed off. In the sign-off run at a07fabb its run passed 27 checks, drc and LVS among them, and ended FAIL on one out-of-date pending row (slew, whose miss is gone); with that row removed, slack reads OPEN and electrical PASS (run record: Sign-off run at a07fabb). Open:
+Both levels are signed off in the sign-off run at 89e9718 (``make signoff`` from an empty build folder; run record: Sign-off run at 89e9718): the hardened lane's ``signoff run`` ended SIGNOFF PASS with 29 checks passing (28 in release 1.0, commit c5dc179, whose lane is byte for byte the same and whose clone had no lock to compare), and the block's ended SIGNOFF PASS with 30 checks passing, drc and LVS among them, each with the lock compared. Open, from the project's own checks:
 
-- Top hold: 7 endpoints at FF miss by up to 9.5 ps (timing table above).
-- Flat clock target: insertion 672.5 ps at SS against 595 ps (clock table above), and hold -9.5 ps at FF read flat.
+- Flat clock target: insertion 668.2 ps at SS against 595 ps (clock table above).
 - The trunk and H-tree nets run 61.8% on M6 and M7 against 80%.

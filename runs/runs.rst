@@ -446,3 +446,25 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      - control 2: 110 router markers, all on NDR clock nets; trial 4: 0 markers
      - 9 cells, 513 s at eight threads
      - eco_hold.rst
+   * - sign-off run at 89e9718, lane
+     - lane
+     - 89e9718
+     - SIGNOFF PASS, 29 checks with the lock (make signoff from an empty build folder)
+     - +12.2 (SS, extracted)
+     -
+     - +4.8 (FF)
+     - 0
+     - 0 (router); drc pass
+     - 7,286.8 um2 of cells; die 41,673 um2
+     - signoff_89e9718.rst
+   * - sign-off run at 89e9718, top
+     - top
+     - 89e9718 (sign-off step at 9373532, records only)
+     - SIGNOFF PASS, 30 checks with the lock; routed hold ECO 10 cells, 0 markers
+     - +17.4 (SS, extracted, lanes as views)
+     -
+     - +2.2 (FF)
+     - 0
+     - 0 (router and ECO); drc pass
+     - 6,250.0 um2 of top cells; die 398,618 um2; hold buffers 1.8%
+     - signoff_89e9718.rst

@@ -4,45 +4,48 @@ Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sen
 
 ![Top floorplan: eight lanes about the spine, cell density in the spine](runs/volcano_ppu_floorplan.png)
 
-**The latest sign-off run is that of commit a07fabb** (`make signoff` in a clean clone, 12:44 to 14:55 UTC on 2026-12-26; run record: Sign-off run at a07fabb). Its lane stages were built in the same folder from empty at commit c76cf31, whose lane inputs are the same, and before the top's sign-off step the clone moved to b4137c4, which changes only recorded figures, pending rows and a record. The hardened lane `ppu_lane` is **signed off: SIGNOFF PASS**, 28 checks, drc and LVS among them, byte for byte the lane of release 1.0. The block `volcano_ppu` is **not signed off**: 27 checks pass, drc, LVS, equivalence, the gate-level bench, clocks (port skew), IR drop, the lane's level and goals among them; slack is open on 7 hold endpoints at FF (-9.5 ps), and the run's verdict is FAIL because the pending row for slew no longer matched a miss (no pin is over its limit now). With that row removed, both levels' `signoff run` again at commit 3ef643a read **lane SIGNOFF PASS** and **top SIGNOFF OPEN** (open: slack), the lock compared (section Sign-off run at a07fabb). Flat timing and two of the project's own checks fail (below).
+**The latest sign-off run is that of commit 89e9718** (`make signoff` in a clean clone with an empty build folder, 17:12 to 20:48 UTC on 2026-12-26; run record: Sign-off run at 89e9718). Before the top's sign-off step the clone moved to commit 9373532, which changes only records, documents and pending rows. **Both levels are signed off: `ppu_lane` SIGNOFF PASS (29 checks) and `volcano_ppu` SIGNOFF PASS (30 checks)**, drc, LVS, equivalence, the gate-level bench, clocks, slack, IR drop and the lock among them. Two of the project's own checks still fail: flat clock insertion at SS (668.2 ps against 595) and the share of the trunk and H-tree wire on M6 and M7 (61.8% against 80%); both stand in `signoff/pending` with their attempts (section Status).
 
 ## Targets and measured results
 
-Every figure in this table comes from the sign-off run at commit a07fabb (`make signoff`, run record: Sign-off run at a07fabb): the levels' `signoff run`, the project's own checks and flat timing, which reads both levels' final netlists with their extracted SPEF (`make flat-timing`). Release 1.0 (commit c5dc179) figures stand in brackets where they differ.
+Every figure in this table comes from the sign-off run at commit 89e9718 (`make signoff` from an empty build folder, run record: Sign-off run at 89e9718): the levels' `signoff run`, the project's own checks and flat timing, which reads both levels' final netlists with their extracted SPEF (`make flat-timing`). Figures of the sign-off run at a07fabb stand in brackets where they differ.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane `signoff run` | a07fabb |
-| lane setup and hold, every mode and corner | not negative | setup +12.2 ps (func SS), hold +4.8 ps (FF) | lane `signoff run` | a07fabb |
-| top setup and hold, lanes as views | not negative | setup +16.4 ps (func SS, the output `treq_tile_y[2]`; inside the spine +23.2) [+1.2]; hold -9.5 ps at FF on 7 endpoints (`u_clock.input_seen` to `u_config.state[1]`; two inputs, `pt_in_cfg` -5.8 and `feat_in_data[229]` -3.6) [-5.4 on 13], +4.8 ps at TT, +9.3 ps at SS; shift setup +3,904 ps | top `signoff run` | a07fabb |
-| flat timing, both levels | setup and hold not negative | setup +12.2 / +110.3 / +160.9 ps (SS / TT / FF); hold +13.0 / +8.9 / -9.5 ps [-5.8 at FF] | `make flat-timing` | a07fabb |
-| clock insertion, flat | 595 ps at every corner | 672.5 / 543.3 / 475.3 ps [730.3 / 586.4 / 508.2]; the latest register at SS is one of the top's | `make flat-timing` | a07fabb |
-| skew across all lanes, flat | 100 ps | 96.8 / 87.7 / 87.1 ps [135.3 / 116.3 / 109.7] | `make flat-timing` | a07fabb |
-| lane tree | 240 ps from the pin to the port registers at SS | 224.1 ps (SS), 178.6 (TT), 155.3 (FF) | lane views | a07fabb |
-| port skew (sign-off clocks check) | 47 ps | lane 22.5 / 19.2 / 17.4 ps, top 28.9 / 25.5 / 28.3 ps at SS / TT / FF [35.1 / 38.1 / 41.8] | `signoff run` | a07fabb |
-| hold-buffer area | under 10% at each level | lane 3.8%, top 1.8% | `make check-cells` | a07fabb |
-| SLVT share | 28% at most | lane 10.7%, top 5.6%, whole block 10.3% | `make check-cells` | a07fabb |
-| slew | 320 ps (Liberty) | none over at either level [top 2 pins at SS, 347.2 ps] | `signoff run` | a07fabb |
-| lane outline | 52%, about 1.4:1, die at most 41,800 um2 | 52.2%, 1.40, 41,673 um2 | `make check-shape`, lane `signoff run` | a07fabb |
-| top outline | die at most 400,000 um2 | 1006.968 x 395.86 um, 398,618 um2 | top `signoff run` (goals) | a07fabb |
-| channels between lanes | 12 um at most | 10.03 um | `make check-shape` | a07fabb |
-| routing layers | lane M1 to M5, top to M7; trunk and H-tree on M6/M7 | lane M5, top M7; trunk and H-tree 61.8% on M6/M7 (80% asked in every net) [60.9%] | `make check-shape` | a07fabb |
-| IR drop | lane 1%, top 2% | lane 0.60%, top 1.97% | `signoff run` | a07fabb |
-| drc | no marker in the judged rules | lane pass (90 of 450 windows, as the command samples them), top pass (808 of 4,040 windows, 3,470 s) | `signoff run` | a07fabb |
-| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | a07fabb |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lane 100% / 100%, top 99.6% / 99.5%; mutants lane 28/30 and 19/20, top 29/30 and 20/20 (survivors in the verification plan) | `signoff run` | a07fabb |
-| scan shift | every chain | lane 4 of 4, top 8 of 8 (final netlists) | `make scan-shift-lane`, `scan-shift-top` | a07fabb |
-| routing markers | none | lane 0, top 0 (detailed route) | flow | a07fabb |
-| idle power ratio | 15% | 1.06% (standard cells 1.67 mW idle, 157.6 mW busy; SRAM 238.4 mW busy, estimate) | `make power-ratio` | a07fabb |
-| power on the workload | | lane 51.8 mW, block 441.5 mW (estimate: SRAM views) | `signoff run` | a07fabb |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock compared) | lane `signoff run` | 89e9718 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock compared) [OPEN: slack] | top `signoff run` | 89e9718 |
+| lane setup and hold, every mode and corner | not negative | setup +12.2 ps (func SS), hold +4.8 ps (FF) | lane `signoff run` | 89e9718 |
+| top setup and hold, lanes as views | not negative | setup +17.4 ps (func SS, the output `treq_tile_y[2]`) [+16.4]; hold +2.2 ps at FF (`u_fill_bus.g_lane[7].valid_stage[2]` to `[1]`) [-9.5 on 7 endpoints], +9.6 ps at TT, +16.8 ps at SS; shift setup +3,910 ps | top `signoff run` | 89e9718 |
+| flat timing, both levels | setup and hold not negative | setup +12.2 / +108.9 / +158.5 ps (SS / TT / FF); hold +12.4 / +8.9 / +2.2 ps [-9.5 at FF] | `make flat-timing` | 89e9718 |
+| clock insertion, flat | 595 ps at every corner | 668.2 / 539.6 / 472.7 ps [672.5 / 543.3 / 475.3]; the latest clock pin at SS is one of the top's registers | `make flat-timing` | 89e9718 |
+| skew across all lanes, flat | 100 ps | 97.2 / 88.1 / 87.5 ps | `make flat-timing` | 89e9718 |
+| lane tree | 240 ps from the pin to the port registers at SS | 224.1 ps (SS), 178.6 (TT), 155.3 (FF) | lane views | 89e9718 |
+| port skew (sign-off clocks check) | 47 ps | lane 22.5 / 19.2 / 17.4 ps, top 29.4 / 25.9 / 28.6 ps at SS / TT / FF | `signoff run` | 89e9718 |
+| hold-buffer area | under 10% at each level | lane 3.8%, top 1.8% | `make check-cells` | 89e9718 |
+| SLVT share | 28% at most | lane 10.7%, top 5.6%, whole block 10.3% | `make check-cells` | 89e9718 |
+| slew | 320 ps (Liberty) | none over at either level (top's worst 319.7 ps at SS) | `signoff run` | 89e9718 |
+| lane outline | 52%, about 1.4:1, die at most 41,800 um2 | 52.2%, 1.40, 41,673 um2 | `make check-shape`, lane `signoff run` | 89e9718 |
+| top outline | die at most 400,000 um2 | 1006.968 x 395.86 um, 398,618 um2 | top `signoff run` (goals) | 89e9718 |
+| channels between lanes | 12 um at most | 10.03 um | `make check-shape` | 89e9718 |
+| routing layers | lane M1 to M5, top to M7; trunk and H-tree on M6/M7 | lane M5, top M7; trunk and H-tree 61.8% on M6/M7 (80% asked in every net) | `make check-shape` | 89e9718 |
+| IR drop | lane 1%, top 2% | lane 0.60%, top 1.97% | `signoff run` | 89e9718 |
+| drc | no marker in the judged rules | lane pass (90 of 450 windows, as the command samples them), top pass (the deck's 258 rules, 2,947 s) | `signoff run` | 89e9718 |
+| sustained rate, eight lanes | `bench_points_per_kcycle` >= 500 | 500 | bench `workload` | 89e9718 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lane 100% / 100%, top 99.6% / 99.5%; mutants lane 28/30 and 19/20, top 29/30 and 20/20 (survivors in the verification plan) | `signoff run` | 89e9718 |
+| scan shift | every chain | lane 4 of 4, top 8 of 8 (final netlists) | `make scan-shift-lane`, `scan-shift-top` | 89e9718 |
+| routing markers | none | lane 0, top 0 (detailed route and the routed hold ECO) | flow | 89e9718 |
+| idle power ratio | 15% | 1.06% (standard cells 1.67 mW idle; SRAM 238.4 mW busy, estimate) | `make power-ratio` | 89e9718 |
+| power on the workload | | lane 51.8 mW, block 441.5 mW (estimate: SRAM views) | `signoff run` | 89e9718 |
 
 Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
 
-## Sign-off run at a07fabb
+## Sign-off run at 89e9718
 
-The flow of commit a07fabb differs from release 1.0 in the top's clock-tree step alone: the four columns are brought to one target by their lanes' port registers instead of the top's registers, so no delay stage stands ahead of a column tap and the lanes are no longer delayed with them (specification, Clocking; run record: Top clock tree, section Column means from the lanes, routed). Against release 1.0 it met the lane skew (96.8 ps at SS, was 135.3), brought the insertion from 730.3 to 672.5 ps at SS, improved setup (+16.4 ps, was +1.2) and port skew, and cleared the top's slew misses; hold at FF is worse (-9.5 ps on 7 endpoints, was -5.4 on 13). A routed ECO that puts delay cells before the capturing pins (`flow/scripts/eco_hold.tcl`, `make top-eco-hold-trial`) mended the hold misses in its own timing but is not in the build: in three trials the router kept 113 to 128 markers after its first pass over the top, 110 of which it also reads on the unchanged routed top (run record: Routed hold ECO).
+The flow of commit 89e9718 differs from that of the sign-off run at a07fabb in the top's finish stage alone: after the threshold-flavour ECO, the routed hold ECO (`flow/scripts/eco_hold.tcl`) puts one delay cell before each capturing pin still under 3 ps of hold and routes only the nets it changes, with the clock tree's non-default rules dropped for that routing (run record: Routed hold ECO). In this run it added 10 cells (8 BUFx2, one HB1xp67, one HB2xp67), routed 20 nets with no marker in 556 s, and took the top's hold at FF from -10.2 to +2.2 ps; setup and every other figure stayed as in the run at a07fabb. The 7 endpoints had lost their hold between global route and sign-off through the clock wires' estimate: at FF the free branch reached `u_clock.input_seen` 25 ps earlier with the extracted wires than global route had estimated (run record: Top clock tree, section Clock nets on M6 and M7 at global route). A trial that held the clock nets without register pins to M6 and M7 at global route, to make the estimate and the routed tree agree and to meet the layer target, routed the column tree's east branch on M2 and M3 along the spine and was reverted.
 
-After the run the slew row was removed, the hold row and the recorded figures renewed from this run (`signoff run --only slack,clocks,electrical,record --record`: electrical and clocks PASS, slack OPEN), and both levels' `signoff run` ran again at commit 3ef643a in the working checkout, where the lock is compared, on the run's build (14:56 to 15:54; later commits change documents and the text of pending rows only): **lane SIGNOFF PASS**, 29 checks with the lock; **top SIGNOFF OPEN**, 29 checks pass with the lock and drc (3,421 s, 808 of 4,040 windows), open: slack (hold -9.5 ps at FF). These two verdicts are the project's latest sign-off.
+After the run, `signoff run --only slack,clocks,electrical,record --record` on its folder wrote its figures to `runs/signoff.csv` (slack, clocks and electrical PASS).
+
+The sign-off run at a07fabb (run record: Sign-off run at a07fabb) had read lane SIGNOFF PASS and top SIGNOFF OPEN, open on those 7 hold endpoints (-9.5 ps at FF).
 
 ## Release 1.0
 
@@ -82,22 +85,23 @@ Hand-off views (`make views`): for each level in `build/<level>/views/`, the GDS
 
 ## Status
 
+Figures from the sign-off run at commit 89e9718 unless named otherwise.
+
 Closed:
 
 - Specification, interface, integration notes, lane budgets, design review (R1 to R12, S1, S2, and C1 to C9 on the clocking change) and verification plan; twelve bench runs pass, among them `reset_sweep`; `workload` gives 500 points per 1,000 cycles.
-- The lane is signed off (SIGNOFF PASS in release 1.0 and in the sign-off run at a07fabb): die 241.542 x 172.53 um at 52.2%, SLVT clock tree (224.1 ps from the pin to the port registers at SS), hold repaired to 5 ps at global route and again, after routing, by the threshold-flavour ECO of the finish stage.
-- Sign-off run at a07fabb (`make signoff` in a clean clone; run record: Sign-off run at a07fabb): 11 steps passed and 3 failed (check-shape, flat-timing, the top's sign-off), each listed with its figures.
-- Top: setup met at every corner (+16.4 ps at SS), port skew (28.9 ps at SS against 47), no slew or capacitance miss, drc (3,470 s), LVS, equivalence, the rtl check, the gate-level bench (24 runs), IR drop (1.97%), the lane's level and goals pass; hold-buffer area 1.8%.
-- Flat lane skew meets its 100 ps at every corner (96.8 / 87.7 / 87.1 ps), and flat insertion meets 595 ps at TT and FF, since the tree step balances the columns by their lanes (commit b63bd13).
-- Hand-off views of both levels (`make views`) read back by `make check-views`; integration notes with the generated pin map; pictures of each level's floorplan and clock tree in runs/ (from the sign-off run at a07fabb); the top's early sign-off run in CI.
+- Both levels are signed off: `ppu_lane` SIGNOFF PASS (29 checks) and `volcano_ppu` SIGNOFF PASS (30 checks), each with the lock compared, in `make signoff` from an empty build folder (run record: Sign-off run at 89e9718). The lane is byte for byte that of release 1.0 (netlist, DEF, Liberty views).
+- Lane: die 241.542 x 172.53 um at 52.2%, SLVT clock tree (224.1 ps from the pin to the port registers at SS), hold repaired to 5 ps at global route and again, after routing, by the threshold-flavour ECO of the finish stage.
+- Top: setup +17.4 ps and hold +2.2 ps at the worst corner, port skew (29.4 ps at SS against 47), no slew or capacitance miss, drc (2,947 s), LVS, equivalence, the rtl check, the gate-level bench (24 runs), IR drop (1.97%), the lane's level and goals; hold-buffer area 1.8%. The hold misses that the threshold-flavour ECO leaves are mended by the routed hold ECO of the finish stage (10 cells in this run, routed with no marker).
+- Flat: setup and hold met at every corner (hold +2.2 ps at FF), lane skew meets its 100 ps at every corner (97.2 / 88.1 / 87.5 ps), insertion meets 595 ps at TT and FF.
+- Hand-off views of both levels (`make views`) read back by `make check-views`; integration notes with the generated pin map; pictures of each level's floorplan and clock tree in runs/ (from this run); the top's early sign-off run in CI.
 - Own checks in that run: scan shift top 8 of 8 chains and lane 4 of 4, four-state simulation, idle power ratio 1.06%, `check-cells` pass.
-- `make test` on a clean clone with an empty HOME: 6 passed, 0 failed at commit a1c014e (20 minutes, five cores), and at release 1.0 (c5dc179); the later commits change records and documents only.
+- `make test` on a clean clone with an empty HOME: 6 passed, 0 failed at commit 677eb3a (20 minutes, five cores), after the flow's last change; the dry run at the closing commit is in the run record (Sign-off run at 89e9718, After the run).
 
 Open (each with its row in `signoff/pending`, where rows without a colon are the project's own checks; the rows give the attempts made):
 
-- Top hold: 7 endpoints at FF miss by up to 9.5 ps (worst `u_clock.input_seen` to `u_config.state[1]`); why these paths lost hold against release 1.0 was not traced. The threshold-flavour ECO finds no further move for them, and the routed ECO with delay cells does not route clean yet (run record: Routed hold ECO).
-- Flat: insertion 672.5 ps at SS against 595 (TT and FF meet it); the latest register is one of the top's own, and the lanes' registers end at 648.9 ps. Hold -9.5 ps at FF (the sign-off hold miss, read flat).
-- The trunk and H-tree nets run 61.8% on M6 and M7 against 80% in every net; the flow routes every clock net on M4 to M7, and the global router takes no layer range for one net.
+- Flat insertion: 668.2 ps at SS against 595 (TT 539.6 and FF 472.7 meet it); the latest clock pin is one of the top's registers (668.2 ps), the lanes' registers end at 649.3 ps and spread 66 ps within each lane, so the path from the clk pin to the lanes' pins would have to be about 55 ps shorter. `make flat-timing` fails on this alone.
+- The trunk and H-tree nets run 61.8% on M6 and M7 against 80% in every net (`make check-shape` fails on this alone). The flow routes the clock nets on M4 to M7; the global router gives its clock range to every clock net that drives no register pin, and with M6 to M7 it found no room on the spine's M6 for the column tree's east branch (trial reverted; run record: Top clock tree).
 - The SRAM clock chains of the lane did not settle at the tree step: two tile banks stand 35 and 43 ps after the registers' mean (runs, Lane sign-off).
-- The lock check was not applicable in the clean clones of release 1.0 and of the sign-off run at a07fabb, which have no lock beside them; it passed in the working checkout's runs at commit 3ef643a.
+- The routed hold ECO routes its new wires with the clock tree's non-default rules dropped, so a new wire may stand at the layer's own spacing from a clock wire where the rule asks for double; nothing checks that. Sign-off's drc samples 808 of the top's 4,040 windows, as the command draws them; which of them hold the ECO's 10 cells was not read.
 - RTL freeze at commit 993baea; two changes since, each with its reason in the specification (RTL freeze).
