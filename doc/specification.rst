@@ -209,7 +209,7 @@ Lane port budgets
    Every lane port is registered at the lane's edge, flop to flop across a channel in one cycle. We give 60% of the period outside the lane and 40% inside: an input arrives 566 ps after the clock at its port register's mean arrival, and an output must leave within 377 ps. In ``shift`` the budget is 40% of 10 ns at each side.
 
 Hold margins
-   Hold is repaired with a margin on top of the 8 ps hold uncertainty and the 5% derates, which every check already applies. The margin covers what flat timing, with the other level's real clock and parasitics, reads worse than the level alone. Path by path on the routed lane of dbf830a and the third routed top (flat timing of commit 076a031 against each level's sign-off run), the lane's worst hold paths read at most 0.1 ps worse flat at FF (better at TT and SS), and the top's at most 1.2 ps worse (the point-bus stage ``data_stage[2][46]``, -6.0 ps alone and -7.2 ps flat). Both levels repair hold to 5 ps. With 15 ps at the top, 12.1% of the top's cell area went to hold buffers, and at 5 ps the same top took half as many at global route. The lane repairs to 5 ps as well. Its earlier margin of 15 ps was set before any flat run existed. The fourth routed lane, repaired to 5 ps at global-route parasitics, missed hold at FF by 6.1 ps on 8 internal paths after detailed routing, so the margin must also cover what detailed routing adds. Each level's finish stage therefore repairs hold again on its own extraction of the routed database, without adding a cell: cells of a short path move to a slower threshold flavour of the same layout (SLVT to LVT to RVT), launching register first, then the data path, then the capturing register, to 5 ps of hold while every path through the cell keeps 15 ps of setup. At the top the same stage moves cells to a faster flavour for setup (to 10 ps) and for slew, where 10 ps of hold remain. On copies of the fourth routed pair it took the lane from -6.09 to +4.83 ps at FF (98 cells) and the top's setup at SS from -28.1 to +11.5 ps, its slew misses from 51 to 6 pins and its hold from -13.6 to -8.6 ps, on the levels' own extraction (runs, Metal-free ECO by threshold flavour). A hold miss whose path holds only RVT cells, as on the top's ``feat_in_data`` inputs, needs added delay, which this stage does not add. In the sign-off run at a07fabb the top's stage took hold at FF from -18.4 to -9.5 ps (292 cells), and 7 endpoints still miss. The top's finish stage therefore ends with a routed ECO that puts one delay cell (BUFx2 or HB1 to HB3, RVT) before each capturing pin still under 3 ps, keeping 15 ps of setup at the cell's input, and routes only the nets it changes. The 7 endpoints lost their hold between global route and sign-off through the clock wires' estimate: at FF the free branch's clock reached ``u_clock.input_seen`` 25 ps earlier with the extracted wires than global route had estimated; global route read that path at +14.2 ps and sign-off at -9.5 ps, so repair at global route would have needed a margin of about 24 ps there, against the 5 ps that keeps the hold buffers at 1.8% of the top's area (run record: Top clock tree, section Clock nets on M6 and M7 at global route; Routed hold ECO).
+   Hold is repaired with a margin on top of the 8 ps hold uncertainty and the 5% derates, which every check already applies. The margin covers what flat timing, with the other level's real clock and parasitics, reads worse than the level alone. Path by path on the routed lane of dbf830a and the third routed top (flat timing of commit 076a031 against each level's sign-off run), the lane's worst hold paths read at most 0.1 ps worse flat at FF (better at TT and SS), and the top's at most 1.2 ps worse (the point-bus stage ``data_stage[2][46]``, -6.0 ps alone and -7.2 ps flat). Both levels repair hold to 5 ps. With 15 ps at the top, 12.1% of the top's cell area went to hold buffers, and at 5 ps the same top took half as many at global route. The lane repairs to 5 ps as well. Its earlier margin of 15 ps was set before any flat run existed. The fourth routed lane, repaired to 5 ps at global-route parasitics, missed hold at FF by 6.1 ps on 8 internal paths after detailed routing, so the margin must also cover what detailed routing adds. Each level's finish stage therefore repairs hold again on its own extraction of the routed database, without adding a cell: cells of a short path move to a slower threshold flavour of the same layout (SLVT to LVT to RVT), launching register first, then the data path, then the capturing register, to 5 ps of hold while every path through the cell keeps 15 ps of setup. At the top the same stage moves cells to a faster flavour for setup (to 10 ps) and for slew, where 10 ps of hold remain. On copies of the fourth routed pair it took the lane from -6.09 to +4.83 ps at FF (98 cells) and the top's setup at SS from -28.1 to +11.5 ps, its slew misses from 51 to 6 pins and its hold from -13.6 to -8.6 ps, on the levels' own extraction (runs, Metal-free ECO by threshold flavour). A hold miss whose path holds only RVT cells, as on the top's ``feat_in_data`` inputs, needs added delay, which this stage does not add. In the sign-off run at a07fabb the top's stage took hold at FF from -18.4 to -9.5 ps (292 cells), and 7 endpoints still miss. The top's finish stage therefore ends with a routed ECO that puts one delay cell (BUFx2 or HB1 to HB3, RVT) before each capturing pin still under 3 ps, keeping 15 ps of setup at the cell's input, and routes only the nets it changes. The 7 endpoints lost their hold between global route and sign-off through the clock wires' estimate: at FF the free branch's clock reached ``u_clock.input_seen`` 25 ps earlier with the extracted wires than global route had estimated; global route read that path at +14.2 ps and sign-off at -9.5 ps, so repair at global route would have needed a margin of about 24 ps there, against the 5 ps that keeps the hold buffers at 1.8% of the top's area (run record: Top clock tree, section Clock nets on M6 and M7 at global route; Routed hold ECO). In the sign-off run at 89e9718 the routed ECO added 10 cells, and sign-off read hold at FF +2.2 ps where the threshold-flavour ECO had left -10.2 ps.
 
 Clocking
 --------

@@ -49,7 +49,7 @@ The sign-off run at a07fabb (run record: Sign-off run at a07fabb) had read lane 
 
 ## Release 1.0
 
-Release 1.0 is commit **c5dc179** (run record: Release 1.0 sign-off run): lane SIGNOFF PASS; top SIGNOFF FAIL on two out-of-date entries, with 13 hold endpoints at FF (-5.4 ps) and 2 slew pins open. What chip integration takes from a release: the GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of `volcano_ppu` and of `ppu_lane` from `make views`, with the integration notes (doc/integration.rst, now with the figures of the sign-off run at a07fabb) and the lane budgets (doc/budgets.rst). Every SRAM figure is an estimate on typical-only views.
+Release 1.0 is commit **c5dc179** (run record: Release 1.0 sign-off run): lane SIGNOFF PASS; top SIGNOFF FAIL on two out-of-date entries, with 13 hold endpoints at FF (-5.4 ps) and 2 slew pins open. What chip integration takes from a release: the GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of `volcano_ppu` and of `ppu_lane` from `make views`, with the integration notes (doc/integration.rst, now with the figures of the sign-off run at 89e9718) and the lane budgets (doc/budgets.rst). Every SRAM figure is an estimate on typical-only views.
 
 ## Layout of the repository
 
