@@ -54,3 +54,38 @@ In trials 1 and 2 the markers grew across the whole sweep of pass 0 (6 at 10%, 5
 Control 2 wrote the report. Every one of the 110 markers is a metal-spacing marker on M1 or M2 between a net that carries one of the tree builder's non-default rules (``CTS_NDR_*``: double spacing, 36 nm on M1 to M3 against the layer's 18 nm) and a rail, a cell or another net, at the clock wires' connections to the cells' pins; the 62 nets with such a rule are the top's clock-tree nets (a script over the report and the database's rules, not committed). The route stage itself had ended at none, so the router holds these wires to the rule's spacing only when it reads them back. Trial 4 drops the rules for the ECO's routing: pass 0 then ended clean and the database was written. Sign-off's drc checks the layers' own rules, not the tree's non-default spacing.
 
 The script writes the database only when the routing is clean; otherwise it leaves it as the threshold-flavour ECO wrote it and says so in its log (``6_0_eco_hold.log``). It was in the top's finish stage from commit 82550ba to a07fabb; since no trial had routed clean, and a pass over the whole top took about 30 minutes at four threads, the finish stage stopped calling it at a07fabb. After trial 4 it is in the finish stage again (commit 89e9718), at eight threads, the flow's count, with the clock tree's rules dropped for its routing and given back before the database is written. What the first full build with it gives is in the run record of the sign-off run that follows it. A new wire of the ECO may come within the layer's own spacing of a clock wire, where the tree's rule asks for double; the stage does not check that.
+
+In the sign-off run at 89e9718
+------------------------------
+
+The first full build with the stage in its finish step (``make signoff`` from an empty build folder; run record: Sign-off run at 89e9718), eight threads. The stage's own timing (its extraction, sign-off's functional SDC) before and after, then sign-off's reading of the finished top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the threshold-flavour ECO
+     - after the routed hold ECO
+     - sign-off
+   * - hold at FF, worst
+     - -10.20 ps (``u_config.state[1]``), 10 pins under 3 ps
+     - +3.02 ps (``u_fill_bus.g_lane[7].valid_stage[1]``)
+     - +2.16 ps, same endpoint
+   * - hold at SS, worst
+     - +10.22 ps
+     - +17.50 ps
+     - +16.8 ps
+   * - setup at SS, worst
+     - +16.47 ps
+     - +16.47 ps
+     - +17.4 ps
+   * - cells added
+     -
+     - 10 (8 BUFx2, 1 HB1xp67, 1 HB2xp67, RVT)
+     -
+   * - routing
+     -
+     - 20 nets, 0 markers, 556 s, peak 16.0 GB
+     - drc pass (808 of 4,040 windows, as the command samples them)
+
+Flat timing on the finished top reads hold +2.16 ps at FF in both modes (was -9.49 ps in the run at a07fabb).
