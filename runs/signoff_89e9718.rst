@@ -90,4 +90,4 @@ After the run
 -------------
 
 - ``signoff run signoff/volcano_ppu.toml --only slack,clocks,electrical,record --record -j 6 --out build/signoff/volcano_ppu_record`` in the clone at commit 9373532, on this run's folder: slack, clocks and electrical PASS; it wrote this run's figures to ``runs/signoff.csv`` (setup +17.422 ps, hold +2.157 ps).
-- CI dry run: ``.ci/run`` on a clean clone of commit 9373532 with an empty HOME, on five cores.
+- CI dry run: ``.ci/run`` on a clean clone of commit 9373532 with an empty HOME, on five cores (20:48 to 21:06): 6 passed, 0 failed. The later commits change records, documents, recorded figures and the text of pending rows only.

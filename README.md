@@ -96,7 +96,7 @@ Closed:
 - Flat: setup and hold met at every corner (hold +2.2 ps at FF), lane skew meets its 100 ps at every corner (97.2 / 88.1 / 87.5 ps), insertion meets 595 ps at TT and FF.
 - Hand-off views of both levels (`make views`) read back by `make check-views`; integration notes with the generated pin map; pictures of each level's floorplan and clock tree in runs/ (from this run); the top's early sign-off run in CI.
 - Own checks in that run: scan shift top 8 of 8 chains and lane 4 of 4, four-state simulation, idle power ratio 1.06%, `check-cells` pass.
-- `make test` on a clean clone with an empty HOME: 6 passed, 0 failed at commit 677eb3a (20 minutes, five cores), after the flow's last change; the dry run at the closing commit is in the run record (Sign-off run at 89e9718, After the run).
+- `make test` on a clean clone with an empty HOME: 6 passed, 0 failed at commit 677eb3a (20 minutes, five cores), after the flow's last change, and at commit 9373532 (17 minutes); the later commits change records, documents, recorded figures and the text of pending rows only.
 
 Open (each with its row in `signoff/pending`, where rows without a colon are the project's own checks; the rows give the attempts made):
 
