@@ -4,7 +4,7 @@ Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sen
 
 ![Top floorplan: eight lanes about the spine, cell density in the spine](runs/volcano_ppu_floorplan.png)
 
-**The latest sign-off run is that of commit 89e9718** (`make signoff` in a clean clone with an empty build folder, 17:12 to 20:48 UTC on 2026-12-26; run record: Sign-off run at 89e9718). Before the top's sign-off step the clone moved to commit 9373532, which changes only records, documents and pending rows. **Both levels are signed off: `ppu_lane` SIGNOFF PASS (29 checks) and `volcano_ppu` SIGNOFF PASS (30 checks)**, drc, LVS, equivalence, the gate-level bench, clocks, slack, IR drop and the lock among them. Two of the project's own checks still fail: flat clock insertion at SS (668.2 ps against 595) and the share of the trunk and H-tree wire on M6 and M7 (61.8% against 80%); both stand in `signoff/pending` with their attempts (section Status).
+**The latest sign-off run is that of commit 89e9718** (`make signoff` in a clean clone with an empty build folder, 17:12 to 20:40 UTC on 2026-12-26; run record: Sign-off run at 89e9718). Before the top's sign-off step the clone moved to commit 9373532, which changes only records, documents and pending rows. **Both levels are signed off: `ppu_lane` SIGNOFF PASS (29 checks) and `volcano_ppu` SIGNOFF PASS (30 checks)**, drc, LVS, equivalence, the gate-level bench, clocks, slack, IR drop and the lock among them. Two of the project's own checks still fail: flat clock insertion at SS (668.2 ps against 595) and the share of the trunk and H-tree wire on M6 and M7 (61.8% against 80%); both stand in `signoff/pending` with their attempts (section Status).
 
 ## Targets and measured results
 
