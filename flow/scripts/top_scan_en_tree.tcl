@@ -53,7 +53,12 @@ while {[llength $nets]} {
     }
   }
 }
-foreach inst [lsort -unique $buffers] {
+# They are destroyed in the order of their names. The database gives the numbers of destroyed
+# instances to the ones created next, and every later step visits instances in number order; an
+# order by the Tcl handles, which hold memory addresses, gave the tree's new buffers other numbers
+# in every run, and the router's track assignment then another result (Top rebuild repeatability).
+foreach name [lsort -unique [lmap inst $buffers {$inst getName}]] {
+  set inst [$block findInst $name]
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
