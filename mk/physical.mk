@@ -83,6 +83,7 @@ physical-fails-layers:
 physical-fails-clock:
 	$(physical_need)
 	@$(call physical_demo,shape,faraway,top,top_clock_buffer_um,.* from the clk pin, beyond 10 um)
+	@$(call physical_demo,shape,lowtree,top,top_clock_tree_layer_pct,[0-9]+ nets below: .*column_tree_root_clk)
 
 check-physical-fails: physical-fails-hold physical-fails-slvt physical-fails-utilization \
   physical-fails-aspect physical-fails-channel physical-fails-layers physical-fails-clock

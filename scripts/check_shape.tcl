@@ -198,6 +198,7 @@ proc check_layers {level block limit_name} {
 #   lost     u_lane7 is removed
 #   wire     a 2 um segment on CHECK_SPOIL_LAYER joins the first routed signal net
 #   faraway  the buffer on the clk port is moved 100 um south
+#   lowtree  a 300 um segment on M4 joins the root node's net column_tree_root_clk
 if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) ne ""} {
   set block [open_block CHECK_SPOIL_ODB]
   set db [$block getDataBase]
@@ -276,8 +277,23 @@ if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) ne ""} {
       $buffer setLocation $x [expr {$y - 100 * $dbu}]
       puts "spoiled: [$buffer getName] moved 100 um south"
     }
+    lowtree {
+      set target [$block findNet column_tree_root_clk]
+      if {$target eq "NULL" || [$target getWire] eq "NULL"} {
+        error "no routed column_tree_root_clk in the database"
+      }
+      set x [expr {([$die xMin] + [$die xMax]) / 2}]
+      set y [expr {([$die yMin] + [$die yMax]) / 2}]
+      set encoder [odb::dbWireEncoder]
+      $encoder append [$target getWire]
+      $encoder newPath [[$block getTech] findLayer M4] ROUTED
+      $encoder addPoint $x $y
+      $encoder addPoint [expr {$x + 300 * $dbu}] $y
+      $encoder end
+      puts "spoiled: net column_tree_root_clk has 300 um more on M4"
+    }
     default {
-      error "CHECK_SPOIL $::env(CHECK_SPOIL) is not one of crowd, wide, channel, lost, wire and faraway"
+      error "CHECK_SPOIL $::env(CHECK_SPOIL) is not one of crowd, wide, channel, lost, wire, faraway and lowtree"
     }
   }
   odb::write_db $db $::env(CHECK_SPOIL_OUT)
@@ -387,11 +403,68 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   }
 }
 
-# The trunk and the H-tree's nets, from the pin's buffer to the lanes' leaves, run on M6 and M7
-# apart from the short climbs to their pins.
-set tree_nets [lmap net [$top getNets] {
-  expr {[regexp {^(clock_trunk|column_tree_.*_clk|lane_leaf_[0-7]_clk)$} [$net getName]] ? $net : [continue]}
-}]
+# The trunk and the H-tree run on M6 and M7. The nets measured are those on the path from the clk
+# port to each lane's clk pin, found by tracing drivers back from the lanes, so that a repair
+# buffer or a delay chain on the path is inside the measure. Nets with less than
+# TREE_ACCESS_LENGTH um of wire are pin access (the port's hop to the trunk buffer, the root
+# gate's output beside the root node, each lane leaf's hop to its lane's pin) and are not counted.
+set TREE_ACCESS_LENGTH 10.0
+proc tree_path_nets {block} {
+  set found {}
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_lane[0-7]$} [$inst getName]]} continue
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      if {[$net getName] ni $names} {
+        lappend found $net
+        lappend names [$net getName]
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return -code error "[$net getName] on the clock path has no driver"
+      }
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm A]
+      }
+      if {$input eq "NULL"} {
+        return -code error "[$driver getName] on the clock path has no clock input"
+      }
+      set net [$input getNet]
+    }
+    if {$net eq "NULL"} {
+      return -code error "the clock path to [$inst getName] ends on an unconnected pin"
+    }
+    if {[$net getName] ni $names} {
+      lappend found $net
+      lappend names [$net getName]
+    }
+  }
+  return $found
+}
+set tree_nets {}
+set access_nets 0
+if {[catch {tree_path_nets $top} path_nets]} {
+  fail top_clock_tree_layer_pct "clock path not traced: $path_nets"
+  set path_nets {}
+}
+foreach net $path_nets {
+  set length 0.0
+  dict for {layer part} [layer_lengths $top $net] {
+    set length [expr {$length + $part}]
+  }
+  if {$length < $TREE_ACCESS_LENGTH} {
+    incr access_nets
+  } else {
+    lappend tree_nets $net
+  }
+}
 set upper 0.0
 set total 0.0
 set low_nets {}
@@ -410,13 +483,14 @@ foreach net $tree_nets {
     lappend low_nets [format "%s %.0f%%" [$net getName] [expr {100.0 * $net_upper / $net_total}]]
   }
 }
-if {[llength $tree_nets] < 10} {
-  fail top_clock_tree_layer_pct "[llength $tree_nets] trunk and H-tree nets found, the tree script makes 18"
+if {[llength $path_nets] == 0} {
+} elseif {[llength $tree_nets] < 10} {
+  fail top_clock_tree_layer_pct "[llength $tree_nets] trunk and H-tree nets over $TREE_ACCESS_LENGTH um, the tree has 11"
 } elseif {$total == 0} {
   fail top_clock_tree_layer_pct "not run, the trunk and H-tree nets have no wires"
 } else {
-  puts [format "top: %d trunk and H-tree nets, %.0f um of wire, %.0f um on %s" [llength $tree_nets] \
-    $total $upper [join $TREE_LAYERS " and "]]
+  puts [format "top: %d trunk and H-tree nets, %.0f um of wire, %.0f um on %s (%d pin access nets not counted)" \
+    [llength $tree_nets] $total $upper [join $TREE_LAYERS " and "] $access_nets]
   judge top_clock_tree_layer_pct [format %.1f [expr {100.0 * $upper / $total}]] "at least $TREE_LAYER_SHARE in every net" \
     [expr {[llength $low_nets] == 0}] "[llength $low_nets] nets below: [join [lrange $low_nets 0 4] {, }]"
 }
