@@ -219,7 +219,8 @@ TOP_BACKEND = flow/volcano_ppu/backend.mk
 TOP_BACK_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND)
 
 $(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_cts_pre.tcl \
-  flow/scripts/top_cts_post.tcl flow/scripts/hold_cells.tcl constraints/volcano_ppu.flow.sdc
+  flow/scripts/top_cts_post.tcl flow/scripts/top_tree_route.tcl flow/scripts/hold_cells.tcl \
+  constraints/volcano_ppu.flow.sdc
 $(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl \
   flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl
 $(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)

@@ -1,0 +1,95 @@
+# TREE ROUTE
+# The trunk and the H-tree are routed before any signal net, alone, on M6 and M7. Routed among the
+# signal nets with one clock layer range for every clock net that drives no register, the router
+# put the west branch on M4 (38% of the tree's wire on M4 and M5), and the west lanes' clk pins
+# then came 45 ps later than the tree step had planned. The detailed router routes these nets
+# here on global routes of their own; global routing leaves a routed net as it stands, and the
+# stage's repair reads these routes back for its parasitics (top_grt_repair.tcl).
+set block [ord::get_db_block]
+
+# The nets on the path from the clk port to each lane's clk pin.
+proc tree_path_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_lane[0-7]$} [$inst getName]]} continue
+    set net [[$inst findITerm clk] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      if {[$net getName] ni $names} {
+        lappend found $net
+        lappend names [$net getName]
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "tree route: [$net getName] has no driver"
+      }
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm A]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        error "tree route: no clock input on [$driver getName]"
+      }
+      set net [$input getNet]
+    }
+    if {[$net getName] ni $names} {
+      lappend found $net
+      lappend names [$net getName]
+    }
+  }
+  return $found
+}
+
+set tree_nets [tree_path_nets]
+if {[llength $tree_nets] < 20} {
+  error "tree route: [llength $tree_nets] nets from clk to the lanes, the tree has at least 20"
+}
+
+# The cells on these nets stay where they are from here on, so that their wires stay connected.
+set held 0
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+}
+
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+
+# Only these nets are routed in this session, so the signal range binds them as well.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_routing_layers -signal M6-M7 -clock M6-M7
+set_nets_to_route [lmap net $tree_nets {$net getName}]
+global_route -verbose
+write_global_route_segments $::env(RESULTS_DIR)/4_tree.segs
+
+# The layer ranges are kept in the database, and the detailed router needs the low layers for pin
+# access: the flow's ranges are set again first.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+detailed_route {*}$access_args -verbose 1
+set markers [drt::detailed_route_num_drvs]
+if {$markers > 0} {
+  error "tree route: $markers router markers on the tree's nets"
+}
+
+foreach net $tree_nets {
+  if {[$net getWire] eq "NULL"} {
+    error "tree route: [$net getName] has no wire"
+  }
+  $net clearGuides
+}
+puts "tree route: [llength $tree_nets] nets routed, $held cells held in place"
+report_wire_length -net [lmap net $tree_nets {$net getName}] -detailed_route -verbose
