@@ -7,14 +7,13 @@
 # stage's repair reads these routes back for its parasitics (top_grt_repair.tcl).
 set block [ord::get_db_block]
 
-# The nets on the path from the clk port to each lane's clk pin.
-proc tree_path_nets {} {
-  set block [ord::get_db_block]
+# The nets on the path from the clk port to each lane's clk pin, and to each register of the free
+# branch, which copies the gated tree's path to column 0 and must share its wires' layers.
+proc tree_path_nets {sinks} {
   set found {}
   set names {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^u_lane[0-7]$} [$inst getName]]} continue
-    set net [[$inst findITerm clk] getNet]
+  foreach sink $sinks {
+    set net [$sink getNet]
     while {[llength [$net getBTerms]] == 0} {
       if {[$net getName] ni $names} {
         lappend found $net
@@ -46,7 +45,26 @@ proc tree_path_nets {} {
   return $found
 }
 
-set tree_nets [tree_path_nets]
+set sinks {}
+set free_sinks 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_lane[0-7]$} [$inst getName]]} {
+    lappend sinks [$inst findITerm clk]
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![[$inst getMaster] isSequential]} continue
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match free_* [[$iterm getInst] getName]]} {
+      lappend sinks $clock
+      incr free_sinks
+    }
+  }
+}
+if {$free_sinks < 4} {
+  error "tree route: $free_sinks registers on the free branch, expected the wake-up and enable registers"
+}
+set tree_nets [tree_path_nets $sinks]
 if {[llength $tree_nets] < 20} {
   error "tree route: [llength $tree_nets] nets from clk to the lanes, the tree has at least 20"
 }
@@ -70,15 +88,14 @@ append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$access_args
 
 # Only these nets are routed in this session, so the signal range binds them as well.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set_routing_layers -signal M6-M7 -clock M6-M7
+set_routing_layers -signal $::env(TOP_TREE_LAYERS) -clock $::env(TOP_TREE_LAYERS)
 set_nets_to_route [lmap net $tree_nets {$net getName}]
 global_route -verbose
 write_global_route_segments $::env(RESULTS_DIR)/4_tree.segs
 
 # The layer ranges are kept in the database, and the detailed router needs the low layers for pin
 # access: the flow's ranges are set again first.
-source $::env(PLATFORM_DIR)/fastroute.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 detailed_route {*}$access_args -verbose 1
 set markers [drt::detailed_route_num_drvs]
 if {$markers > 0} {
@@ -91,5 +108,5 @@ foreach net $tree_nets {
   }
   $net clearGuides
 }
-puts "tree route: [llength $tree_nets] nets routed, $held cells held in place"
+puts "tree route: [llength $tree_nets] nets to the lanes and $free_sinks free-branch registers routed, $held cells held in place"
 report_wire_length -net [lmap net $tree_nets {$net getName}] -detailed_route -verbose
