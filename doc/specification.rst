@@ -216,7 +216,11 @@ Clocking
 
 There is one clock, ``clk``, in two modes: ``func`` at 943 ps and ``shift`` (scan shift) at 10 ns. There are no other clocks and no asynchronous inputs. ``rst_n`` is active low and synchronous. Flops have no asynchronous reset, because no ASAP7 scan flop has one.
 
-The clock pin at the centre of the north edge stands over the middle channel between the lane columns. The channel's top 16 um has rows, which hold the trunk's first buffer (BUFx24) within a few microns of the pin; every other channel row is blocked, so the lanes' channels hold no logic. The buffer drives a trunk of about 190 um down the channel to the root clock gate at the centre of the spine. A scripted H-tree follows the gate: a root node, one repeater on each of the two 250 um branches, a node midway between each pair of lane columns, one tap for each column on the spine's centre line, and one leaf buffer for each lane in the spine beside the lane's ``clk`` pin, the upper and lower lane of a column symmetric about the centre line. No lane shares its clock net with another lane or with a register tree. The tree's cells are SLVT and its nets are routed on M4 to M7. The script reads lane and pin positions from the database. Below each column tap the tree builder makes the top's register tree, and below each top clock gate its gated branch.
+The clock pin at the centre of the north edge stands over the middle channel between the lane columns. The channel's top 16 um has rows, which hold the trunk's first buffer (BUFx24) within a few microns of the pin; every other channel row is blocked, so the lanes' channels hold no logic. The buffer drives a trunk of about 190 um down the channel to the root clock gate at the centre of the spine. A scripted H-tree follows the gate: a root node, one repeater on each of the two 250 um branches, a node midway between each pair of lane columns, one tap for each column on the spine's centre line, and one leaf buffer for each lane in the spine beside the lane's ``clk`` pin, the upper and lower lane of a column symmetric about the centre line. No lane shares its clock net with another lane or with a register tree. The tree's cells are SLVT. The script reads lane and pin positions from the database. Below each column tap the tree builder makes the top's register tree, and below each top clock gate its gated branch.
+
+The nets from the ``clk`` port to each lane's ``clk`` pin, and to the wake-up and enable registers of the free branch (which copies the gated tree's path to column 0 and must keep its layers), are routed at the end of the tree step, alone and before any signal net: global routing on M6 (horizontal) and M7 (vertical), then detailed routing, with the cells on them held in place. Global routing of the other nets leaves them as they stand, and the repair after it reads their global routes back for its parasitics. In every earlier top these nets were routed among the signal nets, with the clock layer range that the router gives every clock net that drives no register, and the router put the west branch on M4: 38% of the tree's wire lay on M4 and M5, and the west lanes' pins came 45 ps later at SS than the tree step had planned, where the spine's M6 still had more than 40 free tracks at its tightest GCell column and the tree needs 4 to 8.
+
+The layer target is measured over the nets on the path from the ``clk`` port to each lane's ``clk`` pin, traced back from the lanes so that a repair buffer or a delay chain on the path counts. A net with less than 10 um of wire is pin access (the port's hop to the trunk buffer, the root gate's output beside the root node, and each leaf's 3 um hop to its lane's pin) and is left out. Every other net must have at least 80% of its wire on M6 and M7, which leaves room for the vias and short pieces on M1 to M5 at its pins.
 
 Inside the lane the tree builder makes the tree from the ``clk`` pin with SLVT buffers and x4 SLVT clock gates. The SRAM clock pins hang on the tree through short buffer chains of their own.
 

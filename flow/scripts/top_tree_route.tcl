@@ -61,8 +61,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$free_sinks < 4} {
-  error "tree route: $free_sinks registers on the free branch, expected the wake-up and enable registers"
+if {$free_sinks < 3} {
+  error "tree route: $free_sinks registers on the free branch, expected its three"
 }
 set tree_nets [tree_path_nets $sinks]
 if {[llength $tree_nets] < 20} {
