@@ -145,6 +145,56 @@ The clock structure was changed for the fourth routed top: the trunk buffer besi
      - Lane skew is the spread of arrivals over all lanes' registers (integration notes, Clock). The flat SLVT share is ``all_slvt_cell_pct`` of ``check-cells``.
      - ``make flat-timing``, ``make check-cells``
 
+Review of the tree routed first
+-------------------------------
+
+The trunk and the H-tree were routed among the signal nets until the change that routes them at the end of the tree step, alone on M6 and M7 (specification, Clocking). Before it was built, the cases below were worked through the statement of work and the specification with the change alone, using the kit's Liberty and layer RC in a small timing model of the tree that leaves out coupling, detours, delay stages and the register trees' load, so its delays are lower bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - case
+     - severity
+     - action
+     - covered by
+   * - T1
+     - With the tree on M6 and M7 the model reads 82 ps from the pin to the root gate's output and 181 ps from there to a lane pin at SS (190 ps with the 5% late derate), against 130 and 185 ps. Root to leaf is about 397 um, not 375. To the lanes' latest register rather than their mean, the budget's own figures reach 585 ps nominal and 614 ps derated.
+     - should fix
+     - The budget table is measured at the tree step, at global route and routed, and flat timing judges the latest clock pin with the late derate.
+     - ``make top-clock-report`` (three stages), flat insertion at SS
+   * - T2
+     - The hops from lane 1 to lane 2 and lane 6 to lane 5 part at the root node, about 250 ps a side at FF, so the derates take about 25 ps of hold. The old M4 west branch delayed the launching lanes by about 40 ps, which helped these west-to-east hops; a symmetric tree removes that help. No cell may stand in the channels.
+     - should fix
+     - None in the design. Flat hold at FF judges every hop.
+     - flat hold at FF of the chain hops
+   * - T3
+     - The free branch copies the gated path to column 0. Routed later among the signal nets, its upper nets would land on M4 about 40 ps later than the gated copy on M6, at SS and FF alike, while the padding buffers scale with the corner.
+     - blocking
+     - The free branch's nets to the wake-up and enable registers are routed with the tree, on M6 and M7.
+     - tree route step log, flat hold at FF and setup at SS between free and gated registers
+   * - T4
+     - The tree takes 2 to 4 M6 tracks at any point of the spine against about 40 spare at the tightest column. A bus bit pushed to M4 costs about 13.5 ps per 125 um at SS.
+     - note
+     - The spine's M6 use is read again at global route.
+     - ``make spine-tracks`` on the global route, setup at SS on the feature stream
+   * - T5
+     - The pre-routed wires must reach the final layout unchanged, or the M4 fallback returns unseen.
+     - should fix
+     - The cells on the tree's nets are held in place, and the nets leave global routing without guides, so the detailed router keeps their wires.
+     - ``check-shape`` (``top_clock_tree_layer_pct``) on the final database
+   * - T6
+     - With the platform's clock wire estimate (51 ohm/um) the same tree reads 460 ps to the lane pin at SS; the tree step must use the RC of the layers it is routed on.
+     - note
+     - The tree step estimates clock wires with M6's RC.
+     - ``make top-clock-report``, tree step against routed
+   * - T7
+     - Wording: the statement of work asks for one tap per lane, where the specification names one tap per column and one leaf per lane; the node-to-tap span is 125.8 um against "125 um or less".
+     - note
+     - The lane's leaf buffer is its tap in the statement of work's sense.
+     - none
+
 Results of the runs
 -------------------
 

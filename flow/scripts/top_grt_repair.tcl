@@ -36,21 +36,36 @@ foreach part [list $tree_segments $::env(RESULTS_DIR)/5_1_signal.segs] {
 close $combined
 read_global_route_segments $::env(RESULTS_DIR)/5_1_all.segs
 
+# The tree's names, from the segment file.
+set tree_names {}
+set input [open $tree_segments]
+set previous ""
+while {[gets $input line] >= 0} {
+  if {$line eq "("} {
+    lappend tree_names $previous
+  }
+  set previous $line
+}
+close $input
+
+# Incremental global routing drops the wire of any routed net whose cell is resized or moved, so
+# repair leaves the tree's nets and every cell on them as they are.
+set tree_cells {}
+foreach name $tree_names {
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE"} {
+      lappend tree_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $tree_names]
+set_dont_touch [get_cells [lsort -unique $tree_cells]]
+
 set code [catch {source $top_grt_scripts/grt_repair.tcl} result options]
 
 if {$code == 0} {
   # The tree's nets leave this stage with their wires and without guides, so that the detailed
   # router keeps them as they are.
-  set tree_names {}
-  set input [open $tree_segments]
-  set previous ""
-  while {[gets $input line] >= 0} {
-    if {$line eq "("} {
-      lappend tree_names $previous
-    }
-    set previous $line
-  }
-  close $input
   foreach name $tree_names {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
