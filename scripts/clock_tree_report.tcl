@@ -38,8 +38,16 @@ if {$stage eq "cts"} {
   if {![grt::have_routes]} {
     stop "$design.odb holds no global route"
   }
+  # A top whose tree was routed at the tree step keeps no guides on the tree's nets; the stage's
+  # repair read its routes from the segment file with the tree's, and so does the report.
+  set segments [file join $::env(RESULTS_DIR) 5_1_all.segs]
+  if {[file isfile $segments]} {
+    read_global_route_segments $segments
+    set parasitics "global route estimate, routes of 5_1_all.segs"
+  } else {
+    set parasitics "global route estimate"
+  }
   estimate_parasitics -global_routing
-  set parasitics "global route estimate"
 } else {
   set parasitics "SPEF"
   dict for {corner name} $corners {
