@@ -64,14 +64,33 @@ foreach inst [$block getInsts] {
 if {$free_sinks < 3} {
   error "tree route: $free_sinks registers on the free branch, expected its three"
 }
-set tree_nets [tree_path_nets $sinks]
-if {[llength $tree_nets] < 20} {
-  error "tree route: [llength $tree_nets] nets from clk to the lanes, the tree has at least 20"
+set path_nets [tree_path_nets $sinks]
+if {[llength $path_nets] < 20} {
+  error "tree route: [llength $path_nets] nets from clk to the lanes, the tree has at least 20"
 }
 
-# The cells on these nets stay where they are from here on, so that their wires stay connected.
+# Nets whose pins lie within 10 um of each other are pin access and delay chain links, which the
+# flow routes as usual: global routing after repair reroutes such nets beside the cells that it
+# changes, and drops their wires.
+set tree_nets {}
+foreach net $path_nets {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span >= 10 * [$block getDbUnitsPerMicron]} {
+    lappend tree_nets $net
+  }
+}
+
+# The cells on the path stay where they are from here on, so that the wires stay connected.
 set held 0
-foreach net $tree_nets {
+foreach net $path_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] ne "FIRM"} {
@@ -108,5 +127,5 @@ foreach net $tree_nets {
   }
   $net clearGuides
 }
-puts "tree route: [llength $tree_nets] nets to the lanes and $free_sinks free-branch registers routed, $held cells held in place"
+puts "tree route: [llength $tree_nets] of [llength $path_nets] nets to the lanes and $free_sinks free-branch registers routed, $held cells held in place"
 report_wire_length -net [lmap net $tree_nets {$net getName}] -detailed_route -verbose
