@@ -74,6 +74,8 @@ if {$code == 0} {
     $net clearGuides
   }
   puts "tree routes: [llength $tree_names] nets keep the tree step's wires"
+  # The route stage's check for a global route reads these back (top_route_pre.tcl).
+  write_global_route_segments $::env(RESULTS_DIR)/5_1_grt.segs
 }
 rename repair_timing_helper {}
 rename repair_timing_helper_of_flow repair_timing_helper
