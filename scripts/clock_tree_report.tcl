@@ -35,17 +35,17 @@ if {$stage eq "cts"} {
   estimate_parasitics -placement
   set parasitics "placement estimate, clock wires with the RC of M6"
 } elseif {$stage eq "grt"} {
-  if {![grt::have_routes]} {
-    stop "$design.odb holds no global route"
-  }
-  # A top whose tree was routed at the tree step keeps no guides on the tree's nets; the stage's
-  # repair read its routes from the segment file with the tree's, and so does the report.
-  set segments [file join $::env(RESULTS_DIR) 5_1_all.segs]
+  # A top whose tree was routed at the tree step keeps no guides on the tree's nets; the stage
+  # writes its last global routes, tree included, to a segment file, which the report reads.
+  set segments [file join $::env(RESULTS_DIR) 5_1_grt.segs]
   if {[file isfile $segments]} {
     read_global_route_segments $segments
-    set parasitics "global route estimate, routes of 5_1_all.segs"
+    set parasitics "global route estimate, routes of 5_1_grt.segs"
   } else {
     set parasitics "global route estimate"
+  }
+  if {![grt::have_routes]} {
+    stop "$design.odb holds no global route"
   }
   estimate_parasitics -global_routing
 } else {
