@@ -89,3 +89,21 @@ The first full build with the stage in its finish step (``make signoff`` from an
      - drc pass (808 of 4,040 windows, as the command samples them)
 
 Flat timing on the finished top reads hold +2.16 ps at FF in both modes (was -9.49 ps in the run at a07fabb).
+
+Spacing of the new wires to the clock tree's wires
+--------------------------------------------------
+
+The stage routes its nets with the clock tree's non-default rules dropped (62 nets, double spacing on every metal layer) and gives the rules back before it writes the database, so a new wire could stand at the layer's own spacing beside a rule-carrying clock wire. ``make eco-clock-spacing`` (``scripts/eco_clock_spacing.tcl``) measures every segment and via enclosure of the nets that the stage changed against the wires of every rule-carrying net on the same layer, edge to edge, and fails where a pair stands under the rule's spacing; ``make eco-clock-spacing-fails`` gives it a 0.2 um M2 segment 18 nm beside a rule-carrying clock wire (reported below the rule, 18 against 36 nm) and a top whose nets lost their rules (refused).
+
+On the final top of the sign-off run at 89e9718 (10 cells, 20 nets):
+
+.. code-block:: text
+
+   ECO cells: 10, ECO nets: 20, rows: 65
+   shape pairs closer than 0.5 um: 0
+   pairs of ECO net and rule net on a layer below the rule's spacing: 0
+   worst spacing: 3672.0 nm, _00261_ to clknet_0_gate_branch_12 on M4
+
+The rules sit only on the upper levels of the tree (the taps, the gates' branches and the tree builder's inner nets); the 574 leaf nets beside the registers carry none, and the ECO's wires stand beside registers, so their nearest rule-carrying wire is 3.7 um away. The check does not read the wires' patches (167 on the 72 nets compared), which cannot change this result at 3.7 um.
+
+The ten ECO cells and their wires fall in 14 of the sign-off drc's windows (tiles of 9.97 x 9.90 um, 808 of the die's 4,040 drawn), all of which were run. No judged violation is reported in them; the markers there belong to the rules that the kit's own cells also break, as everywhere on the die.

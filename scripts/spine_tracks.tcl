@@ -367,6 +367,28 @@ foreach rule [$block getNonDefaultRules] {
   }
 }
 
+proc wire_segments {net} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $segments
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia]} {
+        lappend segments [list [[$shape getTechLayer] getName] \
+          [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      }
+    }
+  }
+  return $segments
+}
+
 set guide_count 0
 set clock_nets 0
 set rule_nets 0
@@ -374,9 +396,14 @@ set tree_nets {}
 foreach net [$block getNets] {
   set type [$net getSigType]
   if {[$net isSpecial] || $type eq "POWER" || $type eq "GROUND"} continue
-  set guides [$net getGuides]
-  if {[llength $guides] == 0} continue
+  # A net routed before global routing (the top's clock tree) keeps its wire and no guides, and
+  # its wire's segments stand in for guides.
+  set guides [lmap guide [$net getGuides] {list [[$guide getLayer] getName] [$guide getBox]}]
   incr guide_count [llength $guides]
+  if {[llength $guides] == 0} {
+    set guides [wire_segments $net]
+  }
+  if {[llength $guides] == 0} continue
   set rule [$net getNonDefaultRule]
   if {$type ne "CLOCK"} {
     set kind signal
@@ -397,8 +424,7 @@ foreach net [$block getNets] {
   }
   array unset seen
   foreach guide $guides {
-    set name [[$guide getLayer] getName]
-    set box [$guide getBox]
+    lassign $guide name box
     set counted [expr {[lsearch -exact $LAYERS $name] >= 0}]
     if {!$counted && !$tree} continue
     set first [column_of [$box xMin]]
@@ -433,7 +459,7 @@ foreach net [$block getNets] {
           set tree_length([$net getName],$name) \
             [expr {[info exists tree_length([$net getName],$name)] ? \
             $tree_length([$net getName],$name) + $length : $length}]
-          if {[[$guide getLayer] getDirection] eq "HORIZONTAL"} {
+          if {[[$tech findLayer $name] getDirection] eq "HORIZONTAL"} {
             for {set column $first} {$column <= $last} {incr column} {
               if {[info exists inside(spine,$column)] && ![info exists seen(run,$column)]} {
                 set seen(run,$column) 1
