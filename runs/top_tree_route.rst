@@ -1,0 +1,139 @@
+Top clock tree routed first
+===========================
+
+Until this change the trunk and the H-tree of the top were routed among the signal nets, with the clock layer range (M4 to M7) that the global router gives every clock net that drives no register. In the sign-off run at 89e9718 the routed clock reached the lanes' registers 60 to 90 ps later at SS than the tree step had planned, and 38% of the trunk and H-tree wire lay on M4 and M5.
+
+Where the time went
+-------------------
+
+``make top-clock-report`` on the build of the sign-off run at 89e9718 gives each trunk and H-tree net's stage at the tree step (placement estimate, clock wires at M6's RC), at global route and routed (the top's extracted SPEF). Arrivals are midway between the early and late derates, at SS, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net, to
+     - tree step
+     - global route
+     - routed
+     - routed wire (um)
+   * - ``clock_trunk`` and its repair buffer, to the root gate
+     - 79.2
+     - 92.2
+     - 71.2
+     - M5 190.5
+   * - ``column_tree_root_clk``, to the west repeater
+     - 47.0
+     - 49.5
+     - 63.9
+     - M6 252.0
+   * - ``column_tree_west_repeater_clk``
+     - 44.9
+     - 58.1
+     - 65.5
+     - M4 125.8
+   * - ``column_tree_west_clk``, to tap 0
+     - 52.5
+     - 66.7
+     - 67.8
+     - M6 125.4, M4 124.6
+   * - ``column_tree_east_repeater_clk``
+     - 44.5
+     - 50.2
+     - 56.2
+     - M6 106.9, M4 15.0
+   * - ``column_tree_east_clk``, to tap 2
+     - 56.3
+     - 67.6
+     - 71.0
+     - M6 249.4
+   * - tap to leaf, leaf to lane pin
+     - 48 to 53
+     - 51 to 56
+     - 49 to 54
+     - 3 to 65
+
+From the root gate's output to the lanes' ``clk`` pins the routed tree took 247 ps to lanes 0 and 7, 249 ps to lanes 1 and 6 and 220 ps to lanes 3 and 4, against 193 to 201 ps at the tree step: the west lanes came 44 to 46 ps late, the east lanes 5 to 22 ps. The trunk came 10 ps early, since the tree step estimates a net that drives the root gate's clock pin, which the router counts as a register pin, with the platform's signal RC.
+
+``make spine-tracks`` on the same global route: the spine (y 177.9 to 217.9 um) has 625 M6 tracks, of which the grid's straps block 91. At the tightest GCell column (x 449.7 um) the router still had 43 M6 tracks spare; the tree puts at most 2 nets side by side along most of the spine (4 where the root, the west repeater, the west branch and tap 1 meet), which is 4 to 8 tracks with the tree builder's spacing rule. So the west branch went to M4 by the router's layer choice within the clock range, not for want of M6.
+
+Trials at global route
+----------------------
+
+Each on a copy of the 89e9718 run's clock-tree database, four threads, only global routing run.
+
+- The tree's nets rerouted incrementally after a full global route, with the clock range set to M6-M7 for the reroute: the trunk moved to M7, but the west repeater's net stayed on M4; the incremental reroute keeps the nets' first layer range.
+- A 4 um corridor along the spine's centre line with 95% of its M6 capacity taken away for the full route and given back for the incremental reroute: the capacity was not given back, and the tree went further onto M4 (the root's net 126 um on M4).
+- The tree's nets routed alone (global route of only those nets, range M6-M7), then detail routed alone: every branch on M6 and the trunk on M7, no router marker. A full global route afterwards leaves a detail-routed net as it is, but the repair's parasitic estimate then sees those nets without wires (lane pins at 195 ps instead of about 300). Reading the global routes back with ``read_global_route_segments`` replaces every route, so the stage's own routes are written out and read back together with the tree's; the estimate then holds the tree's wires (lane pins at 337 to 347 ps) and keeps them through incremental rerouting.
+
+The flow
+--------
+
+At the end of the tree step (``flow/scripts/top_tree_route.tcl``, sourced by ``top_cts_post.tcl``) the nets on the path from the ``clk`` port to each lane's ``clk`` pin and to the three registers of the free branch are traced back from those pins. Those whose pins lie 10 um or more apart (17 of 42 at this top) are globally routed alone on M6 and M7 and then detail routed; the cells on all 42 are held in place. The global route stage leaves them as they are; its repair reads their routes back with its own for the parasitics and leaves their nets and cells untouched, and the nets leave the stage with their wires and without guides, so that the detailed router keeps them. The route stage reads the stage's last global routes back before the flow's check for a global route, which reads guides.
+
+Four starts of the build failed before it ran through; each fix is a commit of its own:
+
+- the tree step's environment does not carry the flow's layer ranges (``MIN_ROUTING_LAYER``); the top's settings now name them;
+- the free branch holds three registers, not four;
+- incremental global routing after hold repair rerouted four short links of the free branch's delay chain beside the hold buffers it placed, and dropped their wires (twice, the second time with the nets and cells marked untouched); nets shorter than 10 um are now left to the flow;
+- the route stage's check for a global route found no guides on the tree's nets.
+
+Trial build
+-----------
+
+A copy of the build at commit 0f487ca (the placement of the repeatable flow), then ``make top-final`` with the flow of commit 910da98, eight threads. The tree step balanced the columns as before (``round 2, free-clock registers 538.1 ps, top registers 534.6 ps``), and its own route then took:
+
+.. code-block:: text
+
+   tree route: 17 of 42 nets to the lanes and 3 free-branch registers routed, 48 cells held in place
+   global route of the 17 nets alone on M6-M7, then detailed route: 0 markers (two passes)
+
+.. list-table:: Routed wire of the tree's nets after the tree step (um)
+   :header-rows: 1
+
+   * - net
+     - total
+     - on M6 and M7
+   * - ``clock_trunk``, ``net28267`` (trunk and its repair buffer)
+     - 101.4, 93.2
+     - 101.2, 91.6
+   * - ``column_tree_root_clk``
+     - 253.9
+     - 252.6
+   * - ``column_tree_west_repeater_clk``, ``column_tree_east_repeater_clk``
+     - 127.1, 125.5
+     - 125.2, 124.7
+   * - ``column_tree_west_clk``, ``column_tree_east_clk``
+     - 251.9, 277.5
+     - 250.7, 275.8
+   * - ``column_tap_0_clk`` to ``column_tap_3_clk``
+     - 40.0, 36.7, 53.3, 65.5
+     - 37.6, 35.9, 48.0, 64.1
+   * - free branch ``free_copy_0_clk``, ``_1``, ``_2``, ``_8``, ``_9``, ``_10``
+     - 127.9, 126.7, 126.0, 13.4, 36.2, 59.1
+     - 127.6, 125.7, 125.7, 12.5, 35.1, 58.5
+
+Global route and its repair, against the same placement with the tree routed among the signal nets (flow of 0f487ca):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree among the signal nets
+     - tree routed first
+   * - M6 capacity (after the grid and the tree's wires)
+     - 3,556,070
+     - 3,555,663
+   * - overflow, total wirelength
+     - 0, 1,236,894 um
+     - 0, 1,236,381 um
+   * - slew repair
+     - 339 violations, 149 buffers
+     - 352 violations, 172 buffers
+   * - worst setup after repair
+     - -20.35 ps
+     - +11.18 ps
+   * - hold buffers, worst hold after repair
+     - 5, +3.76 ps
+     - 254, +4.90 ps
+
+The symmetric tree costs hold buffers: with the west branch on M4 the west lanes and the registers beside them came late, which helped the paths from west to east; the design review's case T2 names the effect.
