@@ -219,12 +219,10 @@ TOP_BACKEND = flow/volcano_ppu/backend.mk
 TOP_BACK_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND)
 
 $(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_cts_pre.tcl \
-  flow/scripts/top_cts_post.tcl flow/scripts/top_tree_route.tcl flow/scripts/hold_cells.tcl \
-  constraints/volcano_ppu.flow.sdc
+  flow/scripts/top_cts_post.tcl flow/scripts/hold_cells.tcl constraints/volcano_ppu.flow.sdc
 $(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl \
   flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl
-$(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_route_pre.tcl \
-  flow/scripts/top_route_post.tcl
+$(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND)
 $(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl $(ECO_VT_SCRIPTS) \
   $(ECO_HOLD_SCRIPTS) constraints/volcano_ppu.func.sdc
 
@@ -237,8 +235,7 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/grt.hash $(TOP_BUILD)/cts.done
 	touch $@
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash $(TOP_BUILD)/grt.done
-	$(TOP_BACK_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_route_pre.tcl \
-	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_route_post.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The finish stage with the metal-free ECO (mk/eco.mk) for hold, setup and slew, then delay cells

@@ -148,7 +148,7 @@ The clock structure was changed for the fourth routed top: the trunk buffer besi
 Review of the tree routed first
 -------------------------------
 
-The trunk and the H-tree were routed among the signal nets until the change that routes them at the end of the tree step, alone on M6 and M7 (specification, Clocking). Before it was built, the cases below were worked through the statement of work and the specification with the change alone, using the kit's Liberty and layer RC in a small timing model of the tree that leaves out coupling, detours, delay stages and the register trees' load, so its delays are lower bounds.
+A change to route the trunk and the H-tree at the end of the tree step, alone on M6 and M7, was built as a trial (run record: Top clock tree routed first). Before it was built, the cases below were worked through the statement of work and the specification with the change alone, using the kit's Liberty and layer RC in a small timing model of the tree that leaves out coupling, detours, delay stages and the register trees' load, so its delays are lower bounds.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The trunk and the H-tree were routed among the signal nets until the change that
    * - T3
      - The free branch copies the gated path to column 0. Routed later among the signal nets, its upper nets would land on M4 about 40 ps later than the gated copy on M6, at SS and FF alike, while the padding buffers scale with the corner.
      - blocking
-     - The free branch's nets to the wake-up and enable registers are routed with the tree, on M6 and M7.
+     - In the trial the free branch's nets to the wake-up and enable registers were routed with the tree, on M6 and M7.
      - tree route step log, flat hold at FF and setup at SS between free and gated registers
    * - T4
      - The tree takes 2 to 4 M6 tracks at any point of the spine against about 40 spare at the tightest column. A bus bit pushed to M4 costs about 13.5 ps per 125 um at SS.
@@ -182,7 +182,7 @@ The trunk and the H-tree were routed among the signal nets until the change that
    * - T5
      - The pre-routed wires must reach the final layout unchanged, or the M4 fallback returns unseen.
      - should fix
-     - The cells on the tree's nets are held in place, and the nets leave global routing without guides, so the detailed router keeps their wires.
+     - In the trial the cells on the tree's nets were held in place, and the nets left global routing without guides, so the detailed router kept their wires.
      - ``check-shape`` (``top_clock_tree_layer_pct``) on the final database
    * - T6
      - With the platform's clock wire estimate (51 ohm/um) the same tree reads 460 ps to the lane pin at SS; the tree step must use the RC of the layers it is routed on.
@@ -228,3 +228,11 @@ In the sign-off run at 89e9718 (run record: Sign-off run at 89e9718), whose top 
 - C1, C2: flat hold is met at every corner (+12.4 / +8.9 / +2.2 ps at SS / TT / FF) in both modes; the top alone reads +2.2 ps at FF on the same path (``u_fill_bus.g_lane[7].valid_stage[2]`` to ``[1]``). Hold buffers stay 1.8% of the top's cell area and 3.8% of the lane's; the ECO added 10 cells. The 7 endpoints that missed in the run at a07fabb had lost their hold after global route through the clock wires' estimate, the free branch 25 ps earlier at FF with the extracted wires (C6's divergence between the free and gated branches, read at the wires rather than at the tree step).
 - C3, C4: flat lane skew 97.2 / 88.1 / 87.5 ps against 100 ps; flat insertion 668.2 / 539.6 / 472.7 ps against 595 ps, the latest clock pin at SS one of the top's registers. The trunk and H-tree nets run 61.8% on M6 and M7; holding the clock nets without register pins to M6 and M7 at global route was tried and reverted (run record: Top clock tree).
 - C7: all eight chains shift on the final netlists; flat hold in ``shift`` equals ``func``.
+
+In the trial build of the tree routed first (commit 4a13038 on the placement of commit 0f487ca; run record: Top clock tree routed first), which was not put through sign-off:
+
+- T1, T6: at global route the tree step's estimate and the router's agree within 5 ps on every lane (pin to the gate's output 113.0 against 110.9 ps, gate to the lane pins 193.1 to 201.3 against 197.5 to 206.5 ps at SS), where with the tree among the signal nets global route read 127.0 and 212.2 to 226.3 ps. Routed, the gate to the lane pins took 222.7 to 262.6 ps (lanes 1 and 6 latest), 20 to 60 ps over the global route's figure, and flat insertion read 669.4 ps at SS; why the routed tree is slower was not traced.
+- T2, T3: hold at FF on the routed top is -39.0 ps before the threshold-flavour ECO and -28.75 ps after it, on stage-to-stage paths of the spine's buses; the routed hold ECO's 45 cells left -6.16 ps before their routing. Global route's repair inserted 254 hold buffers, against 5 with the tree among the signal nets. The free branch's long nets are on M6 (``free_copy_0_clk`` to ``_2_clk``, 126 to 128 um each).
+- T4: at the spine's tightest M6 column 334 signal nets and 198 free tracks after the tree's wires, against 324 and 203 with the tree among the signal nets (``make spine-tracks``); no overflow.
+- T5: the 17 nets kept their wires through global and detailed routing; ``check-shape`` reads 98.8% of the tree's wire on M6 and M7 (PASS).
+- Flat lane skew rose to 107.9 ps at SS and setup missed by 40.8 ps, so the flow does not route the tree first.

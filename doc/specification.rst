@@ -218,7 +218,7 @@ There is one clock, ``clk``, in two modes: ``func`` at 943 ps and ``shift`` (sca
 
 The clock pin at the centre of the north edge stands over the middle channel between the lane columns. The channel's top 16 um has rows, which hold the trunk's first buffer (BUFx24) within a few microns of the pin; every other channel row is blocked, so the lanes' channels hold no logic. The buffer drives a trunk of about 190 um down the channel to the root clock gate at the centre of the spine. A scripted H-tree follows the gate: a root node, one repeater on each of the two 250 um branches, a node midway between each pair of lane columns, one tap for each column on the spine's centre line, and one leaf buffer for each lane in the spine beside the lane's ``clk`` pin, the upper and lower lane of a column symmetric about the centre line. No lane shares its clock net with another lane or with a register tree. The tree's cells are SLVT. The script reads lane and pin positions from the database. Below each column tap the tree builder makes the top's register tree, and below each top clock gate its gated branch.
 
-The nets from the ``clk`` port to each lane's ``clk`` pin, and to the wake-up and enable registers of the free branch (which copies the gated tree's path to column 0 and must keep its layers), are routed at the end of the tree step, alone and before any signal net: global routing on M6 (horizontal) and M7 (vertical), then detailed routing, with the cells on them held in place. Global routing of the other nets leaves them as they stand, and the repair after it reads their global routes back for its parasitics. In every earlier top these nets were routed among the signal nets, with the clock layer range that the router gives every clock net that drives no register, and the router put the west branch on M4: 38% of the tree's wire lay on M4 and M5, and the west lanes' pins came 45 ps later at SS than the tree step had planned, where the spine's M6 still had more than 40 free tracks at its tightest GCell column and the tree needs 4 to 8.
+The tree's nets are routed with every other clock net on M4 to M7, and the global router gives the clock range to every clock net that drives no register, so it put the west branch on M4 in every top so far: 38% of the tree's wire lay on M4 and M5, and the west lanes' pins came 45 ps later at SS than the tree step had planned, where the spine's M6 still had more than 40 free tracks at its tightest GCell column and the tree needs 4 to 8. A trial routed the nets from the ``clk`` port to the lanes' pins and to the free branch's registers at the end of the tree step, alone on M6 and M7, before the signal nets (run record: Top clock tree routed first): the layer target was met (98.8%), but the routed top read flat setup -40.8 ps and lane skew 107.9 ps at SS, with insertion unchanged (669.4 ps), so the flow does not route the tree first.
 
 The layer target is measured over the nets on the path from the ``clk`` port to each lane's ``clk`` pin, traced back from the lanes so that a repair buffer or a delay chain on the path counts. A net with less than 10 um of wire is pin access (the port's hop to the trunk buffer, the root gate's output beside the root node, and each leaf's 3 um hop to its lane's pin) and is left out. Every other net must have at least 80% of its wire on M6 and M7, which leaves room for the vias and short pieces on M1 to M5 at its pins.
 
@@ -242,6 +242,28 @@ Inside the lane the tree builder makes the tree from the ``clk`` pin with SLVT b
    * - margin
      - 40 ps
      - against the limit of 595 ps
+
+The budget is measured with ``make top-clock-report`` at the tree step (placement estimate, clock wires at M6's RC), after global routing (the router's routes) and routed (the top's extracted SPEF), and the lane's part routed from flat timing. Figures are at SS, midway between the early and late derates (flat timing's insertion check reads the late arrival, 5% above them), in ps, over the eight lanes:
+
+.. list-table:: Measured insertion delay at the slow corner
+   :header-rows: 1
+
+   * - part
+     - budget
+     - sign-off run at 89e9718: tree step / global route / routed
+     - trial with the tree routed first: tree step / global route / routed
+   * - pin to the root gate's output
+     - 130
+     - 113.0 / 127.0 / 103.1
+     - 113.0 / 110.9 / 100.1
+   * - root gate to the lane pins
+     - 185
+     - 193.1 to 201.3 / 212.2 to 226.3 / 219.7 to 249.3
+     - 193.1 to 201.3 / 197.5 to 206.5 / 222.7 to 262.6
+   * - lane pin to the lane's registers' mean, and to its latest clock pin (routed, flat)
+     - 240 (mean)
+     - 244 (mean), 268.6 (latest, a tile bank's SRAM clock pin)
+     - not measured (same lane)
 
 - The top's spine registers for a column are clocked from the H-tree node that feeds that column's lanes, and the lane-facing ones are balanced to the lanes' port-register arrival within 30 ps.
 - Every register on a top port path lies within 47 ps (5% of the period) of the mean arrival at every corner.

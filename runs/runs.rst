@@ -468,3 +468,47 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      - 0 (router and ECO); drc pass
      - 6,250.0 um2 of top cells; die 398,618 um2; hold buffers 1.8%
      - signoff_89e9718.rst
+   * - trials at global route: tree rerouted incrementally on M6-M7, M6 corridor, tree routed alone first
+     - top
+     - 89e9718 (trial scripts on a copy of its clock-tree database, not in the flow)
+     - global route only
+     -
+     -
+     -
+     - 0
+     -
+     - incremental reroute left the west repeater's net on M4; the corridor moved more of the tree to M4; routed alone first, every branch on M6
+     - top_tree_route.rst
+   * - tree routed first, failed starts
+     - top
+     - 2653fab to 910da98
+     - stopped at the tree step, global route or detailed route
+     -
+     -
+     -
+     -
+     - 9 router markers (M2, non-default rule on the pre-routed taps) in the last start
+     - missing layer ranges, free-branch count, four short chain links losing their wires at global route, no guides for the route stage's check, rule markers
+     - top_tree_route.rst
+   * - rebuild repeatability, three builds of one floorplan
+     - top
+     - 0f487ca (placement), 910da98 (tree and global route)
+     - global route
+     - +11.18 (global-route parasitics, after repair)
+     -
+     - +4.90
+     - 0
+     -
+     - every database and file through global route byte for byte the same at three and at eight threads
+     - top_repeatability.rst
+   * - tree routed first, trial build
+     - top
+     - 4a13038 on the placement of 0f487ca (reverted)
+     - finish stage, not signed off
+     - -40.8 (flat, SS, extracted)
+     - -40.8
+     - +1.3 (flat, FF)
+     - 0
+     - 0 router markers; routed hold ECO 45 cells, 0 markers
+     - tree 98.8% on M6/M7; flat insertion 669.4 ps, lane skew 107.9 ps at SS; hold buffers 1.8%
+     - top_tree_route.rst

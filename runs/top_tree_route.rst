@@ -137,3 +137,85 @@ Global route and its repair, against the same placement with the tree routed amo
      - 254, +4.90 ps
 
 The symmetric tree costs hold buffers: with the west branch on M4 the west lanes and the registers beside them came late, which helped the paths from west to east; the design review's case T2 names the effect.
+
+A fifth start reached detailed routing and stopped at 9 router markers after ten passes: M2 spacing between the rails and the four column taps, the nets that the tree builder gives its non-default rule (double spacing), where their wire, kept from the tree step, meets its pins. The router reads a rule on a wire that it keeps as a spacing demand it cannot mend, as it did on the reloaded routed top of the routed hold ECO. The route stage now takes the rule off the nets that keep their wires for the detailed routing and gives it back after (``top_route_pre.tcl``, ``top_route_post.tcl``, commit 4a13038).
+
+Routed top of commit 4a13038
+----------------------------
+
+Detailed routing: 17,888 markers after the first pass (15,266 with the tree among the signal nets), 1,505 after the second, 0 after the fifth; 67 minutes at eight threads (44 before), peak 11.2 GB. The finish stage's threshold-flavour ECO, on the top's own extraction with the flow's SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree among the signal nets (89e9718 run)
+     - tree routed first, before the ECO
+     - after the ECO
+   * - worst setup at SS
+     - -5.74 ps
+     - -85.78 ps
+     - +10.73 ps
+   * - worst hold at FF
+     - -18.25 ps
+     - -39.02 ps
+     - -28.75 ps
+   * - pins over the slew limit
+     -
+     - 62
+     - 2
+   * - capturing pins under 3 ps of hold, left to the routed hold ECO
+     - 10
+     -
+     - 45
+
+The hold misses at FF lie on paths between the spine's stages (``u_point_bus`` and ``u_fill_bus`` stage to stage, ``u_tile_arb`` into ``u_merge``), where the symmetric tree no longer delays the launching register; the design review's case T2 names the effect. The setup misses before the ECO were input paths (``feat_in_data`` into ``u_fill_bus.beat_data``), measured from the registers' mean arrival, which the routed tree moved.
+
+The routed hold ECO, which reads the sign-off's functional SDC on the same extraction, found the top at -39.16 ps of setup at SS (the input budgets count from the top registers' mean clock arrival, which the routed tree moved against the capturing registers of ``feat_in_data``) and -28.75 ps of hold at FF; its 45 delay cells took the hold at FF to -6.16 ps before routing them (89e9718 run: 10 cells, +3.02 ps). So this top would not pass the sign-off's slack check as it stands; it was not put through ``signoff run``.
+
+At global route, the tree step's estimate and the router's now agree on the tree (``make top-clock-report``, SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - tree step
+     - global route, tree among the signal nets (89e9718)
+     - global route, tree routed first
+   * - pin to the root gate's output
+     - 113.0
+     - 127.0
+     - 110.9
+   * - root gate to the lane pins
+     - 193.1 to 201.3
+     - 212.2 to 226.3
+     - 197.5 to 206.5
+
+Routed and flat (``make check-shape``, ``make check-cells``, ``make top-clock-report``, ``make flat-timing FLAT_MODES=func`` on the finished top; the shift mode was not run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree among the signal nets (0f487ca, same placement)
+     - tree routed first (4a13038)
+   * - trunk and H-tree on M6 and M7
+     - 50.6% (734 of 1,450 um in 11 nets), FAIL
+     - 98.8% (1,407 of 1,425 um), PASS
+   * - root gate to the lane pins, routed, SS (midway between the derates)
+     - 219.7 to 249.3 ps (89e9718 run)
+     - 222.7 to 262.6 ps (lanes 1 and 6 latest)
+   * - flat insertion SS / TT / FF
+     - 672.35 / 543.23 / 475.18 ps
+     - 669.42 / 538.97 / 477.64 ps
+   * - flat lane skew SS / TT / FF
+     - 97.34 / 88.23 / 87.57 ps
+     - 107.91 / 95.90 / 93.98 ps (SS over 100)
+   * - flat setup SS, hold SS / TT / FF
+     - +12.19; +11.87 / +8.93 / +2.95 ps
+     - -40.79; +7.22 / +2.74 / +1.31 ps
+   * - hold-buffer area, SLVT share (top)
+     - 1.8%, 5.6% (89e9718 run)
+     - 1.8%, 5.7%
+
+The layers are met, but the routed tree is still 20 to 60 ps slower than global route estimated it (197.5 to 206.5 ps), most on the west branch to lanes 1 and 6, although it now runs on M6; why was not traced in this session (the wires' coupling to the buses routed beside them afterwards is the first suspect, since global routing saw the tree's tracks as blocked but the signal nets fill the neighbouring ones). Insertion did not improve, the lane skew went over its limit and setup at SS missed, so the flow goes back to routing the tree among the signal nets; the scripts of the trial are in commit 4a13038.

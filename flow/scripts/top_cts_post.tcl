@@ -498,6 +498,3 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_with_hold_cells
 detailed_placement
 check_placement -verbose
-
-# The trunk and the H-tree are routed now, before the signal nets.
-source [file join [file dirname [info script]] top_tree_route.tcl]

@@ -11,11 +11,6 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree's own route at the end of the tree step (flow/scripts/top_tree_route.tcl) sets the
-# router's layer ranges itself, since the flow passes them to the routing stages only.
-export TOP_TREE_LAYERS = M6-M7
-export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
-export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # The tree's own cells are SLVT, to shorten the insertion delay; the delay chains that balance it
 # stay LVT.
 export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL

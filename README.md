@@ -6,6 +6,8 @@ Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sen
 
 **The latest sign-off run is that of commit 89e9718** (`make signoff` in a clean clone with an empty build folder, 17:12 to 20:40 UTC on 2026-12-26; run record: Sign-off run at 89e9718). Before the top's sign-off step the clone moved to commit 9373532, which changes only records, documents and pending rows. **Both levels are signed off: `ppu_lane` SIGNOFF PASS (29 checks) and `volcano_ppu` SIGNOFF PASS (30 checks)**, drc, LVS, equivalence, the gate-level bench, clocks, slack, IR drop and the lock among them. Two of the project's own checks still fail: flat clock insertion at SS (668.2 ps against 595) and the share of the trunk and H-tree wire on M6 and M7 (61.8% against 80%); both stand in `signoff/pending` with their attempts (section Status).
 
+**Since that run the top's flow has changed in one step, which is not signed off yet.** The scan enable tree now numbers its buffers the same in every run, so that a rebuild of one commit repeats the top (run record: Top rebuild repeatability), A trial routed the trunk and H-tree first, alone on M6 and M7 (section Clock tree routed first, below); it met the layer target but not the timing, and the flow routes the tree among the signal nets again. Release 1.1 and its `make signoff` are still to come.
+
 ## Targets and measured results
 
 Every figure in this table comes from the sign-off run at commit 89e9718 (`make signoff` from an empty build folder, run record: Sign-off run at 89e9718): the levels' `signoff run`, the project's own checks and flat timing, which reads both levels' final netlists with their extracted SPEF (`make flat-timing`). Figures of the sign-off run at a07fabb stand in brackets where they differ.
@@ -47,6 +49,21 @@ After the run, `signoff run --only slack,clocks,electrical,record --record` on i
 
 The sign-off run at a07fabb (run record: Sign-off run at a07fabb) had read lane SIGNOFF PASS and top SIGNOFF OPEN, open on those 7 hold endpoints (-9.5 ps at FF).
 
+## Clock tree routed first (trial build)
+
+A trial routed the trunk and the H-tree at the end of the tree step, alone on M6 and M7, before any signal net (run record: Top clock tree routed first). Its build (commit 4a13038, on the placement of commit 0f487ca, eight threads) against a build of the same placement with the tree routed among the signal nets (commit 0f487ca), neither put through `signoff run`:
+
+| figure | tree among the signal nets (0f487ca) | tree routed first (4a13038) |
+|---|---|---|
+| trunk and H-tree wire on M6 and M7 (`make check-shape`) | 50.6% (FAIL) | 98.8% (PASS) |
+| global route: worst setup / hold after repair, hold buffers | -20.35 / +3.76 ps, 5 | +11.18 / +4.90 ps, 254 |
+| detailed route markers | 0 | 0 (with the taps' rule off for the routing) |
+| flat insertion SS / TT / FF | 672.4 / 543.2 / 475.2 ps | 669.4 / 539.0 / 477.6 ps |
+| flat lane skew SS / TT / FF | 97.3 / 88.2 / 87.6 ps | 107.9 / 95.9 / 94.0 ps |
+| flat setup SS, hold FF | +12.2 / +3.0 ps | -40.8 / +1.3 ps |
+
+The routed tree stayed 20 to 60 ps slower than global route estimated, most on the west branch, so insertion did not improve, lane skew went over 100 ps and setup missed at SS; the flow does not route the tree first (commit of this record). The trial's scripts are in commit 4a13038.
+
 ## Release 1.0
 
 Release 1.0 is commit **c5dc179** (run record: Release 1.0 sign-off run): lane SIGNOFF PASS; top SIGNOFF FAIL on two out-of-date entries, with 13 hold endpoints at FF (-5.4 ps) and 2 slew pins open. What chip integration takes from a release: the GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of `volcano_ppu` and of `ppu_lane` from `make views`, with the integration notes (doc/integration.rst, now with the figures of the sign-off run at 89e9718) and the lane budgets (doc/budgets.rst). Every SRAM figure is an estimate on typical-only views.
@@ -79,29 +96,31 @@ The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), 
 - `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane, and the top's early run on its synthesised netlist, which is synthesised against views written from the placed lane (their timing is not the routed lane's). It ends with a line `N passed, N failed`. The top's flow needs the routed lane's views, so it is left out of CI.
 - `make` (`make all`) builds both levels to GDS with their hand-off views. `make signoff` (`scripts/signoff.sh`) builds the lane to GDS and its views, then runs the lane's `signoff run` beside the top's build, then the top's `signoff run` beside the project's own checks, the views and the pictures, and ends with `N passed, N failed`. The flow runs on eight threads (`NUM_CORES`), the lane's run on six and the top's on ten. One top sign-off run needs 8.5 to 11 GB; two at once with the own checks exceeded this machine's 47 GB once.
 - `make lane-final`, `make lane-abstract`, `make top-final` build the levels; `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing`, `power-ratio` and `check-views` run the own checks, each with a `-fails` target that feeds it a bad input. `make pictures` draws each level's floorplan with cell density and its clock tree, `make pin-map` writes the pin table of the integration notes from the top's DEF.
+- Reports with their failing inputs: `make top-clock-report` (the trunk and H-tree net by net at the tree step, after global routing and routed, with the insertion split by part), `make spine-tracks` (M4 to M7 tracks and demand along the top's spine), `make eco-clock-spacing` (the routed hold ECO's wires against the clock wires' non-default rule).
 - Each level's finish stage runs a metal-free ECO after the fill step (`flow/scripts/eco_vt.tcl`, settings in `mk/eco.mk`): on the level's own extraction it moves cells to a slower threshold flavour of the same layout to mend hold (both levels, 5 ps margin, 15 ps of setup kept) and, at the top, to a faster one for setup (10 ps margin) and slew, keeping 10 ps of hold. No cell is added or moved, so no wire changes (runs, Metal-free ECO by threshold flavour). At the top the routed hold ECO follows (`flow/scripts/eco_hold.tcl`, since commit 89e9718): on the same extraction, read with the sign-off's functional SDC, it puts one delay cell (BUFx2 or HB1 to HB3, RVT) before each capturing pin under 3 ps of hold, keeping 15 ps of setup at the cell's input, legalises the new cells with every other cell locked, and routes only the nets they change, on eight threads; the clock tree's non-default rules are dropped for that routing and given back before the database is written, and the database is written only when the router ends with no marker (run record: Routed hold ECO). `make top-eco-hold-trial` runs it on a copy of a finished top. `make lane-eco` and `make top-eco` run an older ECO stage with repair and incremental routing on a routed level (runs, ECO on the routed lane, trials); it is not part of `make` either: on the routed lane of dbf830a it cleared every slew miss but left 1,066 router markers after one repair pass.
 
 Hand-off views (`make views`): for each level in `build/<level>/views/`, the GDS, netlist, LEF, Liberty at SS, TT and FF (each written in a session of its own from an SDC without driving cells, with the port-register latency), SPEF for each corner (the platform has one extraction model, so the three are the same) and the SDC of each mode. `make check-views` reads each LEF back against its GDS and times one input and one output path of each Liberty against the routed netlist. Chip integration is described in the integration notes (doc/integration.rst).
 
 ## Status
 
-Figures from the sign-off run at commit 89e9718 unless named otherwise.
+Figures from the sign-off run at commit 89e9718 unless named otherwise. The flow has changed since (top rebuild repeatability, tree routed first), and that flow is not signed off yet.
 
 Closed:
 
-- Specification, interface, integration notes, lane budgets, design review (R1 to R12, S1, S2, and C1 to C9 on the clocking change) and verification plan; twelve bench runs pass, among them `reset_sweep`; `workload` gives 500 points per 1,000 cycles.
-- Both levels are signed off: `ppu_lane` SIGNOFF PASS (29 checks) and `volcano_ppu` SIGNOFF PASS (30 checks), each with the lock compared, in `make signoff` from an empty build folder (run record: Sign-off run at 89e9718). The lane is byte for byte that of release 1.0 (netlist, DEF, Liberty views).
+- Specification, interface, integration notes, lane budgets, design review (R1 to R12, S1, S2, C1 to C9 on the clocking change, T1 to T7 on the tree routed first) and verification plan; twelve bench runs pass, among them `reset_sweep`; `workload` gives 500 points per 1,000 cycles.
+- Both levels are signed off at 89e9718: `ppu_lane` SIGNOFF PASS (29 checks) and `volcano_ppu` SIGNOFF PASS (30 checks), each with the lock compared, in `make signoff` from an empty build folder (run record: Sign-off run at 89e9718). The lane is byte for byte that of release 1.0 (netlist, DEF, Liberty views).
 - Lane: die 241.542 x 172.53 um at 52.2%, SLVT clock tree (224.1 ps from the pin to the port registers at SS), hold repaired to 5 ps at global route and again, after routing, by the threshold-flavour ECO of the finish stage.
-- Top: setup +17.4 ps and hold +2.2 ps at the worst corner, port skew (29.4 ps at SS against 47), no slew or capacitance miss, drc (2,947 s), LVS, equivalence, the rtl check, the gate-level bench (24 runs), IR drop (1.97%), the lane's level and goals; hold-buffer area 1.8%. The hold misses that the threshold-flavour ECO leaves are mended by the routed hold ECO of the finish stage (10 cells in this run, routed with no marker).
-- Flat: setup and hold met at every corner (hold +2.2 ps at FF), lane skew meets its 100 ps at every corner (97.2 / 88.1 / 87.5 ps), insertion meets 595 ps at TT and FF.
-- Hand-off views of both levels (`make views`) read back by `make check-views`; integration notes with the generated pin map; pictures of each level's floorplan and clock tree in runs/ (from this run); the top's early sign-off run in CI.
-- Own checks in that run: scan shift top 8 of 8 chains and lane 4 of 4, four-state simulation, idle power ratio 1.06%, `check-cells` pass.
-- `make test` on a clean clone with an empty HOME: 6 passed, 0 failed at commit 677eb3a (20 minutes, five cores), after the flow's last change, and at commit 9373532 (17 minutes); the later commits change records, documents, recorded figures and the text of pending rows only.
+- Top at 89e9718: setup +17.4 ps and hold +2.2 ps at the worst corner, port skew (29.4 ps at SS against 47), no slew or capacitance miss, drc (2,947 s), LVS, equivalence, the rtl check, the gate-level bench (24 runs), IR drop (1.97%), the lane's level and goals; hold-buffer area 1.8%. The routed hold ECO's new wires stand at least 3.7 um from any clock wire that carries a non-default rule (`make eco-clock-spacing`; run record: Routed hold ECO).
+- Flat at 89e9718: setup and hold met at every corner (hold +2.2 ps at FF), lane skew meets its 100 ps at every corner (97.2 / 88.1 / 87.5 ps), insertion meets 595 ps at TT and FF.
+- A rebuild of one commit repeats the top: the scan enable tree numbered its new buffers in an order that followed memory addresses, so two builds of one commit differed from global placement on (fixed in commit 0f487ca). Three builds from one floorplan, at eight threads and twice at three threads, now give byte-identical databases through global route (run record: Top rebuild repeatability).
+- Hand-off views of both levels (`make views`) read back by `make check-views`; integration notes with the generated pin map; pictures of each level's floorplan and clock tree in runs/ (from the 89e9718 run); the top's early sign-off run in CI.
+- Own checks in the 89e9718 run: scan shift top 8 of 8 chains and lane 4 of 4, four-state simulation, idle power ratio 1.06%, `check-cells` pass.
+- `make test` on a clean clone with an empty HOME: 6 passed, 0 failed at commit 732c932 (17 minutes, five cores), after the last change to what CI runs; later commits change the routing stages' scripts of the top (outside CI), records and documents.
 
 Open (each with its row in `signoff/pending`, where rows without a colon are the project's own checks; the rows give the attempts made):
 
-- Flat insertion: 668.2 ps at SS against 595 (TT 539.6 and FF 472.7 meet it); the latest clock pin is one of the top's registers (668.2 ps), the lanes' registers end at 649.3 ps and spread 66 ps within each lane, so the path from the clk pin to the lanes' pins would have to be about 55 ps shorter. `make flat-timing` fails on this alone.
-- The trunk and H-tree nets run 61.8% on M6 and M7 against 80% in every net (`make check-shape` fails on this alone). The flow routes the clock nets on M4 to M7; the global router gives its clock range to every clock net that drives no register pin, and with M6 to M7 it found no room on the spine's M6 for the column tree's east branch (trial reverted; run record: Top clock tree).
-- The SRAM clock chains of the lane did not settle at the tree step: two tile banks stand 35 and 43 ps after the registers' mean (runs, Lane sign-off).
-- The routed hold ECO routes its new wires with the clock tree's non-default rules dropped, so a new wire may stand at the layer's own spacing from a clock wire where the rule asks for double; nothing checks that. Sign-off's drc samples 808 of the top's 4,040 windows, as the command draws them; which of them hold the ECO's 10 cells was not read.
+- Flat insertion: 668.2 ps at SS against 595 (TT 539.6 and FF 472.7 meet it) at 89e9718; 672.4 ps on the rebuild with the repeatable flow (commit 0f487ca) and 669.4 ps with the tree routed first. The lanes' latest clock pin is a tile bank's SRAM pin, 268.6 ps after the lane's pin (nominal), and the root gate to the west lanes' pins takes 247 to 249 ps against 185 planned. `make flat-timing` fails on this alone.
+- The trunk and H-tree nets run 50.6% on M6 and M7 by the path-traced measure (61.8% by the earlier measure) against 80% in every net; the trial that routed them first met it (98.8%) at the cost of setup and lane skew (`make check-shape` fails on this alone).
+- Release 1.1 (`make signoff` from a clean clone at the release commit, hand-off views, integration notes from that run) is not made; the top of the current flow has not been through `signoff run`.
+- The SRAM clock chains of the lane did not settle at the tree step: two tile banks stand 35 and 43 ps after the registers' mean (runs, Lane sign-off); from the lane's pin its latest clock pin is such a bank, 268.6 ps at SS (nominal) against the 240 ps that the budget gives the registers' mean (244 ps).
 - RTL freeze at commit 993baea; two changes since, each with its reason in the specification (RTL freeze).
