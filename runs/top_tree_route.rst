@@ -219,3 +219,7 @@ Routed and flat (``make check-shape``, ``make check-cells``, ``make top-clock-re
      - 1.8%, 5.7%
 
 The layers are met, but the routed tree is still 20 to 60 ps slower than global route estimated it (197.5 to 206.5 ps), most on the west branch to lanes 1 and 6, although it now runs on M6; why was not traced in this session (the wires' coupling to the buses routed beside them afterwards is the first suspect, since global routing saw the tree's tracks as blocked but the signal nets fill the neighbouring ones). Insertion did not improve, the lane skew went over its limit and setup at SS missed, so the flow goes back to routing the tree among the signal nets; the scripts of the trial are in commit 4a13038.
+
+.. figure:: volcano_ppu_clock_spine_tree_first.png
+
+   The spine of the trial's finished top with its clock tree (``make top-pictures`` on the build of commit 4a13038).
