@@ -115,7 +115,7 @@ Closed:
 - A rebuild of one commit repeats the top: the scan enable tree numbered its new buffers in an order that followed memory addresses, so two builds of one commit differed from global placement on (fixed in commit 0f487ca). Three builds from one floorplan, at eight threads and twice at three threads, now give byte-identical databases through global route (run record: Top rebuild repeatability).
 - Hand-off views of both levels (`make views`) read back by `make check-views`; integration notes with the generated pin map; pictures of each level's floorplan and clock tree in runs/ (from the 89e9718 run); the top's early sign-off run in CI.
 - Own checks in the 89e9718 run: scan shift top 8 of 8 chains and lane 4 of 4, four-state simulation, idle power ratio 1.06%, `check-cells` pass.
-- `make test` on a clean clone with an empty HOME: 6 passed, 0 failed at commit 732c932 (17 minutes, five cores); a dry run of the commit that takes the trial out of the flow was started before this record and its result is in the run table's notes only if it finished.
+- `make test` on a clean clone with an empty HOME: 6 passed, 0 failed at commit 732c932 (17 minutes, five cores) and at commit a412ebc, which takes the trial out of the flow (24 minutes, five cores); the later commits add the trial's picture, its record's figure and README text only.
 
 Open (each with its row in `signoff/pending`, where rows without a colon are the project's own checks; the rows give the attempts made):
 
