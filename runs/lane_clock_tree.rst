@@ -61,3 +61,35 @@ Global route
 The floorplan stores the layer adjustment in the database, so the lower value is set in the hook ahead of global routing. Repair after global routing runs in its own hook with a legalisation window of 2,000 sites by 600 rows, since the flow's step uses 500 by 100 and two repair buffers over the tile banks found no site. After repair, 147 buffers for slew and 543 more hold buffers, the lane read +11.3 ps of setup and +8.9 ps of hold with global-route parasitics.
 
 Not judged here: the fast corner on its own, the ``shift`` mode, and the clock's insertion against the flat budget. The lane's mean arrival of 366 ps (about 306 ps from the pin without the driving cell) is over the 240 ps that the clocking budget gives the lane. Flat timing judges the total against 595 ps.
+
+SRAM clock chains
+-----------------
+
+In the lane of the sign-off run at 89e9718 (the lane of release 1.0, built the same since) two tile banks stand after the registers' mean, ``g_set[1].g_bank[1]`` and ``g_set[1].g_bank[3]``, where the specification places every SRAM clock pin about 50 ps before it, and the balancing rounds of ``lane_cts_post.tcl`` did not settle (worst SRAM 26.6 to 94.6 ps off its target). Its tree-step log and a session on its ``4_1_cts.odb`` (one thread, placement parasitics, M5 clock RC, slow corner, the arrival helper of the sign-off SDC) give three causes:
+
+- After the last round the hook runs the tree builder's clock-net repair, which found two wires over 151 um and put a buffer on each (``wire11519``, ``wire11520``). Both feed chains hung from the root net ``clknet_0_clk``: chains 3, 7 and 9 start at 155 to 163 ps behind ``wire11520`` where the other root-fed chains start at 98 to 102 ps, and chain 2 behind ``wire11519``. The balance of the last round was measured without them; chains 7 and 9 are the two late banks.
+- A round rebuilt a chain right after measuring it, and measured the next chains before the next estimate of parasitics, so the feeding net of a rebuilt chain had no wire parasitics for the rest of the round: in one round the root buffer's output read 97.1 ps for chain 0 and 90.9 ps for chain 1 (chain 0 rebuilt in between). A chain of unchanged length then moved by up to 90 ps from round to round. Forcing a full timing update before each measurement (``sta::delays_invalid``) changed no figure, so the arrivals were not stale; the parasitics were missing.
+- The first buffer of a chain stood ``length - 1`` pitches from the pin, so a change of length moved it and with it the feeding net's Steiner tree; and a feeding net was accepted where a chain's arrival stayed 50 ps before the target, although one buffer with its drive of the SRAM pin takes 60 to 65 ps there.
+
+Trial (``make lane-chain-trial``: the flow's hook with ``flow/trials/lane_sram_chains.patch``, on a copy of the placed lane, two threads; not part of the flow): the clock-net repair runs at the start of every round, before it measures; every chain is measured before any is rebuilt; a chain's first buffer keeps its place beside the pin and the net that feeds it; a feeding net must leave 70 ps for a one-buffer chain. The rounds settled from round 3 (worst SRAM 29.3 ps off its target in rounds 3 to 6), and the repair after the last round found one more long wire whose buffer moved no SRAM. ``make lane-clock-summary`` on both tree-step databases (after the hook's repair and legalisation; ps at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow (lane of the sign-off run at 89e9718)
+     - trial
+   * - registers: earliest / mean / latest
+     - 244.7 / 307.8 / 346.6
+     - 248.1 / 302.7 / 339.1
+   * - SRAM clock pins before the registers' mean
+     - -38.7 and -30.4 (two banks after it), 8.7 to 63.1 for the other eight
+     - 21.3 to 54.6, all ten before it
+   * - latest clock pin
+     - 346.6, a tile bank's SRAM (``g_set[1].g_bank[1]``)
+     - 339.1, a register
+   * - hold buffers of the tree step's repair
+     - 3,256
+     - 3,213
+
+The four banks fed from ``delaynet_12_clk`` stay 21 to 30 ps before the mean with one buffer each: their feeding net was chosen before the repair put a buffer on it. The trial was not routed, so its routed lane, its views and the flat insertion were not measured; the register spread (91.0 ps from the earliest to the latest register here, which the spread of 60 ps in the lane budget counts between port registers) was not worked on. Adopting it means a new lane build and then a new top, since the top balances its tree to the lane's views.

@@ -512,3 +512,14 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      - 0 router markers; routed hold ECO 45 cells, 0 markers
      - tree 98.8% on M6/M7; flat insertion 669.4 ps, lane skew 107.9 ps at SS; hold buffers 1.8%
      - top_tree_route.rst
+   * - SRAM clock chains, trial at the tree step
+     - lane
+     - placement of the sign-off run at 89e9718, hook with flow/trials/lane_sram_chains.patch
+     - tree step, not routed
+     -
+     -
+     -
+     -
+     -
+     - 3,213 hold buffers (flow 3,256)
+     - lane_clock_tree.rst (section SRAM clock chains): all ten SRAM clock pins 21.3 to 54.6 ps before the registers' mean (flow: two banks 38.7 and 30.4 ps after it); rounds settled from round 3
