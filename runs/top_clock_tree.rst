@@ -286,3 +286,8 @@ Trial (commit 9631d2c, reverted in d27f184): ``flow/volcano_ppu/route.mk`` set `
 - Repair after global route inserted 393 hold buffers (a07fabb: 5) and ended at worst setup -61.67 ps on ``treq_tile_x[3]`` and ``[1]``, launched below column tap 2 (a07fabb: -20.35 ps), hold +5.00 ps.
 
 The spine's M6, the range's only horizontal layer, carries the buses between the columns, and the router found no room on it along the spine for that branch. The trial was stopped at global route and the flow keeps M4 as the clock nets' lowest layer.
+
+Top registers after the lanes' latest clock pin
+-----------------------------------------------
+
+Flat timing of the rebuild with the repeatable flow (commit 0f487ca, ``make flat-timing``, ``func`` at SS, late arrivals from ``clock_arrivals.txt``) and the final netlist of that build: ten of the top's register clock pins stand after the lanes' latest clock pin (652.2 ps, the SRAM clock pin of ``u_lane6``'s ``g_set[1].g_bank[1]``), the latest at 672.4 ps. Each of the ten hangs on a far-leaf buffer (``far_leaf_0``, ``_3``, ``_4``, ``_6``, ``_7``, ``_8``), the BUFx4f that the tree hook puts beside sinks more than 40 um from their leaf driver so that their slew stays within limits (section Build). ``far_leaf_6`` at (171.2, 181.4) um, for one, is fed by ``clknet_leaf_21_column_tap_0_clk_regs``, whose driver stands 45 um east at (216.4, 182.0) um, so its sink gets a buffer stage and 45 um of wire after the leaf level that the column balance measured. The far-leaf buffers are placed after the columns are balanced and are not balanced themselves. Not tried: feeding each far-leaf buffer from its leaf driver's input net, beside the leaf, so that the far sinks stand at the leaf level; every other top register stands at or before the lanes' latest clock pin, so with the ten brought to it the flat insertion would be set by the lanes (652.2 ps at SS on this build, still 57 ps over the limit).
