@@ -71,7 +71,7 @@ In the lane of the sign-off run at 89e9718 (the lane of release 1.0, built the s
 - A round rebuilt a chain right after measuring it, and measured the next chains before the next estimate of parasitics, so the feeding net of a rebuilt chain had no wire parasitics for the rest of the round: in one round the root buffer's output read 97.1 ps for chain 0 and 90.9 ps for chain 1 (chain 0 rebuilt in between). A chain of unchanged length then moved by up to 90 ps from round to round. Forcing a full timing update before each measurement (``sta::delays_invalid``) changed no figure, so the arrivals were not stale; the parasitics were missing.
 - The first buffer of a chain stood ``length - 1`` pitches from the pin, so a change of length moved it and with it the feeding net's Steiner tree; and a feeding net was accepted where a chain's arrival stayed 50 ps before the target, although one buffer with its drive of the SRAM pin takes 60 to 65 ps there.
 
-Trial (``make lane-chain-trial``: the flow's hook with ``flow/trials/lane_sram_chains.patch``, on a copy of the placed lane, two threads; not part of the flow): the clock-net repair runs at the start of every round, before it measures; every chain is measured before any is rebuilt; a chain's first buffer keeps its place beside the pin and the net that feeds it; a feeding net must leave 70 ps for a one-buffer chain. The rounds settled from round 3 (worst SRAM 29.3 ps off its target in rounds 3 to 6), and the repair after the last round found one more long wire whose buffer moved no SRAM. ``make lane-clock-summary`` on both tree-step databases (after the hook's repair and legalisation; ps at SS):
+Trial (``make lane-chain-trial``: the flow's hook with ``flow/trials/lane_sram_chains.patch``, on a copy of the placed lane, two threads; not part of the flow): the clock-net repair runs at the start of every round, before it measures; every chain is measured before any is rebuilt; a chain's first buffer keeps its place beside the pin and the net that feeds it; a feeding net must leave 70 ps for a one-buffer chain. The rounds settled from round 3 (worst SRAM 29.3 ps off its target in rounds 3 to 6), and the repair after the last round found one more long wire whose buffer moved no SRAM. ``make lane-clock-summary`` on both tree-step databases (after the hook's repair and legalisation; ps at SS; the mean is over the registers, the SRAMs left out):
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +79,12 @@ Trial (``make lane-chain-trial``: the flow's hook with ``flow/trials/lane_sram_c
    * - figure
      - flow (lane of the sign-off run at 89e9718)
      - trial
-   * - registers: earliest / mean / latest
-     - 244.7 / 307.8 / 346.6
-     - 248.1 / 302.7 / 339.1
+   * - registers, SRAMs left out: earliest / mean / latest
+     - 287.3 / 307.9 / 340.9
+     - 280.0 / 302.8 / 339.1
    * - SRAM clock pins before the registers' mean
-     - -38.7 and -30.4 (two banks after it), 8.7 to 63.1 for the other eight
-     - 21.3 to 54.6, all ten before it
+     - -38.7 and -30.3 (two banks after it), 8.7 to 63.1 for the other eight
+     - 21.4 to 54.7, all ten before it
    * - latest clock pin
      - 346.6, a tile bank's SRAM (``g_set[1].g_bank[1]``)
      - 339.1, a register
@@ -92,4 +92,4 @@ Trial (``make lane-chain-trial``: the flow's hook with ``flow/trials/lane_sram_c
      - 3,256
      - 3,213
 
-The four banks fed from ``delaynet_12_clk`` stay 21 to 30 ps before the mean with one buffer each: their feeding net was chosen before the repair put a buffer on it. The trial was not routed, so its routed lane, its views and the flat insertion were not measured; the register spread (91.0 ps from the earliest to the latest register here, which the spread of 60 ps in the lane budget counts between port registers) was not worked on. Adopting it means a new lane build and then a new top, since the top balances its tree to the lane's views.
+The four banks fed from ``delaynet_12_clk`` stay 21 to 30 ps before the mean with one buffer each: their feeding net was chosen before the repair put a buffer on it. The registers spread 53.6 ps in the flow and 59.0 ps in the trial from the earliest to the latest at the tree step. The trial was not routed, so its routed lane, its views and the flat insertion were not measured. Adopting it means a new lane build and then a new top, since the top balances its tree to the lane's views.

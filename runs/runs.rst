@@ -522,7 +522,7 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      -
      - 3,213 hold buffers (flow 3,256)
-     - lane_clock_tree.rst (section SRAM clock chains): all ten SRAM clock pins 21.3 to 54.6 ps before the registers' mean (flow: two banks 38.7 and 30.4 ps after it); rounds settled from round 3
+     - lane_clock_tree.rst (section SRAM clock chains): all ten SRAM clock pins 21.4 to 54.7 ps before the registers' mean (flow: two banks 38.7 and 30.3 ps after it); rounds settled from round 3
    * - far-leaf buffers from the leaf's feeding net, trial
      - top
      - placement of 0f487ca, hook with flow/trials/top_far_leaf.patch

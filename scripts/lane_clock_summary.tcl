@@ -1,4 +1,4 @@
-# Clock arrival at the lane's registers (count, min, mean, max) and at each SRAM clock pin after the
+# Clock arrival at the lane's registers, SRAMs left out (count, min, mean, max), and at each SRAM clock pin after the
 # tree step, at the slow corner with placement parasitics and the M5 clock RC, midway between early
 # and late (the arrival helper of the sign-off SDC). Reads 4_1_cts.odb of the results folder given.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,7 +8,7 @@ source /opt/signoff/sdc.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set values {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] { lappend values [expr {[dict get $corners slow]*1e12}] }
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] { lappend values [expr {[dict get $corners slow]*1e12}] }
 set values [lsort -real $values]
 set n [llength $values]
 if {$n == 0} {
