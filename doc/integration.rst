@@ -66,25 +66,25 @@ The insertion delay is the latest register arrival from the ``clk`` pin, with th
      - 60 at TT
      - specification, Clocking; sign-off clocks check
    * - SS
-     - 668.2
-     - 97.2
-     - 567.8
+     - 672.4
+     - 97.3
+     - 568.0
      - 63.6
-     - flat timing and top sign-off, sign-off run at 89e9718
+     - flat timing and top sign-off, release 1.1 run (b1b0c56)
    * - TT
-     - 539.6
-     - 88.1
-     - 452.1
+     - 543.2
+     - 88.2
+     - 452.3
      - 42.8
-     - flat timing and top sign-off, sign-off run at 89e9718
+     - flat timing and top sign-off, release 1.1 run (b1b0c56)
    * - FF
-     - 472.7
-     - 87.5
-     - 391.0
-     - 39.8
-     - flat timing and top sign-off, sign-off run at 89e9718
+     - 475.2
+     - 87.6
+     - 391.1
+     - 40.0
+     - flat timing and top sign-off, release 1.1 run (b1b0c56)
 
-Note that the insertion is over its limit at SS by 73 ps and meets it at TT and FF; the latest clock pin at SS is one of the top's registers (668.2 ps), and the lanes' registers end at 649.3 ps. The lane skew meets its limit at every corner. Release 1.0 read 730.3 ps and 135.3 ps at SS, from delay stages that its tree step put on the column taps (specification, Clocking). The mean register arrival is the block's own sign-off figure, which times the lanes by their views; every register on a port path lies within 47 ps of it at every corner (29.4 / 25.9 / 28.6 ps at SS / TT / FF). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it. The clock-pin slew column is the flat figure; sign-off reads 42.4 ps at TT, within 60 ps.
+Note that the insertion is over its limit at SS by 77 ps and meets it at TT and FF; the latest clock pins at SS are ten of the top's registers behind far-leaf buffers (672.4 ps at the latest), the lanes' latest clock pin is a tile bank's SRAM clock pin (652.2 ps), and the lanes' registers end at 649.4 ps. The lane skew meets its limit at every corner. Release 1.0 read 730.3 ps and 135.3 ps at SS, from delay stages that its tree step put on the column taps (specification, Clocking). The mean register arrival is the block's own sign-off figure, which times the lanes by their views; every register on a port path lies within 47 ps of it at every corner (29.2 / 26.1 / 28.8 ps at SS / TT / FF). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it. The clock-pin slew column is the flat figure; sign-off reads 42.6 ps at TT, within 60 ps. The sign-off run at 89e9718 read 668.2 ps at SS, from a top whose scan enable tree was numbered differently (runs, Top rebuild repeatability).
 
 Port budgets
 ------------
@@ -141,11 +141,11 @@ The block has eight chains. Chain k runs from ``scan_in[k]`` through a share of 
    * - 0 to 3
      - 8,043 (1,321, 6,721, 1)
      - inverted
-     - scan shift, sign-off run at 89e9718
+     - scan shift, release 1.1 run (b1b0c56)
    * - 4 to 7
      - 8,042 (1,320, 6,721, 1)
      - true
-     - scan shift, sign-off run at 89e9718
+     - scan shift, release 1.1 run (b1b0c56)
 
 ``scan_en`` must be held at 0 in functional operation, where the constraints hold it by case analysis. In ``shift`` it is timed as an ordinary input with the shift budget and reaches its loads through a buffer tree. Its paths are timed only against the 10 ns shift clock, so a test program should leave at least 10 ns between a change of ``scan_en`` and the next clock edge. ``scan_en`` is also the test enable of every clock gate in the block, which lets the gated registers shift.
 
@@ -168,14 +168,14 @@ The 3% static IR-drop limit of each rail is shared as 1.0% inside the lane and 2
      - 1.0%
      - 0.60% (4.2 mV)
      - 0.57% (4.0 mV)
-     - lane sign-off, sign-off run at 89e9718 (as release 1.0)
+     - lane sign-off, release 1.1 run (b1b0c56) (as release 1.0)
    * - top
      - 2.0%
      - 1.97% (13.8 mV)
      - 1.90% (13.3 mV)
-     - top sign-off, sign-off run at 89e9718
+     - top sign-off, release 1.1 run (b1b0c56)
 
-The block draws 441.5 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, sign-off run at 89e9718; release 1.0 read the same). The figure rests on the memory power estimate below.
+The block draws 441.5 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, release 1.1 run (b1b0c56); release 1.0 read the same). The figure rests on the memory power estimate below.
 
 Feature source
 --------------
@@ -205,29 +205,29 @@ Every port path of the block meets its setup and hold budgets at every corner, a
      - where
      - run
    * - setup, ``func``, SS, lanes as views
-     - +17.4
-     - the output ``treq_tile_y[2]``; the worst input path +22.6 (``feat_in_data[80]`` into ``u_fill_bus.beat_data[80]``)
-     - top sign-off, sign-off run at 89e9718
+     - +14.5
+     - inside the spine (``u_merge.g_column[2].stage_full`` to ``u_merge.res_out_data[31]``); the worst output +19.9 (``treq_tile_y[2]``)
+     - top sign-off, release 1.1 run (b1b0c56)
    * - hold, FF, lanes as views
-     - +2.2
-     - inside the spine (``u_fill_bus.g_lane[7].valid_stage[1]``)
-     - top sign-off, sign-off run at 89e9718
+     - +2.9
+     - inside the spine (``u_fill_bus.g_lane[7].valid_stage[2]`` to ``[1]``)
+     - top sign-off, release 1.1 run (b1b0c56)
    * - hold, TT / SS, lanes as views
-     - +9.6 / +16.8
+     - +10.2 / +17.6
      - the input ``feat_in_data[81]``
-     - top sign-off, sign-off run at 89e9718
+     - top sign-off, release 1.1 run (b1b0c56)
    * - setup, ``func``, SS / TT / FF, flat
-     - +12.2 / +108.9 / +158.5
+     - +12.2 / +108.9 / +160.0
      -
-     - flat timing, sign-off run at 89e9718
+     - flat timing, release 1.1 run (b1b0c56)
    * - hold, SS / TT / FF, flat
-     - +12.4 / +8.9 / +2.2
+     - +11.9 / +8.9 / +3.0
      -
-     - flat timing, sign-off run at 89e9718
+     - flat timing, release 1.1 run (b1b0c56)
    * - setup, ``shift``, SS, lanes as views
-     - +3,910.4
+     - +3,905.3
      -
-     - top sign-off, sign-off run at 89e9718
+     - top sign-off, release 1.1 run (b1b0c56)
 
 Estimates
 ---------
@@ -238,14 +238,14 @@ The fakeram views are typical only, and their power is a placeholder. Every figu
 - the memory clock lead in each lane, 17 to 59 ps ahead of the registers' mean at eight banks and 35 and 43 ps behind it at two (lane clock tree, d5e44b6);
 - the block's power and each lane's, of which the memories take 39.3 mW of the lane's 51.8 mW on the workload (lane sign-off, d5e44b6; the release's lane reads 51.8 mW as well);
 - the IR drop at both levels, since the lanes' draw sets it;
-- the memory part of the idle power ratio (238.4 mW busy on the final netlists, sign-off run at 89e9718, as in release 1.0).
+- the memory part of the idle power ratio (238.4 mW busy on the final netlists, release 1.1 run (b1b0c56), as in release 1.0).
 
 The sign-off configuration also carries the specification's estimate of 1.5 mW for each tile bank and 1.0 mW for each point memory.
 
 Sign-off
 --------
 
-Both levels are signed off in the sign-off run at 89e9718 (``make signoff`` from an empty build folder; run record: Sign-off run at 89e9718): the hardened lane's ``signoff run`` ended SIGNOFF PASS with 29 checks passing (28 in release 1.0, commit c5dc179, whose lane is byte for byte the same and whose clone had no lock to compare), and the block's ended SIGNOFF PASS with 30 checks passing, drc and LVS among them, each with the lock compared. Open, from the project's own checks:
+Release 1.1 is commit b1b0c56. Both levels are signed off in its sign-off run (``make signoff`` once from a clean clone with an empty build folder and the lock beside it; run record: Release 1.1 sign-off run): the hardened lane's ``signoff run`` ended SIGNOFF PASS with 29 checks passing (the lane is byte for byte that of release 1.0), and the block's ended SIGNOFF PASS with 30 checks passing, drc and LVS among them, each with the lock compared. The hand-off views of both levels were built and read back in that run. Open, from the project's own checks:
 
-- Flat clock target: insertion 668.2 ps at SS against 595 ps (clock table above).
-- The trunk and H-tree nets run 61.8% on M6 and M7 against 80%.
+- Flat clock target: insertion 672.4 ps at SS against 595 ps (clock table above).
+- The trunk and H-tree nets run 50.6% on M6 and M7 against 80% in every net.

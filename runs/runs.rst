@@ -534,3 +534,14 @@ Setup figures are at the slow corner in ``func`` with placement parasitics and i
      -
      - 837 hold buffers at the tree step, 326 at global route (flow 746, 5)
      - top_clock_tree.rst (section Top registers after the lanes' latest clock pin): top's latest register 623.2 ps after global routing (flow 641.2)
+   * - release 1.1 sign-off run (make signoff, clean clone, empty build)
+     - both
+     - b1b0c56
+     - sign-off, SIGNOFF PASS at both levels
+     - +14.5 (top, func SS, lanes as views); +12.2 flat
+     -
+     - +2.9 (top, FF); +3.0 flat
+     - 0
+     - 0 router markers; drc pass at both levels
+     - lane 41,673 um2 die; top 398,618 um2 die
+     - release_1_1.rst: 12 passed, 2 failed (check-shape 50.6%, flat insertion 672.4 ps at SS)

@@ -290,7 +290,7 @@ The spine's M6, the range's only horizontal layer, carries the buses between the
 Top registers after the lanes' latest clock pin
 -----------------------------------------------
 
-Flat timing of the rebuild with the repeatable flow (commit 0f487ca, ``make flat-timing``, ``func`` at SS, late arrivals from ``clock_arrivals.txt``) and the final netlist of that build: ten of the top's register clock pins stand after the lanes' latest clock pin (652.2 ps, the SRAM clock pin of ``u_lane6``'s ``g_set[1].g_bank[1]``), the latest at 672.4 ps. Each of the ten hangs on a far-leaf buffer (``far_leaf_0``, ``_3``, ``_4``, ``_6``, ``_7``, ``_8``), the BUFx4f that the tree hook puts beside sinks more than 40 um from their leaf driver so that their slew stays within limits (section Build). ``far_leaf_6`` at (171.2, 181.4) um, for one, is fed by ``clknet_leaf_21_column_tap_0_clk_regs``, whose driver stands 45 um east at (216.4, 182.0) um, so its sink gets a buffer stage and 45 um of wire after the leaf level that the column balance measured. The far-leaf buffers are placed after the columns are balanced and are not balanced themselves. Not tried: feeding each far-leaf buffer from its leaf driver's input net, beside the leaf, so that the far sinks stand at the leaf level; every other top register stands at or before the lanes' latest clock pin, so with the ten brought to it the flat insertion would be set by the lanes (652.2 ps at SS on this build, still 57 ps over the limit).
+Flat timing of the rebuild with the repeatable flow (commit 0f487ca, ``make flat-timing``, ``func`` at SS, late arrivals from ``clock_arrivals.txt``; the release 1.1 run wrote the same file byte for byte) and the final netlist of that build: ten of the top's register clock pins stand after the lanes' latest clock pin (652.2 ps, the SRAM clock pin of ``u_lane6``'s ``g_set[1].g_bank[1]``), the latest at 672.4 ps. Each of the ten hangs on a far-leaf buffer (``far_leaf_0``, ``_3``, ``_4``, ``_6``, ``_7``, ``_8``), the BUFx4f that the tree hook puts beside sinks more than 40 um from their leaf driver so that their slew stays within limits (section Build). ``far_leaf_6`` at (171.2, 181.4) um, for one, is fed by ``clknet_leaf_21_column_tap_0_clk_regs``, whose driver stands 45 um east at (216.4, 182.0) um, so its sink gets a buffer stage and 45 um of wire after the leaf level that the column balance measured. The far-leaf buffers are placed before the gated branches and the columns are balanced, and that balance works on means, which the 16 far sinks among some 10,500 registers hardly move, so they stay a stage late. Not tried: feeding each far-leaf buffer from its leaf driver's input net, beside the leaf, so that the far sinks stand at the leaf level; every other top register stands at or before the lanes' latest clock pin, so with the ten brought to it the flat insertion would be set by the lanes (652.2 ps at SS on this build, still 57 ps over the limit).
 
 Trial (``make top-far-leaf-trial`` and ``make top-far-leaf-trial-grt``: the flow's tree hook with ``flow/trials/top_far_leaf.patch`` on a copy of the placed top of the repeatable flow, four threads; not part of the flow): each far-leaf buffer, still beside its far sinks, hangs from the net that feeds their leaf driver instead of from the leaf driver's output. ``make top-clock-summary`` at the tree step (placement estimate, M6 clock RC) and after global routing (the router's routes), SS, midway between early and late, ps:
 
