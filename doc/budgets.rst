@@ -1,7 +1,7 @@
 Volcano-PPU lane budgets
 ========================
 
-Every port of ``ppu_lane`` is registered at the lane's edge, so every path across the lane's boundary runs flop to flop in one cycle. It goes from a spine register of the top to a port register of the lane, from a port register back to the spine, or from one lane's chain output register to the next lane's chain input register across a 10 um channel. Each of these paths is timed twice, inside the lane when the lane is signed off alone and outside it when the top is signed off with the lanes as views. We therefore split the period between the two sides, leave the lane a hold margin, and give the top the clock latency of the lane's port registers to balance against. The figures of the lane come from the routed lane of commit dbf830a and its views, those of the top from the third routed top (commit 076a031), unless a section names a later run. In the release run of commit c5dc179 (run record: Release 1.0 sign-off run) the lane's port registers sit 224.1 / 178.6 / 155.3 ps after its ``clk`` pin at SS / TT / FF, the lane meets setup by 12.2 ps and hold by 4.8 ps alone, its port registers spread 22.5 ps about their mean at SS, the top's registers arrive at a mean of 599.2 / 474.5 / 407.1 ps, and every port path of the block meets its budget. In the sign-off run at a07fabb (run record: Sign-off run at a07fabb) the lane's figures are the same, the top's registers arrive at a mean of 567.5 / 451.9 / 390.8 ps, and every port path of the block meets its setup budget; at FF two inputs miss hold (``pt_in_cfg`` by 5.8 ps, ``feat_in_data[229]`` by 3.6 ps). The sections below were not rewritten with those figures.
+Every port of ``ppu_lane`` is registered at the lane's edge, so every path across the lane's boundary runs flop to flop in one cycle. It goes from a spine register of the top to a port register of the lane, from a port register back to the spine, or from one lane's chain output register to the next lane's chain input register across a 10 um channel. Each of these paths is timed twice, inside the lane when the lane is signed off alone and outside it when the top is signed off with the lanes as views. We therefore split the period between the two sides, leave the lane a hold margin, and give the top the clock latency of the lane's port registers to balance against. The figures of the lane come from the routed lane of commit dbf830a and its views, those of the top from the third routed top (commit 076a031), unless a section names a later run. In the release run of commit c5dc179 (run record: Release 1.0 sign-off run) the lane's port registers sit 224.1 / 178.6 / 155.3 ps after its ``clk`` pin at SS / TT / FF, the lane meets setup by 12.2 ps and hold by 4.8 ps alone, its port registers spread 22.5 ps about their mean at SS, the top's registers arrive at a mean of 599.2 / 474.5 / 407.1 ps, and every port path of the block meets its budget. In the sign-off run at a07fabb (run record: Sign-off run at a07fabb) the lane's figures are the same, the top's registers arrive at a mean of 567.5 / 451.9 / 390.8 ps, and every port path of the block meets its setup budget; at FF two inputs miss hold (``pt_in_cfg`` by 5.8 ps, ``feat_in_data[229]`` by 3.6 ps). In the release 1.1 run of commit b1b0c56 (run record: Release 1.1 sign-off run) the lane's figures are again the same, the top's registers arrive at a mean of 568.0 / 452.3 / 391.1 ps, and every port path of the block meets its setup and hold budgets at every corner (top sign-off PASS). The sections below were not rewritten with those figures.
 
 Port budgets
 ------------
