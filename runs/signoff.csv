@@ -30,10 +30,10 @@ volcano_ppu,core_area_um2,386521
 volcano_ppu,die_area_um2,398618
 volcano_ppu,excepted_endpoints,0
 volcano_ppu,exceptions,1
-volcano_ppu,hold_slack_ns,0.002157
+volcano_ppu,hold_slack_ns,0.002948
 volcano_ppu,period_ns,0.943
 volcano_ppu,power_mw,441.631
-volcano_ppu,setup_slack_ns,0.017422
+volcano_ppu,setup_slack_ns,0.014515
 volcano_ppu,synth_cells,27148
 volcano_ppu,timed_endpoints,63768
 volcano_ppu,wire_length_um,1.16167e+06
