@@ -91,3 +91,4 @@ After the run
 - ``make top-clock-report`` on the release's build (working checkout, one thread): trunk and root gate 113.0 / 127.0 / 103.1 ps at SS at the tree step / global route / routed, root gate to the lane pins 193.1 to 201.3 / 212.2 to 226.4 / 219.6 to 249.3 ps (specification, Clocking, measured insertion table).
 - ``signoff run signoff/volcano_ppu.toml --only slack,clocks,electrical,record --record -j 8 --out build/signoff/volcano_ppu_record`` in the clone at b1b0c56, on this run's folder: slack, clocks and electrical PASS; it wrote the top's setup (+14.515 ps) and hold (+2.948 ps) to ``runs/signoff.csv``. The other recorded figures of the top (power, areas, wire length) stay those of the sign-off run at 89e9718, which this run's record check found within 2%.
 - CI dry run: ``.ci/run`` on a clean clone of the release commit with an empty HOME, five cores (06:15 to 06:42, beside the lane's build): 6 passed, 0 failed.
+- CI dry runs on later commits of main, the same way: at e70a2b7 (10:49 to 11:15) and at 36730b2 (11:03 to 11:29), 6 passed, 0 failed each.

@@ -129,7 +129,7 @@ Closed:
 - A rebuild of one commit repeats the top: this run's top, built from RTL in a clean clone, is byte for byte a rebuild of the same flow in another folder (placement, tree step, global route, detailed route, final netlist and DEF; run record: Release 1.1 sign-off run), after the fix of commit 0f487ca (run record: Top rebuild repeatability).
 - Hand-off views of both levels (`make views`) built and read back by `make check-views` in the release run; integration notes with that run's figures and the generated pin map; pictures of each level's floorplan and clock tree in runs/ from that run; the top's early sign-off run in CI.
 - Own checks in the release run: scan shift top 8 of 8 chains and lane 4 of 4, four-state simulation, idle power ratio 1.06%, `check-cells`, views and `check-views`, pictures pass; `check-shape` and `flat-timing` fail (below); summary line `12 passed, 2 failed`.
-- `make test` on a clean clone of the release commit b1b0c56 with an empty HOME: 6 passed, 0 failed (27 minutes, five cores, beside the release run's lane build). The later commits add run records, trials outside the flow with their make targets and scripts, the recorded figures and documents; CI was run on them as listed in the run record.
+- `make test` on a clean clone of the release commit b1b0c56 with an empty HOME: 6 passed, 0 failed (27 minutes, five cores, beside the release run's lane build). The later commits add run records, trials outside the flow with their make targets and scripts, the recorded figures and documents: `make test` the same way at commit e70a2b7 (the last commit that adds a make target or a script; 26 minutes) and at commit 36730b2 (26 minutes): 6 passed, 0 failed each; the commits after 36730b2 change the README and the run record only.
 
 Open (each with its row in `signoff/pending`, where rows without a colon are the project's own checks; the rows give the attempts made):
 
