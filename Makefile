@@ -227,7 +227,7 @@ $(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_re
   flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl
 $(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_route_pre.tcl
 $(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl $(ECO_VT_SCRIPTS) \
-  $(ECO_HOLD_SCRIPTS) constraints/volcano_ppu.func.sdc
+  $(ECO_HOLD_SCRIPTS) constraints/volcano_ppu.func.sdc mk/eco.mk
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/check.done
 	$(TOP_BACK_ORFS) do-cts

@@ -119,7 +119,8 @@ top-eco-vt-trial:
 # The router reads the clock tree's non-default rules as over 100 spacing markers on a reloaded
 # routed top, so the stage drops those rules for its own routing (runs/eco_hold.rst).
 ECO_HOLD_SCRIPTS = flow/scripts/eco_hold.tcl flow/scripts/eco_procs.tcl
-ECO_HOLD_SETTINGS = ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_KEEP=15 ECO_DR_TILE=14 ECO_DR_PASSES=8 \
+ECO_HOLD_SETTINGS = ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_KEEP=15 ECO_HOLD_SETUP_MARGIN=5 ECO_HOLD_KEEP=10 \
+  ECO_DR_TILE=14 ECO_DR_PASSES=8 \
   ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R'
 # The router's result depends on its thread count, so the stage runs at a fixed ECO_HOLD_THREADS,
 # the flow's eight.

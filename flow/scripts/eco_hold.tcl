@@ -128,9 +128,198 @@ proc eco_hold_moved_spef {spef out moves} {
 }
 
 eco_hold_report before
+
+# SETUP BY FLAVOUR, SLEW BY SIZE
+# The threshold-flavour ECO reads the flow's SDC, whose port budgets count from the reference
+# register that the clock-tree step chose, so it can pass an output path that sign-off's SDC, read
+# here on the routed tree, misses: in the release 1.2 sign-off run it left treq_tile_y[5] at -2.67 ps
+# at SS, and five pins at 320.2 to 331.4 ps of slew behind BUFx3 drivers of 130 um wires, which no
+# flavour mends. With ECO_HOLD_SETUP_MARGIN set, each endpoint under that margin (ps) gets one
+# combinational cell of its worst path, from the endpoint back, moved to the next faster flavour
+# (the same layout, no wire changes), where every pin of the cell keeps ECO_HOLD_KEEP (ps) of hold.
+# Registers keep their flavour: their outputs also start the scan hops, which this SDC (scan_en held
+# at 0) does not time. The driver of each pin over its slew limit then steps to the next larger
+# buffer of its flavour where its pins keep that hold; such cells are legalised and their nets
+# routed again with the delay cells below. Sign-off's shift mode is not timed here.
+proc eco_hold_inst {name} {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    return "NULL"
+  }
+  return [sta::sta_to_db_inst $cell]
+}
+
+proc eco_hold_faster {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      return [expr {[$::db findMaster $name] ne "NULL" ? $name : ""}]
+    }
+  }
+  return ""
+}
+
+# The next larger buffer of the same flavour, or "" for any other cell.
+proc eco_hold_bigger {master} {
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+    return ""
+  }
+  set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  set at [lsearch -exact $sizes $size]
+  if {$at < 0 || $at + 1 >= [llength $sizes]} {
+    return ""
+  }
+  set name [lindex $sizes [expr {$at + 1}]]$flavour
+  return [expr {[$::db findMaster $name] ne "NULL" ? $name : ""}]
+}
+
+proc eco_hold_inst_hold {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# An endpoint by name: a register's pin or an output port.
+proc eco_hold_end {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port] > 0} {
+    return $port
+  }
+  return [get_pins $name]
+}
+
+# The instances of the data path into an endpoint, from the launching register (or input) on, read
+# from the checker's report of the path, since path objects die with the first change.
+proc eco_hold_path_insts {end_pin} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -to [eco_hold_end $end_pin] -format full -digits 2
+  set text [sta::redirect_string_end]
+  set names {}
+  set data 0
+  set end_inst [string range $end_pin 0 [expr {[string last / $end_pin] - 1}]]
+  foreach line [split $text "\n"] {
+    if {[string match "*clock network delay*" $line] || [string match "*input external delay*" $line]} {
+      set data 1
+      continue
+    }
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {$data && [regexp {[v^]\s+(\S+)/(\S+)\s+\(\S+\)\s*$} $line -> inst pin]} {
+      if {$inst ne $end_inst && $inst ni $names} {
+        lappend names $inst
+      }
+    }
+  }
+  return $names
+}
+
+# The pins over their slew limit, read from the checker's own report.
+proc eco_hold_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Moves an instance to another master unless a pin of it then falls under the hold keep; 1 if it
+# moved.
+proc eco_hold_try {name to} {
+  set inst [eco_hold_inst $name]
+  set from [[$inst getMaster] getName]
+  $inst swapMaster [$::db findMaster $to]
+  if {[eco_hold_inst_hold $name] < $::env(ECO_HOLD_KEEP)} {
+    $inst swapMaster [$::db findMaster $from]
+    return 0
+  }
+  return 1
+}
+
+set flavoured {}
+set resized {}
+if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
+  set setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+  set misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]]
+  puts "eco_hold before: $misses endpoints under the $setup_margin ps setup margin,\
+    [llength [eco_hold_slew_pins]] pins over their slew limit"
+  for {set round 1} {$round <= 20} {incr round} {
+    set work {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $setup_margin -sort_by_slack] {
+      lappend work [get_full_name [$end pin]]
+    }
+    set moved 0
+    set tried [dict create]
+    foreach end_pin $work {
+      set slack [get_property [eco_hold_end $end_pin] slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack >= $setup_margin} continue
+      foreach name [lreverse [eco_hold_path_insts $end_pin]] {
+        set inst [eco_hold_inst $name]
+        if {$inst eq "NULL" || [dict exists $tried $name] || [[$inst getMaster] isSequential]} continue
+        dict set tried $name 1
+        set master [[$inst getMaster] getName]
+        set faster [eco_hold_faster $master]
+        if {$faster ne "" && [eco_hold_try $name $faster]} {
+          lappend flavoured [list $name $master $faster]
+          puts [format "eco_hold: %s %s -> %s for setup at %s, %.2f -> %.2f ps" $name $master $faster \
+            $end_pin $slack [get_property [eco_hold_end $end_pin] slack_max]]
+          incr moved
+          break
+        }
+      }
+    }
+    puts "eco_hold setup round $round: [llength $work] endpoints under the margin, $moved cells moved"
+    if {$moved == 0} break
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins [eco_hold_slew_pins]
+    set moved 0
+    set tried [dict create]
+    foreach pin $pins {
+      set net [get_nets -of_objects [get_pins $pin]]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set name [get_full_name [$driver instance]]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set inst [eco_hold_inst $name]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        set bigger [eco_hold_bigger $master]
+        if {$bigger eq ""} {
+          puts "eco_hold: $pin over its slew limit, its driver $name ($master) has no larger size here"
+          continue
+        }
+        if {[eco_hold_try $name $bigger]} {
+          lappend resized [list $name $master $bigger]
+          puts "eco_hold: $name $master -> $bigger for the slew at $pin"
+          incr moved
+        }
+      }
+    }
+    puts "eco_hold slew round $round: [llength $pins] pins over the limit, $moved drivers resized"
+    if {$moved == 0} break
+  }
+  puts "eco_hold after setup and slew: [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]] endpoints miss setup, [llength [eco_hold_slew_pins]] pins over\
+    their slew limit, [llength $flavoured] cells to a faster flavour, [llength $resized] drivers resized"
+  eco_hold_report "after setup and slew"
+}
+
 set ends [eco_hold_ends $margin]
 puts "eco_hold before: [llength $ends] capturing pins under the $margin ps margin"
-if {[llength $ends] == 0} {
+if {[llength $ends] == 0 && [llength $flavoured] == 0 && [llength $resized] == 0} {
   puts "eco_hold: nothing to mend, the database stays as it is"
   exit
 }
@@ -217,7 +406,7 @@ eco_hold_report sized
 # Fill out, the new cells legalised with every other cell held; the fill comes back after routing.
 remove_fillers
 set new_cells [dict create]
-foreach item $added {
+foreach item [concat $added $resized] {
   dict set new_cells [lindex $item 0] 1
 }
 set held {}
@@ -289,7 +478,35 @@ foreach item $added {
     lappend to_route [$changed getName]
   }
 }
-puts "eco_hold: [llength $added] cells added, [llength $to_route] nets to route"
+# A resized driver's two nets get guides over its pins' gcells and lose their wires.
+foreach item $resized {
+  set inst [$block findInst [lindex $item 0]]
+  if {$inst eq "NULL"} {
+    set inst [eco_hold_inst [lindex $item 0]]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    eco_hold_guides $net [list $iterm]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend to_route [$net getName]
+  }
+}
+set to_route [lsort -unique $to_route]
+puts "eco_hold: [llength $added] cells added, [llength $resized] resized, [llength $to_route] nets to route"
+if {[llength $to_route] == 0} {
+  # Flavour moves alone change no wire.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_HOLD_OUT).odb
+  puts "eco_hold: written with [llength $flavoured] cells at a faster flavour and no routing,\
+    [expr {[clock seconds] - $start}] s"
+  exit
+}
 
 # ROUTING
 # The fill stays out while the router works, as in the flow's route stage: with the fill in place
@@ -333,5 +550,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_HOLD_OUT).odb
-puts "eco_hold: routed clean, [llength $added] cells added, [expr {[clock seconds] - $start}] s,\
-  peak memory [eco_peak_memory] MB"
+puts "eco_hold: routed clean, [llength $added] cells added, [llength $resized] resized,\
+  [llength $flavoured] at a faster flavour, [expr {[clock seconds] - $start}] s, peak memory [eco_peak_memory] MB"
