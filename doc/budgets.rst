@@ -236,19 +236,19 @@ The top balances the spine registers of each column against the mean clock arriv
      - all registers, with the driving cell (ps)
      - run
    * - SS
-     - 224.1
-     - 275.6
-     - lane views and sign-off, fourth routed lane (d5e44b6)
+     - 208.9
+     - 253.0
+     - lane views and sign-off, release 1.2 run (abd3af2)
    * - TT
-     - 178.6
-     - 210.9
-     - lane views and sign-off, fourth routed lane (d5e44b6)
+     - 168.8
+     - 195.9
+     - lane views and sign-off, release 1.2 run (abd3af2)
    * - FF
-     - 155.3
-     - 177.5
-     - lane views and sign-off, fourth routed lane (d5e44b6)
+     - 148.6
+     - 167.0
+     - lane views and sign-off, release 1.2 run (abd3af2)
 
-The clocking budget gives the lane's tree 240 ps at SS (specification, Clocking), and the port registers take 224.1 ps (266.5 ps on the routed lane of dbf830a, whose tree was LVT). The mean over all registers includes the ``BUFx2`` that the lane's constraints put on ``clk`` and the pin's wire. The top's tree uses the SS figure alone, so at TT and FF the balance rests on the two trees scaling alike across corners. With the views of dbf830a at FF every path between the spine and a lane held by at least 23.2 ps (table above); that table was not measured again on the fourth top.
+The clocking budget gives the lane's tree 240 ps at SS (specification, Clocking), and the port registers take 208.9 ps (224.1 ps in release 1.1, 266.5 ps on the routed lane of dbf830a, whose tree was LVT). The mean over all registers includes the ``BUFx2`` that the lane's constraints put on ``clk`` and the pin's wire. The top's tree uses the SS figure alone, so at TT and FF the balance rests on the two trees scaling alike across corners. With the views of dbf830a at FF every path between the spine and a lane held by at least 23.2 ps (table above); that table was not measured again on the fourth top.
 
 What the top assumes of each lane
 ---------------------------------
@@ -265,26 +265,28 @@ What the top assumes of each lane
      - outside use at most 545.2 ps at SS (``fill_valid``), beyond it on ``scan_out`` (703.6 ps)
      - lane views (dbf830a), top with views (076a031)
    * - port-register latency at SS, against which the spine registers are balanced within 30 ps
-     - 266.5 ps
-     - within 8 ps in every column, column means within 8 ps of each other
-     - clock tree step, third routed top (076a031)
+     - 208.9 ps
+     - the top registers' mean within 9 ps of its lanes' port registers in every column, column means within 8 ps of each other (512.2 to 519.6 ps)
+     - clock tree step, release 1.2 run (abd3af2)
    * - the lane's tree within 240 ps at SS
-     - 266.5 ps to the port registers
-     - flat insertion 880.0 ps against 595 ps
-     - flat timing, third routed top (076a031)
+     - 208.9 ps to the port registers
+     - flat insertion 599.5 ps against 595 ps (the latest pins are top registers; the lanes' latest register 578.2 ps)
+     - flat timing, release 1.2 run (abd3af2)
    * - the lanes' registers within 100 ps of each other at every corner
-     - 111 ps within one lane at SS
-     - 140.9, 137.8 and 135.4 ps (SS, TT, FF) over eight lanes
-     - lane sign-off (dbf830a), flat timing (076a031)
+     - 66.0 ps within one lane at SS (flat, late arrival, each lane)
+     - 78.1, 75.3 and 76.0 ps (SS, TT, FF) over eight lanes
+     - lane sign-off and flat timing, release 1.2 run (abd3af2)
    * - hold met inside the lane with the input changing at the mean arrival
-     - +1.1 ps at FF alone
-     - +1.0 ps at FF flat (``u_lane2``)
-     - lane sign-off (dbf830a), flat timing (076a031)
+     - +0.6 ps at FF alone (the input ``cfg_in_data[36]``)
+     - +3.3 ps at FF flat (``u_lane5``, inside the lane)
+     - lane sign-off and flat timing, release 1.2 run (abd3af2)
    * - IR drop inside the lane at most 1.0%, leaving 2.0% to the top
-     - 0.92%
-     - 1.82% (VDD), 1.80% (VSS)
-     - lane sign-off (dbf830a), top sign-off (076a031)
+     - 0.54%
+     - 1.97% (VDD), 1.90% (VSS)
+     - lane sign-off and top sign-off, release 1.2 run (abd3af2)
    * - power of each lane on the workload (estimate, from the memory views)
-     - 51.1 mW, 39.3 mW of it in the memories
-     - 409.1 mW for eight lanes
-     - lane sign-off (dbf830a), top sign-off (076a031)
+     - 51.9 mW, 39.3 mW of it in the memories
+     - 442.2 mW for the block
+     - lane sign-off and top sign-off, release 1.2 run (abd3af2)
+
+The first row and the per-port tables above (inside and outside use, hold across the boundary) come from the lane's views of commit dbf830a and the third routed top (076a031) and were not measured again on the lane and top of release 1.2; the other rows are from the release 1.2 run.

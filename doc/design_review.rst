@@ -342,3 +342,13 @@ In the build with the clock changes after release 1.1 (run record: Build with th
 - K12: the lane's port skew is 19.0 / 21.0 / 23.7 ps and flat lane skew 80.7 / 77.5 / 77.8 ps.
 - K13: detailed routing ended with no marker (six passes); global route had no overflow.
 - K14: the trunk and H-tree run 30.1% on M6 and M7 (``check-shape`` fails): global route put the root and east branches on M4.
+
+In the release 1.2 sign-off run (commit abd3af2, run record: Release 1.2 sign-off run), the same flow on a new placement on the new lane LEF, with the routed ECO's setup and slew step:
+
+- K1, K15: flat insertion is 599.5 / 483.2 / 425.7 ps at SS / TT / FF (FAIL at SS by 4.5 ps). The latest pins are 53 top registers of column 0 behind one repair buffer of its register tree, which the balance of means does not see; the lanes' latest register is 578.2 ps. Routed, the root gate to the lane pins took 191.1 to 202.3 ps.
+- K3, K12: flat lane skew 78.1 / 75.3 / 76.0 ps; port skew lane 19.0 / 21.0 / 23.7 ps, top 25.5 / 20.0 / 26.8 ps.
+- K5, K6, K10: flat hold +13.41 / +7.22 / +3.30 ps; top hold at FF +3.7 ps; hold buffers 2.4% of the top's cell area.
+- K9: the lane's sign-off as in the build after release 1.1 (the same lane, byte for byte): hold +0.6 ps at FF, setup +14.3 ps.
+- K11: flat setup at SS +7.80 ps; the top's +8.9 ps on the output ``treq_tile_y[1]``.
+- K13: detailed routing ended with no marker; global route had no overflow.
+- K14: the trunk and H-tree run 44.3% on M6 and M7 (``check-shape`` fails).

@@ -257,23 +257,27 @@ The budget is measured with ``make top-clock-report`` at the tree step (placemen
      - release 1.1 run (b1b0c56): tree step / global route / routed
      - trial with the tree routed first: tree step / global route / routed
      - build after release 1.1 (flow of f8d820e): tree step / global route / routed
+     - release 1.2 run (abd3af2): tree step / global route / routed
    * - pin to the root gate's output
      - 130
      - 113.0 / 127.0 / 103.1
      - 113.0 / 110.9 / 100.1
      - 113.0 / 127.0 / 103.0
+     - 113.0 / 127.1 / 103.3
    * - root gate to the lane pins
      - 185
      - 193.1 to 201.3 / 212.2 to 226.4 / 219.6 to 249.3
      - 193.1 to 201.3 / 197.5 to 206.5 / 222.7 to 262.6
      - 193.0 to 201.2 / 217.8 to 243.5 / 201.1 to 215.0
+     - 193.1 to 200.6 / 206.6 to 228.5 / 191.1 to 202.3
    * - lane pin to the lane's registers' mean, and to its latest clock pin (routed, flat)
      - 240 (mean)
      - 244 (mean), 268.6 (latest, a tile bank's SRAM clock pin)
      - not measured (same lane)
      - 211.0 (mean), 232.5 (latest, a register)
+     - as the build after release 1.1 (the same lane, byte for byte)
 
-The sign-off run at 89e9718 read the same figures within 0.1 ps. In the release 1.1 run the latest clock pins at SS are ten top registers behind far-leaf buffers, a stage after their leaf level, which the balance of means at the tree step does not see (672.4 ps flat, 20 ps after the lanes' latest clock pin). In the build after release 1.1 the latest clock pin at SS is a register of ``u_lane1`` at 591.2 ps flat (late), and the top's latest register stands at 590.7 ps (run record: Build with the clock changes after release 1.1). Its H-tree routed faster than global route's estimate, which counts the default spacing's capacitance, and global route put more of the tree on M4.
+The sign-off run at 89e9718 read the same figures within 0.1 ps. In the release 1.1 run the latest clock pins at SS are ten top registers behind far-leaf buffers, a stage after their leaf level, which the balance of means at the tree step does not see (672.4 ps flat, 20 ps after the lanes' latest clock pin). In the build after release 1.1 the latest clock pin at SS is a register of ``u_lane1`` at 591.2 ps flat (late), and the top's latest register stands at 590.7 ps (run record: Build with the clock changes after release 1.1). Its H-tree routed faster than global route's estimate, which counts the default spacing's capacitance, and global route put more of the tree on M4. In the release 1.2 run (a new placement on the new lane LEF) the lanes' latest register is 578.2 ps flat (late), and the latest clock pins are 53 top registers of column 0 at up to 599.5 ps, behind one repair buffer of that column's register tree that the tree step's balance of means does not see (run record: Release 1.2 sign-off run, section Where the insertion goes).
 
 - The top's spine registers for a column are clocked from the H-tree node that feeds that column's lanes, and the lane-facing ones are balanced to the lanes' port-register arrival within 30 ps.
 - Every register on a top port path lies within 47 ps (5% of the period) of the mean arrival at every corner.

@@ -1,6 +1,19 @@
 Release history
 ===============
 
+Release 1.2 (commit abd3af2)
+----------------------------
+
+``make signoff`` in a clean clone with an empty build folder and the lock beside it gave SIGNOFF PASS at both levels (``ppu_lane`` 29 checks, ``volcano_ppu`` 30) and ``12 passed, 2 failed`` over the project's own checks. The run had two starts in the same folder: the first, at commit 83fffc6, failed the top's slack (the output ``treq_tile_y[5]``, -2.67 ps) and electrical (five pins at 320.2 to 331.4 ps of slew); commit abd3af2 changed the top's finish stage, and the second start rebuilt only that stage. The two failures are flat insertion at SS (599.5 ps against 595) and the share of the trunk and H-tree wire on M6 and M7 (44.3% against 80%). Steps and figures are in run record Release 1.2 sign-off run.
+
+Changes against release 1.1 (commit b1b0c56):
+
+- The lane's tree hook takes out the tree builder's delay buffers where their branch lies late (each SRAM chain round included), its H-tree levels are BUFx16f, and its SRAM chains are balanced inside the clock-net repair (commit 000083e). The port registers take 208.9 ps from the lane pin at SS (224.1), and the lanes' latest register in flat timing 578.2 ps (649.4).
+- The top's far sinks hang from their leaf driver's input net, a gated branch gets a delay stage only beyond 12 ps (ab18913), and the H-tree's nets and the free branch's copies carry the double-spacing rule for detailed routing (f8d820e).
+- The routed hold ECO reads a copy of the extraction with its moved pins renamed (646933b), and it mends setup by flavour and slew by driver size on sign-off's SDC (abd3af2).
+- The top's floorplan hashes the lane LEF, its tree step the lane's Liberty and latency, its finish stage ``mk/eco.mk`` (42b02cd, abd3af2).
+- ``make stage-plan`` derives the H-tree's stage delay from the Liberty and the layer RC (35a2a13).
+
 Release 1.1 (commit b1b0c56)
 ----------------------------
 

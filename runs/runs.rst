@@ -613,3 +613,47 @@ The releases, what changed between them and the sign-off runs before them are su
      - 0 router markers
      -
      - clock_build_after_1_1.rst: flat insertion 591.2 / 489.3 / 438.8 ps (PASS), lane skew 80.7 ps, tree layers 30.1% (FAIL); lane SIGNOFF PASS; top SIGNOFF FAIL on macros alone (the top's layout kept release 1.1's lane LEF)
+   * - release 1.2 sign-off run, first start
+     - both
+     - 83fffc6
+     - finish; lane SIGNOFF PASS; top sign-off stopped after two failed checks
+     - top -2.67 (output ``treq_tile_y[5]``, func SS); flat -1.42 (SS)
+     -
+     - +3.30 flat (FF)
+     - 0
+     - 0 router markers
+     -
+     - release_1_2.rst: top slack and electrical (5 pins over 320 ps of slew) failed; flat insertion 599.5 ps
+   * - release 1.2 sign-off run (second start, finish stage of the top only)
+     - both
+     - abd3af2
+     - sign-off of both levels, own checks
+     - +7.80 flat (SS); top +8.9 (func SS, lanes as views); lane +14.3
+     -
+     - +3.30 flat (FF); top +3.7, lane +0.6 (FF)
+     - 0
+     - 0 router markers
+     - die 398,618 (top), 41,673 (lane)
+     - release_1_2.rst: SIGNOFF PASS at both levels; 12 passed, 2 failed (flat insertion 599.5 ps at SS, tree layers 44.3%)
+   * - tree routed first with one-track strips, first start (trial)
+     - top
+     - placement of the release 1.2 run, flow/trials/top_tree_first_strips.patch
+     - finish, not signed off
+     - -0.88 flat (SS, a scan hop in func); +0.81 on sign-off's SDC before the routed ECO
+     -
+     - +3.30 flat (FF)
+     - 0
+     - 0 router markers
+     -
+     - top_tree_route.rst (section Tree routed first with one-track strips): layers 99.1% (PASS), flat insertion 603.0 ps, lane skew 88.8 ps; west branch 18 ps over its estimate where two of its own wires ran side by side
+   * - column 0's delay buffers at SLVT, what-if
+     - both
+     - final netlists of the release 1.2 run, two cells swapped in a copy
+     - flat timing only (func, SS and FF)
+     - +0.03 flat (SS)
+     -
+     - +3.30 flat (FF)
+     -
+     -
+     -
+     - release_1_2.rst (section Where the insertion goes): flat insertion 590.5 ps at SS; not in the flow

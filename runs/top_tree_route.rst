@@ -290,3 +290,22 @@ The estimate uses M6 at 11.86 ohm/um and 0.176 fF/um; the extraction gives 13.0 
      - 195.0 / 195.4
 
 For lanes 1 and 6 the coupling accounts for 46.4 ps of the 64 ps, the higher resistance for 7.6 ps, and 10.1 ps remain because the coupling sits on the far halves of the root and west nets while the estimate spreads it evenly. Shield wires would not help, since timing grounds the coupling at its full value. M7 does not apply, as it runs north to south on the top. The fix taken is the one with the largest measured gain: the nets from the port to the lanes' leaves carry the tree builder's rule of double spacing, the one on the column taps (``flow/scripts/top_route_pre.tcl``, set before detailed routing: set before global routing, it stopped the repair after global route in three trials, signal 11 in the router's pin access), which the release top's flow also lacked (its west repeater ran on M4 with 76% coupling). The figures without neighbours assume that the removed nets route elsewhere at no cost; their own timing, the FF corner and flat timing were not measured in this trace.
+
+Tree routed first with one-track strips (trial after release 1.1)
+-----------------------------------------------------------------
+
+The tree routed first met the layer target in the trial of commit 4a13038, but its routed branches came out slower than global route had estimated, because the flow took the spacing rule off the kept wires for the detailed routing (the router reads a rule on a kept wire as markers it cannot mend) and the bus wires then took the next tracks. This trial keeps the signal wires off without the rule: before the detailed routing, each M6 and M7 segment of a kept tree wire gets an obstruction one wire wide on the next track on either side, at the layer's minimum spacing, so that no signal wire comes nearer than the second track, as the double-spacing rule would keep it. The strips stop 0.3 um short of every point of a tree wire on the layer, keep the layer's spacing from the other kept tree wires and from the grid's straps, and are removed after the routing, so the layout has no shape of them. The scripts are in ``flow/trials/top_tree_first_strips.patch`` (the tree route of commit 4a13038, the segment reading of its repair, and the strips in ``top_route_pre.tcl`` and ``top_route_post.tcl``); they are not part of the flow.
+
+Both starts ran on a copy of the working build folder's placement, which is byte for byte the placement of the release 1.2 sign-off run (``3_place.odb``), with the lane views of that build (byte for byte those of the release run), seven threads up to global route, then seven (first start) or four (second start) for the routing and finish; both were run beside the release run, as the record of that run says. Figures are ps at SS midway between the derates unless named otherwise.
+
+First start: 16 of 41 tree nets routed alone on M6 and M7 at the end of the tree step (0 markers after two passes); global route 0 overflow, 303 hold buffers, setup +12.02 and hold +3.21 ps on global-route parasitics after repair; 96 strips of 3,439.4 um in all beside 76 segments for the detailed routing, which converged to 0 markers in 57 minutes (17,291 markers after the first pass, 15,950 in the build after release 1.1 without strips); the finish stage's threshold-flavour ECO ended at setup +10.19 ps (flow SDC) with 2 pins over the slew limit, and the routed hold ECO added one cell and read setup +0.81 ps on sign-off's functional SDC. On the finished top:
+
+- ``make check-shape``: trunk and H-tree 99.1% on M6 and M7, PASS (every other item PASS).
+- ``make flat-timing FLAT_MODES=func``: insertion 603.02 / 485.07 / 433.41 ps at SS / TT / FF (FAIL at SS), lane skew 88.76 / 85.86 / 86.38 ps, setup -0.88 / +109.72 / +148.73 ps (at SS a scan hop from ``u_lane4`` into ``u_config.upper_chain_valid``'s scan input, timed in func), hold +9.98 / +7.22 / +3.30 ps. The lanes' latest clock pin is 588.8 ps; the latest pins are 53 top registers of column 0 (603.0 ps), which lie behind one repair buffer of the register tree (``wire28913``), as in the release run (below).
+- ``make top-clock-report`` (final stage on the flow's SPEF): root gate to the lane pins 194.5 to 216.2 ps routed against 197.4 to 205.6 at global route. Lanes 1 and 6 came 18 ps over: the west repeater's stage took 58.6 ps against 45.8 estimated, and the west branch to column tap 1 63.9 against 53.8.
+
+A count of the neighbours of each tree wire on M6 and M7 on the routed database (the next and the second track, one thread) showed why: the strips kept every signal wire off the next track (0.0 to 0.8 um of signal wire there per net, 119 to 369 um on the second track), but the west repeater's net and the west branch ran 125.2 um side by side on adjacent tracks, both kept wires of the tree's own route, which had no spacing rule between them (the strips stop where another kept wire stands).
+
+Second start: the same, with the tree builder's double-spacing rule on the tree's nets for their own route only (taken off again after it, 12 of 16 nets). On the tree step's database no tree net then has another tree wire on its next track (0.0 um for each), and the west repeater's net and the east branch came 10 and 23 um longer (136.0 and 297.1 um). Global route: setup -2.09 and hold +5.00 ps after repair, 351 hold buffers.
+
+The second start's detailed routing ran first on four threads beside the release run and was stopped after 66 minutes (its first pass unfinished), to leave the cores to the release run, then started again on ten threads after it.
