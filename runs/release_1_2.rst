@@ -132,4 +132,5 @@ After the run
 -------------
 
 - ``scripts/pin_map.py`` on the release's final DEF: the pin table equals ``doc/pin_map.rst`` (907 signal pins, 2 supply pins).
+- ``signoff run signoff/volcano_ppu.toml --only slack,clocks,electrical,record --record -j 3 --out build/signoff/volcano_ppu_record`` and the same for ``ppu_lane`` in the clone at abd3af2, on this run's folder (21:40 to 22:04): slack, clocks and electrical PASS at both levels; they wrote the setup and hold figures to ``runs/signoff.csv`` (top +8.917 and +3.690 ps, lane +14.312 and +0.633 ps). The other recorded figures (power, areas, wire length) stay those of earlier runs, which the release run's record checks found within their tolerances.
 - CI dry run: ``.ci/run`` on a clean clone of abd3af2 with an empty HOME, four cores (21:27 to 21:48, beside the trial and the record runs): 6 passed, 0 failed.

@@ -11,10 +11,10 @@ ppu_lane,core_area_um2,40783.5
 ppu_lane,die_area_um2,41673.2
 ppu_lane,excepted_endpoints,0
 ppu_lane,exceptions,1
-ppu_lane,hold_slack_ns,0.004826
+ppu_lane,hold_slack_ns,0.000633
 ppu_lane,period_ns,0.943
 ppu_lane,power_mw,51.8125
-ppu_lane,setup_slack_ns,0.012186
+ppu_lane,setup_slack_ns,0.014312
 ppu_lane,synth_cells,47761
 ppu_lane,timed_endpoints,38943
 ppu_lane,wire_length_um,424638
@@ -30,10 +30,10 @@ volcano_ppu,core_area_um2,386521
 volcano_ppu,die_area_um2,398618
 volcano_ppu,excepted_endpoints,0
 volcano_ppu,exceptions,1
-volcano_ppu,hold_slack_ns,0.002948
+volcano_ppu,hold_slack_ns,0.00369
 volcano_ppu,period_ns,0.943
 volcano_ppu,power_mw,441.631
-volcano_ppu,setup_slack_ns,0.014515
+volcano_ppu,setup_slack_ns,0.008917
 volcano_ppu,synth_cells,27148
 volcano_ppu,timed_endpoints,63768
 volcano_ppu,wire_length_um,1.16167e+06

@@ -72,7 +72,7 @@ The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), 
 - `make` (`make all`) builds both levels to GDS with their hand-off views. `make signoff` (`scripts/signoff.sh`) builds the lane to GDS and its views, then runs the lane's `signoff run` beside the top's build, then the top's `signoff run` beside the project's own checks, the views and the pictures, and ends with `N passed, N failed`. The flow runs on eight threads (`NUM_CORES`), the lane's run on six and the top's on ten. One top sign-off run needs 8.5 to 11 GB, and two at once with the own checks exceeded this machine's 47 GB once.
 - `make lane-final`, `make lane-abstract`, `make top-final` build the levels, and `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing`, `power-ratio` and `check-views` run the own checks, each with a `-fails` target that feeds it a bad input. `make pictures` draws each level's floorplan with cell density and its clock tree, and `make pin-map` writes the pin table of the integration notes from the top's DEF. Reports, each with a failing input, are `make top-clock-report`, `make spine-tracks`, `make eco-clock-spacing` and `make stage-plan` (the H-tree's stage delay from the Liberty and the layer RC). `make lane-tree-trial`, `make lane-clock-summary`, `make top-tree-trial`, `make top-tree-trial-grt` and `make top-clock-summary` run and measure trials of the tree step on copies of a level's placement under `build/`, and they are reports, not checks.
 - `make views` writes each level's hand-off views to `build/<level>/views/`. They are the GDS, the netlist, the LEF, Liberty at SS, TT and FF (each written in a session of its own from an SDC without driving cells, with the port-register latency), SPEF for each corner (the platform has one extraction model, so the three are the same) and the SDC of each mode. `make check-views` reads each LEF back against its GDS and times one input and one output path of each Liberty against the routed netlist.
-- Each level's finish stage runs the metal-free ECO by threshold flavour after the fill step (`flow/scripts/eco_vt.tcl`, settings in `mk/eco.mk`), and the top's then runs the routed hold ECO (`flow/scripts/eco_hold.tcl`, run records Metal-free ECO by threshold flavour and Routed hold ECO). `make top-eco-hold-trial` runs the latter on a copy of a finished top. `make lane-eco` and `make top-eco` run an older ECO stage with repair and incremental routing that is not part of `make`, because on the routed lane of dbf830a it left 1,066 router markers after one repair pass (run record ECO on the routed lane, trials).
+- Each level's finish stage runs the metal-free ECO by threshold flavour after the fill step (`flow/scripts/eco_vt.tcl`, settings in `mk/eco.mk`), and the top's then runs the routed ECO (`flow/scripts/eco_hold.tcl`, run records Metal-free ECO by threshold flavour and Routed hold ECO) on sign-off's functional SDC: cells of paths under 5 ps of setup to a faster flavour, drivers of pins over the slew limit to the next larger buffer, and delay cells before capturing pins under 3 ps of hold, with the changed nets routed again. `make top-eco-hold-trial` runs the latter on a copy of a finished top. `make lane-eco` and `make top-eco` run an older ECO stage with repair and incremental routing that is not part of `make`, because on the routed lane of dbf830a it left 1,066 router markers after one repair pass (run record ECO on the routed lane, trials).
 
 ## Layout of the repository
 
@@ -80,7 +80,7 @@ The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), 
 |---|---|
 | `rtl/`, `sim/` | SystemVerilog, one module per file (`ppu_pkg` holds the sizes), and the behavioural models of the two SRAM macros and the clock gate cell |
 | `tb/`, `model/`, `tests/cases/` | the self-checking top-level bench, the four-state bench and the power-window helpers, the bit-exact reference model and the case generator, and the generated cases |
-| `constraints/`, `flow/` | SDC by level and mode (`func`, `shift`) with the flow's SDC, and the OpenROAD-flow-scripts configuration by level and stage with the project's Tcl hooks |
+| `constraints/`, `flow/` | SDC by level and mode (`func`, `shift`) with the flow's SDC, the OpenROAD-flow-scripts configuration by level and stage with the project's Tcl hooks, and patches of trials outside the flow (`flow/trials/`) |
 | `mk/`, `scripts/`, `signoff/` | make targets and scripts of the project's own checks, the CI and sign-off scripts, and the sign-off configuration with the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, lane budgets, design review, verification plan |
 | `runs/` | run table, release history (`runs/history.rst`), run records, layout pictures and the recorded sign-off figures |
