@@ -657,3 +657,14 @@ The releases, what changed between them and the sign-off runs before them are su
      -
      -
      - release_1_2.rst (section Where the insertion goes): flat insertion 590.5 ps at SS; not in the flow
+   * - tree routed first with one-track strips and double spacing among the tree's nets, second start (trial)
+     - top
+     - placement of the release 1.2 run, flow/trials/top_tree_first_strips.patch
+     - finish, not signed off
+     - +2.22 flat (SS, a scan hop in func); +3.95 on sign-off's SDC before the routed ECO
+     -
+     - +3.30 flat (FF)
+     - 0
+     - 0 router markers
+     -
+     - top_tree_route.rst (section Tree routed first with one-track strips): layers 99.3% (PASS), flat insertion 592.0 / 474.7 / 419.6 ps (PASS), lane skew 74.7 ps; routed root gate to lane pins 190.6 to 198.8 ps; two slew pins left

@@ -308,4 +308,10 @@ A count of the neighbours of each tree wire on M6 and M7 on the routed database 
 
 Second start: the same, with the tree builder's double-spacing rule on the tree's nets for their own route only (taken off again after it, 12 of 16 nets). On the tree step's database no tree net then has another tree wire on its next track (0.0 um for each), and the west repeater's net and the east branch came 10 and 23 um longer (136.0 and 297.1 um). Global route: setup -2.09 and hold +5.00 ps after repair, 351 hold buffers.
 
-The second start's detailed routing ran first on four threads beside the release run and was stopped after 66 minutes (its first pass unfinished), to leave the cores to the release run, then started again on ten threads after it.
+The second start's detailed routing ran first on four threads beside the release run and was stopped at 21:13 with its first pass unfinished (it had also been paused for 26 minutes while the routed ECO of commit abd3af2 was tried on a copy), to leave the cores to the release run, and started again from the global route on ten threads at 21:34, after it. Detailed routing: 130 strips of 3,802.2 um beside 102 segments; 17,781 markers after the first pass, 1,483 after the second, one M2 spacing marker at a lane's pin (``feat_in_data[9]`` at ``u_lane4``, not a tree net) for several passes, then 0; 48 minutes. The finish stage's threshold-flavour ECO ended at setup +10.57 ps (flow SDC) with 2 pins over the slew limit; the routed hold ECO of the flow of 83fffc6 (without the setup and slew step of abd3af2) read setup +3.95 ps on sign-off's SDC and added five delay cells, routed clean. On the finished top (``make check-shape``, ``make flat-timing FLAT_MODES=func``, ``make top-clock-report`` stages on the routed database with the finish stage's extraction):
+
+- trunk and H-tree 99.3% on M6 and M7, ``check-shape`` PASS;
+- root gate to the lane pins 193.1 to 200.6 / 201.2 to 209.3 / 190.6 to 198.8 ps at the tree step / global route / routed: lanes 1 and 6 now 191.1 and 191.4 ps (first start 215.6 and 216.2, release 1.2 201.4 and 201.6);
+- flat, func: insertion 592.00 / 474.65 / 419.59 ps at SS / TT / FF (PASS), lane skew 74.68 / 71.16 / 71.11 ps, setup +2.22 / +117.80 / +164.07 ps (at SS the same func-timed scan hop into ``u_config.upper_chain_valid``), hold +6.02 / +4.20 / +3.30 ps; ``make flat-timing`` PASS. The top's latest register is 592.0 ps and the lanes' 573.8 ps.
+
+So the tree routed first, with double spacing among its own nets and one-track strips beside them, meets both clock targets of the specification on the release's placement, with flat setup at SS down to +2.22 ps. The shift mode was not run in flat timing, and the top was not put through a full ``signoff run``: the two slew pins that its threshold-flavour ECO left would need the routed ECO's slew step of commit abd3af2, which this build's flow (83fffc6 with the patch) lacks. It is the candidate for the next release.
