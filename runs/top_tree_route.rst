@@ -314,4 +314,4 @@ The second start's detailed routing ran first on four threads beside the release
 - root gate to the lane pins 193.1 to 200.6 / 201.2 to 209.3 / 190.6 to 198.8 ps at the tree step / global route / routed: lanes 1 and 6 now 191.1 and 191.4 ps (first start 215.6 and 216.2, release 1.2 201.4 and 201.6);
 - flat, func: insertion 592.00 / 474.65 / 419.59 ps at SS / TT / FF (PASS), lane skew 74.68 / 71.16 / 71.11 ps, setup +2.22 / +117.80 / +164.07 ps (at SS the same func-timed scan hop into ``u_config.upper_chain_valid``), hold +6.02 / +4.20 / +3.30 ps; ``make flat-timing`` PASS. The top's latest register is 592.0 ps and the lanes' 573.8 ps.
 
-So the tree routed first, with double spacing among its own nets and one-track strips beside them, meets both clock targets of the specification on the release's placement, with flat setup at SS down to +2.22 ps. The shift mode was not run in flat timing, and the top was not put through a full ``signoff run``: the two slew pins that its threshold-flavour ECO left would need the routed ECO's slew step of commit abd3af2, which this build's flow (83fffc6 with the patch) lacks. It is the candidate for the next release.
+So the tree routed first, with double spacing among its own nets and one-track strips beside them, meets both clock targets of the specification on the release's placement, with flat setup at SS down to +2.22 ps. The shift mode was not run in flat timing, and the top was not put through a full ``signoff run``: the two slew pins that its threshold-flavour ECO left would need the routed ECO's slew step of commit abd3af2, which this build's flow (83fffc6 with the patch) lacks. ``signoff run signoff/volcano_ppu.toml --only slack,clocks,electrical -j 8`` on that top (22:44 to 22:51): slack PASS (setup +4.0 ps at SS on the scan hop ``u_lane4/scan_out[3]`` to ``u_config.upper_chain_valid``, the worst output +34.3 ps, hold +3.6 ps at FF on the input ``feat_in_data[461]``), clocks PASS (port skew 34.2 / 26.6 / 22.1 ps at SS / TT / FF against 47.15), electrical FAIL (one pin over the slew limit, ``wire30065/A`` at 323.3 ps against 320). The other sign-off checks were not run. It is the candidate for the next release.

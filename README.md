@@ -60,7 +60,7 @@ Closed:
 Open (each with its row and attempts in `signoff/pending`, where rows without a colon are the project's own checks):
 
 - Flat insertion at SS: 599.5 ps against 595. The 53 latest clock pins are top registers of column 0, all behind one repair buffer (`wire28913`, there from the tree step on) on a 196 um net of that column's register tree; the lanes' latest clock pin is 578.2 ps. In a what-if on the release netlist (same SPEF), two of column 0's four LVT delay buffers at SLVT brought the insertion to 590.5 ps, with setup at SS +0.03 ps on a scan hop that flat timing times in func; that change is not in the flow. The build after release 1.1, on the floorplan of release 1.1's lane LEF, read 591.2 ps.
-- The trunk and H-tree run 44.3% on M6 and M7 against 80% in every net, and `make check-shape` fails on this alone; global route chooses the tree's layers and put the trunk and the column taps on M5 and the west repeater's net on M4. A trial on the release's placement routes the tree first on M6 and M7 with double spacing among its own nets and one-track strips beside its wires for the detailed routing (`flow/trials/top_tree_first_strips.patch`, run record Top clock tree routed first, section Tree routed first with one-track strips): its second start met both clock targets, tree layers 99.3% (`check-shape` PASS) and flat insertion 592.0 / 474.7 / 419.6 ps (`flat-timing` PASS in func, setup +2.2 ps at SS, lane skew 74.7 ps). It is not in the flow, it was not signed off, its shift mode was not timed flat, and its threshold-flavour ECO left two slew pins that the routed ECO's slew step would have to mend; it is the candidate for the next release.
+- The trunk and H-tree run 44.3% on M6 and M7 against 80% in every net, and `make check-shape` fails on this alone; global route chooses the tree's layers and put the trunk and the column taps on M5 and the west repeater's net on M4. A trial on the release's placement routes the tree first on M6 and M7 with double spacing among its own nets and one-track strips beside its wires for the detailed routing (`flow/trials/top_tree_first_strips.patch`, run record Top clock tree routed first, section Tree routed first with one-track strips): its second start met both clock targets, tree layers 99.3% (`check-shape` PASS) and flat insertion 592.0 / 474.7 / 419.6 ps (`flat-timing` PASS in func, setup +2.2 ps at SS, lane skew 74.7 ps). It is not in the flow and was not signed off: `signoff run --only slack,clocks,electrical` on it passed slack (+4.0 ps at SS) and clocks and failed electrical on one pin (323.3 ps of slew against 320), which the routed ECO's slew step of abd3af2, absent from that build's flow, is for; its shift mode was not timed flat and the other checks were not run. It is the candidate for the next release.
 - The lane's worst hold at FF is +0.6 ps (an input with a hold budget of 0).
 - The RTL was frozen at commit 993baea and has changed twice since, each time with its reason in the specification (section RTL freeze).
 
