@@ -55,7 +55,7 @@ Closed:
 - Sign-off of both levels with the lock compared, with drc, LVS, equivalence, the gate-level bench, clocks, slack and IR drop among the checks. Top: setup +8.9 ps at SS and hold +3.7 ps at FF, port skew 26.8 ps at the worst corner against 47, no slew or capacitance miss, hold-buffer area 2.4%.
 - Flat: setup and hold met at every corner, lane skew within 100 ps at every corner, insertion within 595 ps at TT and FF.
 - Hand-off views read back by `make check-views`, the pin map and the pictures of both levels. The own checks gave `12 passed, 2 failed`, with scan shift (top 8 of 8 chains, lane 4 of 4), four-state simulation, `check-cells` and the idle power ratio (1.05%) among the passes.
-- `make test` gave 6 passed, 0 failed on a clean clone of abd3af2 with an empty HOME (CI dry run beside the release run).
+- `make test` gave 6 passed, 0 failed on clean clones of abd3af2 (CI dry run beside the release run) and af93240 with an empty HOME; the commits after abd3af2 change records, documents and the trial patch only.
 
 Open (each with its row and attempts in `signoff/pending`, where rows without a colon are the project's own checks):
 
