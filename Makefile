@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-image lane-abstract
 .PHONY: lane-cts lane-grt lane-route lane-final lane-final-image
-.PHONY: top-synth top-floorplan top-place top-check top-image ci-flow test clean FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-image top-scan-case-fails ci-flow test clean FORCE
 .PHONY: all top-cts top-grt top-route top-final top-final-image signoff
 
 # Both levels to GDS with their hand-off views.
@@ -208,24 +208,42 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.hash $(TOP_BUILD)/floorplan.done
 	touch $@
 
 $(TOP_BUILD)/check.hash: HASHED = $(TOP_CONFIG) flow/scripts/check_placement.tcl \
-  flow/scripts/check_constraints.tcl constraints/volcano_ppu.*.sdc
+  flow/scripts/check_constraints.tcl flow/scripts/check_scan_case.tcl constraints/volcano_ppu.*.sdc
+
+# The functional SDC's exception on the scan inputs is proved on the placed top (check_scan_case).
+CHECK_SCAN_CASE = RUN_SCRIPT=$(CURDIR)/flow/scripts/check_scan_case.tcl CHECK_ODB=3_place.odb
 
 $(TOP_BUILD)/check.done: $(TOP_BUILD)/check.hash $(TOP_BUILD)/place.done
 	$(TOP_ORFS) run $(CHECK_PLACEMENT) RUN_LOG_NAME_STEM=check_placement
 	$(foreach mode,func shift flow,$(TOP_ORFS) run $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=check_$(mode) \
 	  CHECK_SDC=$(CURDIR)/constraints/volcano_ppu.$(mode).sdc &&) true
+	$(TOP_ORFS) run $(CHECK_SCAN_CASE) RUN_LOG_NAME_STEM=check_scan_case \
+	  CHECK_SDC=$(CURDIR)/constraints/volcano_ppu.func.sdc
 	touch $@
+
+# FAILING INPUT
+# The same proof on the functional SDC without its case analysis on scan_en must fail.
+top-scan-case-fails: $(TOP_BUILD)/place.done
+	mkdir -p $(TOP_BUILD)/scan_case_bad
+	grep -v "^set_case_analysis 0 \[get_ports scan_en\]" constraints/volcano_ppu.func.sdc \
+	  > $(TOP_BUILD)/scan_case_bad/func_no_case.sdc
+	! $(TOP_ORFS) run $(CHECK_SCAN_CASE) RUN_LOG_NAME_STEM=check_scan_case_bad \
+	  CHECK_SDC=$(CURDIR)/$(TOP_BUILD)/scan_case_bad/func_no_case.sdc
+	grep -q "^FAIL: .*/SE is .* with scan_en at 0, not constant 0" \
+	  $(TOP_BUILD)/logs/asap7/volcano_ppu/base/check_scan_case_bad.log
+	@echo "scan case check failed on the functional SDC without its case analysis, as it must"
 
 # TOP CLOCK TREE AND ROUTING
 TOP_BACKEND = flow/volcano_ppu/backend.mk
 TOP_BACK_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND)
 
 $(TOP_BUILD)/cts.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_cts_pre.tcl \
-  flow/scripts/top_cts_post.tcl flow/scripts/hold_cells.tcl constraints/volcano_ppu.flow.sdc \
+  flow/scripts/top_cts_post.tcl flow/scripts/top_tree_route.tcl flow/scripts/hold_cells.tcl constraints/volcano_ppu.flow.sdc \
   $(foreach corner,slow typical fast,$(LANE_VIEWS)/ppu_lane_$(corner).lib $(LANE_VIEWS)/ppu_lane_$(corner).latency)
 $(TOP_BUILD)/grt.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/grt_repair.tcl \
   flow/scripts/top_grt_repair.tcl flow/scripts/hold_cells.tcl
-$(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_route_pre.tcl
+$(TOP_BUILD)/route.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_route_pre.tcl \
+  flow/scripts/top_route_post.tcl
 $(TOP_BUILD)/final.hash: HASHED = $(TOP_CONFIG) $(TOP_BACKEND) flow/scripts/top_layer_rc.tcl $(ECO_VT_SCRIPTS) \
   $(ECO_HOLD_SCRIPTS) constraints/volcano_ppu.func.sdc mk/eco.mk
 

@@ -11,6 +11,16 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # Scan shift is timed in its own mode, so the scan enable stays low in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 
+# SCAN INPUTS IN FUNCTIONAL OPERATION
+# The kit's scan flop (SDFH) has, beside its setup checks on SI under the conditions SE and D, one
+# on SI with no condition, which the case value of scan_en cannot turn off: in release 1.2 the
+# scan hop from u_lane4/scan_out[3] to u_config.upper_chain_valid/SI was the top's tightest
+# setup path in this mode. With scan_en at 0 every top flop that this names has SE constant 0 and
+# its next state is D, whatever SI holds (flow/scripts/check_scan_case.tcl proves both on the
+# placed top at each build), so setup into SI times no path that the flop captures here. Hold
+# into SI stays timed, and shift mode times both. The lanes' scan flops are inside their views.
+set_false_path -setup -to [get_pins */SI]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -179,6 +179,119 @@ foreach net [$block getNets] {
 puts "clock tree: $far_count buffers for far leaf sinks"
 estimate_parasitics -placement
 
+# LATE LEAVES
+# The builder's repair of long clock wires can leave leaf buffers of a column's register tree one
+# stage and a long wire behind the rest: in release 1.2, five leaf buffers of column 0 at its east
+# end (58 registers) hung from a repair buffer (BUFx16f) that the builder had put on a 213 um net
+# from a branch buffer (BUFx8) 140 um west of them; they stood 40 ps after the column's mean at the
+# tree step, and their registers were the top's 53 latest clock pins after routing (599.5 ps at
+# SS, flat). Leaf buffers whose registers stand more than LATE_TOLERANCE after their column's mean,
+# behind such a repair buffer, are fed instead by one new buffer of the branch buffer's type at
+# their centroid, from the net that feeds the branch buffer, as the column's other leaves are fed
+# through their branch buffers. A first build with a BUFx16f there brought them 30 ps before the
+# mean, so a chain of delay stages after the new buffer then brings them to the column's mean
+# within half a stage. A group that does not come at least 5 ps earlier so is put back as it was.
+set LATE_TOLERANCE 20.0
+proc leaf_arrivals {} {
+  set by_leaf {}
+  set by_column {}
+  foreach entry [top_arrivals] {
+    lassign $entry iterm arrival
+    set source [clock_source $iterm]
+    if {$source eq "" || ![string match column_tap_* [$source getName]]} continue
+    dict lappend by_column [$source getName] $arrival
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    dict lappend by_leaf [$leaf getName] [list [$source getName] $arrival]
+  }
+  return [list $by_leaf $by_column]
+}
+proc group_mean {by_leaf leaves} {
+  set arrivals {}
+  foreach leaf $leaves {
+    foreach entry [dict get $by_leaf [$leaf getName]] {
+      lappend arrivals [lindex $entry 1]
+    }
+  }
+  return [mean_of $arrivals]
+}
+lassign [leaf_arrivals] by_leaf by_column
+set late_groups {}
+set late_columns {}
+dict for {name entries} $by_leaf {
+  set column [lindex $entries 0 0]
+  set mean [mean_of [lmap entry $entries {lindex $entry 1}]]
+  set column_mean [mean_of [dict get $by_column $column]]
+  if {$mean - $column_mean <= $LATE_TOLERANCE} continue
+  set leaf [$block findInst $name]
+  set input [$leaf findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set repair [[[$input getNet] getFirstOutput] getInst]
+  puts [format "clock tree: leaf %s of %s, %d registers, %.1f ps after the column's mean (%.1f ps), fed by %s" \
+    $name $column [llength $entries] [expr {$mean - $column_mean}] $column_mean [$repair getName]]
+  if {![regexp {^wire[0-9]+$} [$repair getName]]} continue
+  dict lappend late_groups [$repair getName] $leaf
+  dict set late_columns [$repair getName] $column
+}
+set late_count 0
+dict for {repair_name leaves} $late_groups {
+  set repair [$block findInst $repair_name]
+  set column [dict get $late_columns $repair_name]
+  set before [group_mean $by_leaf $leaves]
+  set branch [[[$repair findITerm A] getNet] getFirstOutput]
+  if {$branch eq "NULL" || [[$branch getInst] findITerm A] eq "NULL"} {
+    puts "clock tree: late leaves of $repair_name kept: no branch buffer ahead of it"
+    continue
+  }
+  set branch [$branch getInst]
+  set source_net [[$branch findITerm A] getNet]
+  set sx 0
+  set sy 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set sx [expr {$sx + $x / [llength $leaves]}]
+    set sy [expr {$sy + $y / [llength $leaves]}]
+  }
+  set old_nets [lmap leaf $leaves {[$leaf findITerm A] getNet}]
+  set name late_leaf_$late_count
+  set output [add_buffer [$branch getMaster] $name $sx $sy $source_net]
+  set loads [lmap leaf $leaves {$leaf findITerm A}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set length 0
+  foreach round {1 2 3 4} {
+    estimate_parasitics -placement
+    lassign [leaf_arrivals] by_leaf by_column
+    set after [group_mean $by_leaf $leaves]
+    set column_mean [mean_of [dict get $by_column $column]]
+    set error [expr {$after - $column_mean}]
+    puts [format "clock tree: late leaves of %s from %s, round %d: %.1f ps against the column's mean %.1f ps, %d stages" \
+      $repair_name [$source_net getName] $round $after $column_mean $length]
+    set change [expr {round(-$error / $STAGE_DELAY)}]
+    if {abs($error) <= $STAGE_DELAY / 2 || $round == 4 || $length + $change < 0} break
+    incr length $change
+    delay_chain ${name}_delay $output $loads $length $sx $sy
+  }
+  if {$after > $before - 5.0} {
+    foreach iterm $loads old $old_nets {
+      $iterm disconnect
+      $iterm connect $old
+    }
+    delay_chain ${name}_delay $output {} 0 $sx $sy
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    puts [format "clock tree: late leaves of %s kept: %.1f ps fed from %s, %.1f ps as they were" \
+      $repair_name $after [$source_net getName] $before]
+    continue
+  }
+  puts [format "clock tree: %d late leaves of %s fed by %s and %d stages from %s: %.1f ps, %.1f ps before" \
+    [llength $leaves] $repair_name $name $length [$source_net getName] $after $before]
+  incr late_count
+}
+puts "clock tree: $late_count buffers for late leaves"
+
 # LANE LATENCY
 set file [open $::env(LANE_VIEWS)/ppu_lane_slow.latency]
 if {![regexp {port_register_latency_ps ([0-9.]+)} [read $file] -> lane_latency]} {
@@ -515,3 +628,6 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_with_hold_cells
 detailed_placement
 check_placement -verbose
+
+# The trunk and the H-tree are routed now, before the signal nets (top_tree_route.tcl).
+source [file join [file dirname [info script]] top_tree_route.tcl]

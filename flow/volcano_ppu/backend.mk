@@ -11,6 +11,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree's own route at the end of the tree step (flow/scripts/top_tree_route.tcl) sets the
+# router's layer ranges itself, since the flow passes them to the routing stages only.
+export TOP_TREE_LAYERS = M6-M7
+export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # The tree's own cells are SLVT, to shorten the insertion delay; the delay chains that balance it
 # stay LVT.
 export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
@@ -39,4 +44,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_repair.tcl
 # The H-tree's nets and the free branch's copies of them get the tree builder's spacing rule
 # before detailed routing, so that no signal wire runs on the next track beside them.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_post.tcl
 export SKIP_REPORT_METRICS = 1
