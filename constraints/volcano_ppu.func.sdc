@@ -19,7 +19,13 @@ set_case_analysis 0 [get_ports scan_en]
 # its next state is D, whatever SI holds (flow/scripts/check_scan_case.tcl proves both on the
 # placed top at each build), so setup into SI times no path that the flop captures here. Hold
 # into SI stays timed, and shift mode times both. The lanes' scan flops are inside their views.
-set_false_path -setup -to [get_pins */SI]
+# The flops become scan flops at the floorplan, so the synthesised netlist has no SI pin, and the
+# exception is made only where the netlist has them.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] > 0} {
+  # Setup into the top's scan inputs: not captured with scan_en at 0 (reason above).
+  set_false_path -setup -to $scan_inputs
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

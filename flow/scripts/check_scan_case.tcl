@@ -18,8 +18,9 @@ set pattern {*/SI}
 set file [open $sdc]
 set text [read $file]
 close $file
-if {[string first "set_false_path -setup -to \[get_pins $pattern\]" $text] < 0} {
-  lappend failures "$sdc has no line 'set_false_path -setup -to \[get_pins $pattern\]'"
+if {[string first "set scan_inputs \[get_pins -quiet $pattern\]" $text] < 0 \
+  || [string first "set_false_path -setup -to \$scan_inputs" $text] < 0} {
+  lappend failures "$sdc has no exception 'set_false_path -setup -to' the pins of 'get_pins -quiet $pattern'"
 }
 
 # NEXT STATE
