@@ -117,9 +117,12 @@ top-eco-vt-trial:
 # folder. It reads the SDC as sign-off does, on the same kind of extraction: on the routed trial
 # top it read the worst hold path at -10.93 ps, as sign-off did. The top's finish stage calls it.
 # The router reads the clock tree's non-default rules as over 100 spacing markers on a reloaded
-# routed top, so the stage drops those rules for its own routing (runs/eco_hold.rst).
+# routed top, so the stage drops those rules for its own routing (runs/eco_hold.rst). Hold paths
+# that a lane launches are held to ECO_HOLD_LANE_MARGIN, since flat timing reads them worse than
+# this stage does with the lanes as views: u_lane4/res_data[198] into the merge's capture register
+# read +14.5 ps here and +0.15 ps flat at SS in the first top with the tree routed first.
 ECO_HOLD_SCRIPTS = flow/scripts/eco_hold.tcl flow/scripts/eco_procs.tcl
-ECO_HOLD_SETTINGS = ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_KEEP=15 ECO_HOLD_SETUP_MARGIN=5 ECO_HOLD_KEEP=10 \
+ECO_HOLD_SETTINGS = ECO_HOLD_MARGIN=3 ECO_HOLD_LANE_MARGIN=15 ECO_HOLD_SETUP_KEEP=15 ECO_HOLD_SETUP_MARGIN=5 ECO_HOLD_KEEP=10 \
   ECO_DR_TILE=14 ECO_DR_PASSES=8 \
   ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R'
 # The router's result depends on its thread count, so the stage runs at a fixed ECO_HOLD_THREADS,

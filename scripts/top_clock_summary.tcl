@@ -18,6 +18,12 @@ if {$stage eq "cts"} {
   set_wire_rc -clock -layer M6
   estimate_parasitics -placement
 } else {
+  # A top whose tree was routed at the tree step keeps no guides on the tree's nets; the stage
+  # writes its last global routes, tree included, to a segment file.
+  set segments [file join $::env(RESULTS_DIR) 5_1_grt.segs]
+  if {[file isfile $segments]} {
+    read_global_route_segments $segments
+  }
   if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global route"
   }

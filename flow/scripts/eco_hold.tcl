@@ -55,11 +55,23 @@ proc eco_hold_report {tag} {
 
 # Capturing pins under the margin at any corner, with their worst slack (ps), from path objects read
 # before any change.
-proc eco_hold_ends {margin} {
+# Capturing pins under the margin, and those whose worst hold path a lane launches under the lane
+# margin, with the margin that each is held to (::eco_hold_targets).
+proc eco_hold_ends {margin lane_margin} {
   set found {}
+  set ::eco_hold_targets [dict create]
   foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $margin -sort_by_slack] {
-    lappend found [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+      -slack_max [expr {max($margin, $lane_margin)}] -sort_by_slack] {
+    set slack [expr {[$end slack] * 1e12}]
+    set pin [get_full_name [$end pin]]
+    set target $margin
+    if {[regexp {^u_lane[0-7]/} [get_full_name [get_property $end startpoint]]]} {
+      set target [expr {max($margin, $lane_margin)}]
+    }
+    if {$slack < $target} {
+      lappend found [list $pin $slack]
+      dict set ::eco_hold_targets $pin $target
+    }
   }
   return $found
 }
@@ -90,13 +102,17 @@ proc eco_hold_spef_name {name} {
 }
 
 # Index of a name in the SPEF's name map, or the name itself where the map lacks it
+# The database keeps a top-level bit net's name escaped already (res_data\[1338\]), so the name is
+# looked up as it stands before it is escaped.
 proc eco_hold_spef_index {map name} {
   set escaped [eco_hold_spef_name $name]
-  set at [string first " $escaped\n" $map]
-  if {$at < 0} {
-    return $escaped
+  foreach candidate [list $escaped $name] {
+    set at [string first " $candidate\n" $map]
+    if {$at >= 0} {
+      return [string range $map [expr {[string last "\n" $map $at] + 1}] [expr {$at - 1}]]
+    }
   }
-  return [string range $map [expr {[string last "\n" $map $at] + 1}] [expr {$at - 1}]]
+  return $escaped
 }
 
 # Copy of a SPEF in which each moved load pin is replaced, on the net that it left, by the input of
@@ -140,7 +156,10 @@ eco_hold_report before
 # Registers keep their flavour: their outputs also start the scan hops, which this SDC (scan_en held
 # at 0) does not time. The driver of each pin over its slew limit then steps to the next larger
 # buffer of its flavour where its pins keep that hold; such cells are legalised and their nets
-# routed again with the delay cells below. Sign-off's shift mode is not timed here.
+# routed again with the delay cells below. A pin on an input port's net has no driver inside the
+# block (the SDC's BUFx2 drives the port), so its own buffer steps down instead to a size with less
+# input capacitance: in the first top with the tree routed first, a BUFx12f repair buffer 128 um
+# from its port read 329.5 ps at its input. Sign-off's shift mode is not timed here.
 proc eco_hold_inst {name} {
   set cell [get_cells -quiet $name]
   if {[llength $cell] != 1} {
@@ -171,6 +190,41 @@ proc eco_hold_bigger {master} {
   }
   set name [lindex $sizes [expr {$at + 1}]]$flavour
   return [expr {[$::db findMaster $name] ne "NULL" ? $name : ""}]
+}
+
+# The next smaller buffer of the flavour whose input loads its net less, for a pin at the end of
+# an input port's wire, whose driver is the SDC's driving cell outside the block.
+proc eco_hold_input_cap {master} {
+  set pin [lindex [get_lib_pins -quiet */$master/A] 0]
+  return [expr {$pin eq "" ? "" : [get_property $pin capacitance]}]
+}
+
+proc eco_hold_lighter {master} {
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+    return ""
+  }
+  set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  set cap [eco_hold_input_cap $master]
+  for {set at [expr {[lsearch -exact $sizes $size] - 1}]} {$at >= 0} {incr at -1} {
+    set name [lindex $sizes $at]$flavour
+    if {[$::db findMaster $name] eq "NULL"} continue
+    set lighter [eco_hold_input_cap $name]
+    if {$cap ne "" && $lighter ne "" && $lighter < $cap} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc eco_hold_inst_setup {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 proc eco_hold_inst_hold {name} {
@@ -289,7 +343,39 @@ if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
     set tried [dict create]
     foreach pin $pins {
       set net [get_nets -of_objects [get_pins $pin]]
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set drivers [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects $net]] > 0} {
+        set name [get_full_name [[get_pins $pin] instance]]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set inst [eco_hold_inst $name]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        set lighter [eco_hold_lighter $master]
+        if {$lighter eq ""} {
+          puts "eco_hold: $pin over its slew limit on an input port's net, $name ($master) has no lighter size here"
+          continue
+        }
+        # A lighter buffer adds delay, so hold can only gain; it is kept unless a pin of it falls
+        # under the hold keep below its own figure, or under the setup margin below its own.
+        set hold [eco_hold_inst_hold $name]
+        set setup [eco_hold_inst_setup $name]
+        $inst swapMaster [$::db findMaster $lighter]
+        set hold_after [eco_hold_inst_hold $name]
+        set setup_after [eco_hold_inst_setup $name]
+        if {($hold_after < $::env(ECO_HOLD_KEEP) && $hold_after < $hold) || \
+            ($setup_after < $setup_margin && $setup_after < $setup)} {
+          $inst swapMaster [$::db findMaster $master]
+          puts [format "eco_hold: %s kept as %s, as %s its hold %.2f ps and setup %.2f ps" $name $master \
+            $lighter $hold_after $setup_after]
+        } else {
+          lappend resized [list $name $master $lighter]
+          puts "eco_hold: $name $master -> $lighter for the slew at its own pin $pin on an input port's net"
+          incr moved
+        }
+        continue
+      }
+      foreach driver $drivers {
         set name [get_full_name [$driver instance]]
         if {[dict exists $tried $name]} continue
         dict set tried $name 1
@@ -317,8 +403,17 @@ if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
   eco_hold_report "after setup and slew"
 }
 
-set ends [eco_hold_ends $margin]
-puts "eco_hold before: [llength $ends] capturing pins under the $margin ps margin"
+# LANE PATHS
+# Flat timing reads hold on paths from a lane's port registers into the top worse than this stage,
+# which sees the lanes as their views: in the first top with the tree routed first, res_data of
+# lanes 3 and 4 into the merge's capture registers read down to +0.15 ps at SS flat, where the
+# views gave +14.5 ps (the lane's clock-to-output arc 11 ps slower than the flat path) and 11 to
+# 13 ps at FF. Pins whose worst hold path a lane launches are held to ECO_HOLD_LANE_MARGIN.
+set lane_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_LANE_MARGIN] ? $::env(ECO_HOLD_LANE_MARGIN) : $margin}]
+set ends [eco_hold_ends $margin $lane_margin]
+set lane_ends [llength [lsearch -all -exact [dict values $::eco_hold_targets] [expr {max($margin, $lane_margin)}]]]
+puts "eco_hold before: [llength $ends] capturing pins under the $margin ps margin or, launched by a lane,\
+  the $lane_margin ps lane margin ($lane_ends of them)"
 if {[llength $ends] == 0 && [llength $flavoured] == 0 && [llength $resized] == 0} {
   puts "eco_hold: nothing to mend, the database stays as it is"
   exit
@@ -379,7 +474,7 @@ for {set round 1} {$round < [llength $cells]} {incr round} {
     lassign $item name pin
     set hold [eco_hold_min_slack $pin]
     set level [dict get $step $name]
-    if {$hold >= $margin || $level + 1 >= [llength $cells]} continue
+    if {$hold >= [dict get $::eco_hold_targets $pin] || $level + 1 >= [llength $cells]} continue
     set inst [$block findInst $name]
     $inst swapMaster [$db findMaster [lindex $cells [expr {$level + 1}]]]
     set setup [eco_hold_max_slack $name/A]
