@@ -27,6 +27,26 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set tech [$db getTech]
 
+# TREE CELLS' SUPPLIES
+# The global-route stage marks the tree's nets and cells dont_touch for its repair
+# (top_grt_repair.tcl), and global_connect skips a dont_touch cell: in the first start of the
+# release 1.3 run, 30 of the tree's cells left the finish stage with VDD and VSS on no net, which
+# the sign-off grid check failed. The flags come off here, and the cells are connected.
+set untouched 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr untouched
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+global_connect
+puts "eco_hold: dont_touch taken off $untouched cells, supplies connected"
+
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_keep $::env(ECO_HOLD_SETUP_KEEP)
 set cells $::env(ECO_HOLD_CELLS)
@@ -415,7 +435,12 @@ set lane_ends [llength [lsearch -all -exact [dict values $::eco_hold_targets] [e
 puts "eco_hold before: [llength $ends] capturing pins under the $margin ps margin or, launched by a lane,\
   the $lane_margin ps lane margin ($lane_ends of them)"
 if {[llength $ends] == 0 && [llength $flavoured] == 0 && [llength $resized] == 0} {
-  puts "eco_hold: nothing to mend, the database stays as it is"
+  if {$untouched > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_HOLD_OUT).odb
+    puts "eco_hold: nothing to mend, written with the supplies of $untouched cells connected"
+  } else {
+    puts "eco_hold: nothing to mend, the database stays as it is"
+  }
   exit
 }
 
