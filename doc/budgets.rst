@@ -40,7 +40,7 @@ The lane's side is one register and a short wire, while the outside can hold a f
 Inside use, from the lane's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views are those of the routed lane of commit dbf830a. For an input the inside use is the setup at the lane's pin in its Liberty view plus the port-register latency (below), and for an output it is the clock to output at 4 fF less that latency. Both exclude the 30 ps uncertainty, so the room inside is 347 ps. The worst bit of each group is given.
+The views are those of the release 1.3 run (commit 19a4381; the lane is that of release 1.2, byte for byte), measured with ``make lane-budgets`` on the release build (runs, Lane budgets of release 1.3, generated). For an input the inside use is the setup at the lane's pin in its Liberty view plus the port-register latency (below), and for an output it is the clock to output at 4 fF less that latency, with no transition at the pins. Both exclude the 30 ps uncertainty, so the room inside is 347 ps. The worst bit of each group is given. The views give no arc to ``pt_data[36]`` to ``pt_data[43]``, which are left out.
 
 .. list-table::
    :header-rows: 1
@@ -50,68 +50,68 @@ The views are those of the routed lane of commit dbf830a. For an input the insid
      - TT (ps)
      - FF (ps)
    * - ``pt_valid``, ``pt_second``, ``pt_data``
-     - 184.0
-     - 115.6
-     - 81.5
+     - 169.6
+     - 108.5
+     - 78.8
    * - ``pt_flush``
-     - 223.8
-     - 166.8
-     - 137.4
-   * - ``fill_valid`` (into the fill clock gate's enable)
-     - 229.1
-     - 170.8
-     - 138.2
+     - 239.2
+     - 177.6
+     - 146.7
+   * - ``fill_valid``
+     - 259.7
+     - 173.3
+     - 139.0
    * - ``fill_data``
-     - 185.3
-     - 124.0
-     - 91.4
+     - 199.1
+     - 131.4
+     - 97.9
    * - ``res_credit``
-     - 96.8
-     - 64.7
-     - 47.9
+     - 144.8
+     - 103.8
+     - 82.3
    * - ``rst_n``
-     - 142.5
-     - 87.7
-     - 60.7
+     - 144.5
+     - 92.4
+     - 67.2
    * - ``cfg_in_valid``, ``cfg_in_data``
-     - 191.0
-     - 119.6
-     - 83.7
+     - 161.9
+     - 102.1
+     - 71.7
    * - ``scan_in``
-     - 165.5
-     - 104.4
-     - 71.9
+     - 181.6
+     - 120.7
+     - 87.8
    * - ``pt_credit``
-     - 236.9
-     - 178.0
-     - 142.4
+     - 260.7
+     - 179.2
+     - 133.0
    * - ``tile_req_valid``, ``tile_req_x``, ``tile_req_y``
-     - 174.6
-     - 123.8
-     - 95.1
+     - 132.5
+     - 91.3
+     - 67.9
    * - ``res_valid``, ``res_data``
-     - 231.1
-     - 159.5
-     - 118.6
+     - 193.8
+     - 128.5
+     - 91.3
    * - ``busy``
-     - 171.0
-     - 120.6
-     - 91.7
+     - 181.3
+     - 127.0
+     - 95.6
    * - ``cfg_out_valid``, ``cfg_out_data``
-     - 315.7
-     - 233.9
-     - 188.8
+     - 235.6
+     - 178.4
+     - 148.7
    * - ``scan_out``
-     - 111.0
-     - 75.9
-     - 55.9
+     - 112.3
+     - 78.4
+     - 59.3
 
-Every group fits, and ``cfg_out_data`` comes nearest. Its registers are not at the edge. On the routed lane of commit dbf830a the register of bit 36 stands at x = 125.3 um, about 123 um from its pin on the east edge, and the lane's own sign-off gives that output +48.2 ps of setup slack at SS. That slack also shows that the lane's reference register stands about 17 ps after the mean of its port registers at SS. ``scan_en`` has no arc in the views, which come from the functional constraints with ``scan_en`` held at 0, so its timing into a lane is judged only in the lane's own ``shift`` mode and in flat timing.
+Every group fits. ``pt_credit`` (260.7 ps) and ``fill_valid`` (259.7 ps, into the fill clock gate's enable) come nearest, with 86 ps of the 347 left. ``scan_en`` has no arc in the views, which come from the functional constraints with ``scan_en`` held at 0, so its timing into a lane is judged only in the lane's own ``shift`` mode and in flat timing.
 
 Outside use, from the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed the third routed top's final netlist and SPEF (commit 076a031) with the lane's views and the top's functional constraints, at SS for setup and at FF for hold, in a session of OpenSTA of its own (not a make target). For an input the outside use is the data arrival at the lane's pin less the top's mean register arrival (742.0 ps at SS), to which the tree balances the lanes' port registers. For an output it is what the period leaves after the 30 ps uncertainty, the slack and the lane's own part measured from the same mean. Each row gives the path of least setup slack in its group.
+``make lane-budgets`` timed the final netlist and SPEF of the release 1.3 top with the lanes' views and the top's functional constraints, at SS for setup and at FF for hold, each corner in an OpenROAD session of its own. For an input the outside use is the data arrival at the lane's pin less the top's mean register arrival (509.5 ps at SS), to which the tree balances the lanes' port registers. For an output it is what the period leaves after the 30 ps uncertainty, the slack and the lane's own part measured from the same mean. Each row gives the path of least setup slack in its group.
 
 .. list-table::
    :header-rows: 1
@@ -122,82 +122,82 @@ We timed the third routed top's final netlist and SPEF (commit 076a031) with the
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - ``pt_valid``, ``pt_second``
-     - point-bus stage of column 3 to ``u_lane4``
-     - 316.5
-     - 423.6
-     - 57.8
+     - ``u_point_bus.g_lane[3].second_stage[3]$_DFF_P_`` to ``u_lane3/pt_second``
+     - 289.4
+     - 476.6
+     - 43.7
    * - ``pt_flush``
-     - point-bus stage of column 3 to ``u_lane3``
-     - 281.1
-     - 401.0
-     - 155.2
+     - ``u_point_bus.flush_stage[3]$_DFF_P_`` to ``u_lane3/pt_flush``
+     - 295.6
+     - 388.6
+     - 144.7
    * - ``pt_data``
-     - point-bus stage of column 3 to ``u_lane4``
-     - 436.3
-     - 310.7
-     - 55.7
+     - ``u_point_bus.data_stage[3][11]$_DFF_P_`` to ``u_lane3/pt_data[11]``
+     - 455.8
+     - 311.7
+     - 40.4
    * - ``fill_valid``
-     - ``u_fill_bus.g_lane[7].valid_stage[0]`` to ``u_lane7``
-     - 545.2
-     - 139.3
-     - 106.5
+     - ``u_fill_bus.g_lane[0].valid_stage[0]$_DFF_P_`` to ``u_lane0/fill_valid``
+     - 560.8
+     - 97.6
+     - 100.2
    * - ``fill_data``
-     - fill-bus stage of column 1 to ``u_lane1``
-     - 476.2
-     - 245.0
-     - 41.0
+     - ``u_fill_bus.data_stage[0][124]$_DFF_P_`` to ``u_lane0/fill_data[124]``
+     - 521.5
+     - 214.7
+     - 53.1
    * - ``res_credit``
-     - merge credit of lane 4 to ``u_lane4``
-     - 227.0
-     - 594.9
-     - 42.3
+     - ``u_merge.g_lane[3].credit$_SDFF_PN0_`` to ``u_lane3/res_credit``
+     - 251.7
+     - 533.8
+     - 60.8
    * - ``rst_n``
-     - column reset register to ``u_lane3``
-     - 408.8
-     - 354.7
-     - 110.7
+     - ``u_clock.column_rst_n[0]$_DFF_P_`` to ``u_lane0/rst_n``
+     - 494.7
+     - 279.0
+     - 188.3
    * - ``scan_in``
-     - top chain share to ``u_lane0``
-     - 283.3
-     - 465.7
-     - 63.9
+     - ``u_merge.g_column[1].g_later.skid_data[18]$_DFF_P_`` to ``u_lane1/scan_in[0]``
+     - 233.1
+     - 552.7
+     - 47.2
    * - ``cfg_in_valid``, ``cfg_in_data``
-     - ``u_lane0`` to ``u_lane1`` across the channel
-     - 349.9
-     - 391.5
-     - 59.1
+     - ``u_lane1/cfg_out_data[27]`` to ``u_lane2/cfg_in_data[27]``
+     - 265.3
+     - 505.7
+     - 49.2
    * - ``pt_credit``
-     - ``u_lane3`` to its credit stage
-     - 342.3
-     - 311.3
-     - 94.2
+     - ``u_lane3/pt_credit`` to ``u_point_bus.g_lane[3].credit_stage[3]$_DFF_P_/D``
+     - 346.5
+     - 282.3
+     - 112.9
    * - ``tile_req_valid``, ``tile_req_x``, ``tile_req_y``
-     - ``u_lane7`` to its first tile-request stage
-     - 507.1
-     - 182.7
-     - 40.6
+     - ``u_lane7/tile_req_x[3]`` to ``u_tile_arb.g_lane[7].tile_stage[0][9]$_DFF_P_/D``
+     - 499.9
+     - 261.0
+     - 47.5
    * - ``res_valid``, ``res_data``
-     - ``u_lane6`` to its merge capture gate
-     - 184.3
-     - 463.2
-     - 23.2
+     - ``u_lane7/res_valid`` to ``u_merge.g_lane[7].u_capture_gate.u_icg/ENA``
+     - 160.9
+     - 508.8
+     - 15.0
    * - ``busy``
-     - ``u_lane4`` to its busy stage
-     - 477.8
-     - 228.0
-     - 44.4
+     - ``u_lane3/busy`` to ``u_point_bus.g_lane[3].busy_stage[3]$_DFF_P_/D``
+     - 542.1
+     - 127.0
+     - 77.6
    * - ``scan_out``
-     - ``u_lane3`` to a chain flop at the west end
-     - 703.6
-     - 67.5
-     - 75.0
+     - ``u_lane4/scan_out[0]`` to ``u_lane4/scan_in[1]``
+     - 161.0
+     - 611.3
+     - 79.0
 
-Every path across the boundary meets setup and hold with the views, the worst hold being +23.2 ps on ``res_data`` at FF. Two groups come near or beyond the outside share. The valid stage of ``fill_valid`` for ``u_lane7`` is clocked from the tap of column 1 and drives lane 7's pin through three buffers, 545.2 ps of the 566. Each chain's tail flop stands beside its ``scan_out`` pin at the west end, so the scan output of a lane in the east column runs the length of the spine (703.6 ps). It meets setup only because the lane's side of that path takes 141.9 ps of its 377, and a lane whose scan output used its full share would break it in ``func``.
+Every path across the boundary meets setup and hold with the views, the worst hold being +15.0 ps on ``res_valid`` at FF, the routed ECO's margin for paths that a lane launches. ``fill_valid`` comes nearest its outside share, 560.8 ps of the 566 (``u_fill_bus.g_lane[0].valid_stage[0]`` to ``u_lane0``). Setup into the top's scan inputs is a false path in ``func`` (specification, Test), so 8 of the ``scan_out`` row's 32 path ends are timed for hold alone and its worst setup path is now a lane's hop through the top back into itself (161.0 ps); in release 1.2 the row's worst went from ``u_lane3`` to a chain flop at the west end (703.6 ps). Some lane pins have no setup path from the top and are left out of their rows: 1 of 16 ``pt_second`` and ``pt_valid`` pins, 64 of 512 ``pt_data`` pins and 40 of 520 ``cfg_in`` pins (runs, Lane budgets of release 1.3).
 
 Hold
 ----
 
-The minimum delays of 0 let an input change at the lane's mean clock arrival. The views show how early it may really change. The latest hold time at a lane's pin, counted from the port registers' mean arrival, is -17.2, -14.7 and -11.9 ps at SS, TT and FF (``fill_data``), so an input may change up to about 12 ps before that mean and still meet hold inside. The top keeps its side by balancing the spine registers to that mean and by its own hold repair.
+The minimum delays of 0 let an input change at the lane's mean clock arrival. The views show how early it may really change. The latest hold time at a lane's pin, counted from the port registers' mean arrival, is -67.0, -43.8 and -29.1 ps at SS, TT and FF (``cfg_in_data[36]``), so an input may change up to about 29 ps before that mean and still meet hold inside by the views; release 1.2's tables, from the views of dbf830a, read -17.2, -14.7 and -11.9 ps. The views carry no derate and no hold uncertainty, and the lane's own sign-off reads that input at +0.6 ps of hold at FF with its constraints, so the view's figure is not a margin of the lane's sign-off; the two were not reconciled further. The top keeps its side by balancing the spine registers to that mean and by its own hold repair.
 
 Hold repair in the lane's flow left a margin of 15 ps until the fourth routed lane (``HOLD_SLACK_MARGIN`` in the lane's clock-tree settings), for hold inside the lane that was taken to read 4 to 6 ps worse in flat timing than alone. The runs did not bear that out. The worst hold path of the lane is the same alone and flat (``u_tile_buffer.g_capture[0].captured[95]`` to ``u_interp.g_channel[3].value_q[0][11]``):
 
@@ -238,17 +238,17 @@ The top balances the spine registers of each column against the mean clock arriv
    * - SS
      - 208.9
      - 253.0
-     - lane views and sign-off, release 1.2 run (abd3af2)
+     - lane views and sign-off, release 1.3 run (19a4381)
    * - TT
      - 168.8
      - 195.9
-     - lane views and sign-off, release 1.2 run (abd3af2)
+     - lane views and sign-off, release 1.3 run (19a4381)
    * - FF
      - 148.6
      - 167.0
-     - lane views and sign-off, release 1.2 run (abd3af2)
+     - lane views and sign-off, release 1.3 run (19a4381)
 
-The clocking budget gives the lane's tree 240 ps at SS (specification, Clocking), and the port registers take 208.9 ps (224.1 ps in release 1.1, 266.5 ps on the routed lane of dbf830a, whose tree was LVT). The mean over all registers includes the ``BUFx2`` that the lane's constraints put on ``clk`` and the pin's wire. The top's tree uses the SS figure alone, so at TT and FF the balance rests on the two trees scaling alike across corners. With the views of dbf830a at FF every path between the spine and a lane held by at least 23.2 ps (table above); that table was not measured again on the fourth top.
+The clocking budget gives the lane's tree 240 ps at SS (specification, Clocking), and the port registers take 208.9 ps (224.1 ps in release 1.1, 266.5 ps on the routed lane of dbf830a, whose tree was LVT). The mean over all registers includes the ``BUFx2`` that the lane's constraints put on ``clk`` and the pin's wire. The top's tree uses the SS figure alone, so at TT and FF the balance rests on the two trees scaling alike across corners. With the views of the release 1.3 run at FF every path between the spine and a lane holds by at least 15.0 ps (table above).
 
 What the top assumes of each lane
 ---------------------------------
@@ -261,25 +261,25 @@ What the top assumes of each lane
      - top
      - run
    * - every port registered at the edge, 566 ps outside and 377 ps inside
-     - inside use at most 315.7 ps at SS (``cfg_out_data``)
-     - outside use at most 545.2 ps at SS (``fill_valid``), beyond it on ``scan_out`` (703.6 ps)
-     - lane views (dbf830a), top with views (076a031)
+     - inside use at most 260.7 ps at SS (``pt_credit``)
+     - outside use at most 560.8 ps at SS (``fill_valid``)
+     - ``make lane-budgets``, release 1.3 run (19a4381)
    * - port-register latency at SS, against which the spine registers are balanced within 30 ps
      - 208.9 ps
-     - the top registers' mean within 9 ps of its lanes' port registers in every column, column means within 8 ps of each other (512.2 to 519.6 ps)
-     - clock tree step, release 1.2 run (abd3af2)
+     - the top registers' mean within 12 ps of its lanes' port registers in every column, column means within 8 ps of each other (512.2 to 519.6 ps)
+     - clock tree step, release 1.3 run (19a4381)
    * - the lane's tree within 240 ps at SS
      - 208.9 ps to the port registers
-     - flat insertion 599.5 ps against 595 ps (the latest pins are top registers; the lanes' latest register 578.2 ps)
-     - flat timing, release 1.2 run (abd3af2)
+     - flat insertion 586.0 ps against 595 ps (the latest pin a merge capture register of column 3; the lanes' latest register 572.8 ps)
+     - flat timing, release 1.3 run (19a4381)
    * - the lanes' registers within 100 ps of each other at every corner
-     - 66.0 ps within one lane at SS (flat, late arrival, each lane)
-     - 78.1, 75.3 and 76.0 ps (SS, TT, FF) over eight lanes
-     - lane sign-off and flat timing, release 1.2 run (abd3af2)
+     - 66.0 ps within one lane at SS (flat, late arrival, each lane; release 1.2 run, the same lane)
+     - 73.4, 69.4 and 69.2 ps (SS, TT, FF) over eight lanes
+     - lane sign-off and flat timing, release 1.3 run (19a4381)
    * - hold met inside the lane with the input changing at the mean arrival
      - +0.6 ps at FF alone (the input ``cfg_in_data[36]``)
-     - +3.3 ps at FF flat (``u_lane5``, inside the lane)
-     - lane sign-off and flat timing, release 1.2 run (abd3af2)
+     - +3.3 ps at FF flat (inside the lanes and on a scan hop of the top)
+     - lane sign-off and flat timing, release 1.3 run (19a4381)
    * - IR drop inside the lane at most 1.0%, leaving 2.0% to the top
      - 0.54%
      - 1.97% (VDD), 1.90% (VSS)
@@ -289,4 +289,4 @@ What the top assumes of each lane
      - 442.2 mW for the block
      - lane sign-off and top sign-off, release 1.2 run (abd3af2)
 
-The first row and the per-port tables above (inside and outside use, hold across the boundary) come from the lane's views of commit dbf830a and the third routed top (076a031) and were not measured again on the lane and top of release 1.2; the other rows are from the release 1.2 run.
+Every row and the per-port tables above come from the release 1.3 run (commit 19a4381), the per-port tables by ``make lane-budgets`` on its build.

@@ -148,7 +148,7 @@ The clock structure was changed for the fourth routed top: the trunk buffer besi
 Review of the tree routed first
 -------------------------------
 
-A change to route the trunk and the H-tree at the end of the tree step, alone on M6 and M7, was built as a trial (run record: Top clock tree routed first). Before it was built, the cases below were worked through the statement of work and the specification with the change alone, using the kit's Liberty and layer RC in a small timing model of the tree that leaves out coupling, detours, delay stages and the register trees' load, so its delays are lower bounds.
+A change to route the trunk and the H-tree at the end of the tree step, alone on M6 and M7, was built first as a trial (run record: Top clock tree routed first) and is in the flow since release 1.3, with double spacing among the tree's own nets for their route and one-track strips beside their wires for the detailed routing of the signal nets (specification, Clocking). Before the trial was built, the cases below were worked through the statement of work and the specification with the change alone, using the kit's Liberty and layer RC in a small timing model of the tree that leaves out coupling, detours, delay stages and the register trees' load, so its delays are lower bounds.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ A change to route the trunk and the H-tree at the end of the tree step, alone on
    * - T3
      - The free branch copies the gated path to column 0. Routed later among the signal nets, its upper nets would land on M4 about 40 ps later than the gated copy on M6, at SS and FF alike, while the padding buffers scale with the corner.
      - blocking
-     - In the trial the free branch's nets to the wake-up and enable registers were routed with the tree, on M6 and M7.
+     - The free branch's nets to the wake-up and enable registers are routed with the tree, on M6 and M7.
      - tree route step log, flat hold at FF and setup at SS between free and gated registers
    * - T4
      - The tree takes 2 to 4 M6 tracks at any point of the spine against about 40 spare at the tightest column. A bus bit pushed to M4 costs about 13.5 ps per 125 um at SS.
@@ -182,7 +182,7 @@ A change to route the trunk and the H-tree at the end of the tree step, alone on
    * - T5
      - The pre-routed wires must reach the final layout unchanged, or the M4 fallback returns unseen.
      - should fix
-     - In the trial the cells on the tree's nets were held in place, and the nets left global routing without guides, so the detailed router kept their wires.
+     - The cells on the tree's nets are held in place, and the nets leave global routing without guides, so the detailed router keeps their wires.
      - ``check-shape`` (``top_clock_tree_layer_pct``) on the final database
    * - T6
      - With the platform's clock wire estimate (51 ohm/um) the same tree reads 460 ps to the lane pin at SS; the tree step must use the RC of the layers it is routed on.
@@ -352,3 +352,12 @@ In the release 1.2 sign-off run (commit abd3af2, run record: Release 1.2 sign-of
 - K11: flat setup at SS +7.80 ps; the top's +8.9 ps on the output ``treq_tile_y[1]``.
 - K13: detailed routing ended with no marker; global route had no overflow.
 - K14: the trunk and H-tree run 44.3% on M6 and M7 (``check-shape`` fails).
+
+In the release 1.3 sign-off run (commit 19a4381, run record: Release 1.3 sign-off run), with the tree routed first in the flow on the placement of release 1.2:
+
+- T1, T6, K1, K15: the tree step's estimate, global route and the routed tree give 113.0 / 115.4 / 103.2 ps from the pin to the root gate's output and 193.1 to 200.6 / 201.2 to 209.3 / 190.8 to 197.8 ps from there to the lane pins at SS; flat insertion is 586.0 / 469.6 / 418.3 ps at SS / TT / FF (PASS).
+- T2, K5, K6, K10: flat hold is met at every corner in both modes (+3.26 / +4.57 / +3.30 ps); no chain hop between lanes is among the worst, which at SS and TT are ``res_data`` of lanes 3 and 4 into the merge's capture registers, held by the routed ECO to 15 ps with the lanes' views (C2).
+- T3: the free branch's nets are among the 16 nets that the tree step routes; flat setup at SS is +10.71 ps and no path between the free and the gated registers is among the worst.
+- T5, K14: the 16 nets kept their wires to the final database; the trunk and H-tree run 99.3% on M6 and M7 (``check-shape`` PASS).
+- K3, K12: flat lane skew 73.4 / 69.4 / 69.2 ps.
+- K13: detailed routing ended with no marker beside the 128 strips; global route had no overflow.

@@ -209,20 +209,20 @@ Lane port budgets
    Every lane port is registered at the lane's edge, flop to flop across a channel in one cycle. We give 60% of the period outside the lane and 40% inside: an input arrives 566 ps after the clock at its port register's mean arrival, and an output must leave within 377 ps. In ``shift`` the budget is 40% of 10 ns at each side.
 
 Hold margins
-   Hold is repaired with a margin on top of the 8 ps hold uncertainty and the 5% derates, which every check already applies. The margin covers what flat timing, with the other level's real clock and parasitics, reads worse than the level alone. Path by path on the routed lane of dbf830a and the third routed top (flat timing of commit 076a031 against each level's sign-off run), the lane's worst hold paths read at most 0.1 ps worse flat at FF (better at TT and SS), and the top's at most 1.2 ps worse (the point-bus stage ``data_stage[2][46]``, -6.0 ps alone and -7.2 ps flat). Both levels repair hold to 5 ps. With 15 ps at the top, 12.1% of the top's cell area went to hold buffers, and at 5 ps the same top took half as many at global route. The lane repairs to 5 ps as well. Its earlier margin of 15 ps was set before any flat run existed. The fourth routed lane, repaired to 5 ps at global-route parasitics, missed hold at FF by 6.1 ps on 8 internal paths after detailed routing, so the margin must also cover what detailed routing adds. Each level's finish stage therefore repairs hold again on its own extraction of the routed database, without adding a cell: cells of a short path move to a slower threshold flavour of the same layout (SLVT to LVT to RVT), launching register first, then the data path, then the capturing register, to 5 ps of hold while every path through the cell keeps 15 ps of setup. At the top the same stage moves cells to a faster flavour for setup (to 10 ps) and for slew, where 10 ps of hold remain. On copies of the fourth routed pair it took the lane from -6.09 to +4.83 ps at FF (98 cells) and the top's setup at SS from -28.1 to +11.5 ps, its slew misses from 51 to 6 pins and its hold from -13.6 to -8.6 ps, on the levels' own extraction (runs, Metal-free ECO by threshold flavour). A hold miss whose path holds only RVT cells, as on the top's ``feat_in_data`` inputs, needs added delay, which this stage does not add. In the sign-off run at a07fabb the top's stage took hold at FF from -18.4 to -9.5 ps (292 cells), and 7 endpoints still miss. The top's finish stage therefore ends with a routed ECO that puts one delay cell (BUFx2 or HB1 to HB3, RVT) before each capturing pin still under 3 ps, keeping 15 ps of setup at the cell's input, and routes only the nets it changes. The 7 endpoints lost their hold between global route and sign-off through the clock wires' estimate: at FF the free branch's clock reached ``u_clock.input_seen`` 25 ps earlier with the extracted wires than global route had estimated; global route read that path at +14.2 ps and sign-off at -9.5 ps, so repair at global route would have needed a margin of about 24 ps there, against the 5 ps that keeps the hold buffers at 1.8% of the top's area (run record: Top clock tree, section Clock nets on M6 and M7 at global route; Routed hold ECO). In the sign-off run at 89e9718 the routed ECO added 10 cells, and sign-off read hold at FF +2.2 ps where the threshold-flavour ECO had left -10.2 ps.
+   Hold is repaired with a margin on top of the 8 ps hold uncertainty and the 5% derates, which every check already applies. The margin covers what flat timing, with the other level's real clock and parasitics, reads worse than the level alone. Path by path on the routed lane of dbf830a and the third routed top (flat timing of commit 076a031 against each level's sign-off run), the lane's worst hold paths read at most 0.1 ps worse flat at FF (better at TT and SS), and the top's at most 1.2 ps worse (the point-bus stage ``data_stage[2][46]``, -6.0 ps alone and -7.2 ps flat). Both levels repair hold to 5 ps. With 15 ps at the top, 12.1% of the top's cell area went to hold buffers, and at 5 ps the same top took half as many at global route. The lane repairs to 5 ps as well. Its earlier margin of 15 ps was set before any flat run existed. The fourth routed lane, repaired to 5 ps at global-route parasitics, missed hold at FF by 6.1 ps on 8 internal paths after detailed routing, so the margin must also cover what detailed routing adds. Each level's finish stage therefore repairs hold again on its own extraction of the routed database, without adding a cell: cells of a short path move to a slower threshold flavour of the same layout (SLVT to LVT to RVT), launching register first, then the data path, then the capturing register, to 5 ps of hold while every path through the cell keeps 15 ps of setup. At the top the same stage moves cells to a faster flavour for setup (to 10 ps) and for slew, where 10 ps of hold remain. On copies of the fourth routed pair it took the lane from -6.09 to +4.83 ps at FF (98 cells) and the top's setup at SS from -28.1 to +11.5 ps, its slew misses from 51 to 6 pins and its hold from -13.6 to -8.6 ps, on the levels' own extraction (runs, Metal-free ECO by threshold flavour). A hold miss whose path holds only RVT cells, as on the top's ``feat_in_data`` inputs, needs added delay, which this stage does not add. In the sign-off run at a07fabb the top's stage took hold at FF from -18.4 to -9.5 ps (292 cells), and 7 endpoints still miss. The top's finish stage therefore ends with a routed ECO that puts one delay cell (BUFx2 or HB1 to HB3, RVT) before each capturing pin still under 3 ps, keeping 15 ps of setup at the cell's input, and routes only the nets it changes. The 7 endpoints lost their hold between global route and sign-off through the clock wires' estimate: at FF the free branch's clock reached ``u_clock.input_seen`` 25 ps earlier with the extracted wires than global route had estimated; global route read that path at +14.2 ps and sign-off at -9.5 ps, so repair at global route would have needed a margin of about 24 ps there, against the 5 ps that keeps the hold buffers at 1.8% of the top's area (run record: Top clock tree, section Clock nets on M6 and M7 at global route; Routed hold ECO). In the sign-off run at 89e9718 the routed ECO added 10 cells, and sign-off read hold at FF +2.2 ps where the threshold-flavour ECO had left -10.2 ps. The routed ECO holds a capturing pin whose worst hold path a lane launches to 15 ps, since flat timing reads those paths worse than the top does with the lanes' views: in the first top with the tree routed first, ``u_lane4/res_data[198]`` into ``u_merge.g_lane[4].capture_data[198]`` read +14.5 ps with the views and +0.15 ps flat at SS, the lane's clock-to-output arc in its view 11 ps slower than the flat path (design review, finding C2). A pin over the slew limit on an input port's net, whose driver is the constraints' BUFx2 outside the block, gets its own buffer stepped to a size with less input capacitance.
 
 Clocking
 --------
 
 There is one clock, ``clk``, in two modes: ``func`` at 943 ps and ``shift`` (scan shift) at 10 ns. There are no other clocks and no asynchronous inputs. ``rst_n`` is active low and synchronous. Flops have no asynchronous reset, because no ASAP7 scan flop has one.
 
-The clock pin at the centre of the north edge stands over the middle channel between the lane columns. The channel's top 16 um has rows, which hold the trunk's first buffer (BUFx24) within a few microns of the pin; every other channel row is blocked, so the lanes' channels hold no logic. The buffer drives a trunk of about 190 um down the channel to the root clock gate at the centre of the spine. A scripted H-tree follows the gate: a root node, one repeater on each of the two 250 um branches, a node midway between each pair of lane columns, one tap for each column on the spine's centre line, and one leaf buffer for each lane in the spine beside the lane's ``clk`` pin, the upper and lower lane of a column symmetric about the centre line. No lane shares its clock net with another lane or with a register tree. The tree's cells are SLVT. The script reads lane and pin positions from the database. Below each column tap the tree builder makes the top's register tree, and below each top clock gate its gated branch. Sinks more than 40 um from their leaf driver get a BUFx4f of their own beside them, shared by far sinks within 20 um of each other and fed from the net that feeds their leaf driver, so that they stand at about the leaf level. Each gated branch is brought to the ungated registers' mean by delay stages of about 18 ps at SS ahead of its gate, and a branch within 12 ps of the mean gets none.
+The clock pin at the centre of the north edge stands over the middle channel between the lane columns. The channel's top 16 um has rows, which hold the trunk's first buffer (BUFx24) within a few microns of the pin; every other channel row is blocked, so the lanes' channels hold no logic. The buffer drives a trunk of about 190 um down the channel to the root clock gate at the centre of the spine. A scripted H-tree follows the gate: a root node, one repeater on each of the two 250 um branches, a node midway between each pair of lane columns, one tap for each column on the spine's centre line, and one leaf buffer for each lane in the spine beside the lane's ``clk`` pin, the upper and lower lane of a column symmetric about the centre line. No lane shares its clock net with another lane or with a register tree. The tree's cells are SLVT. The script reads lane and pin positions from the database. Below each column tap the tree builder makes the top's register tree, and below each top clock gate its gated branch. Sinks more than 40 um from their leaf driver get a BUFx4f of their own beside them, shared by far sinks within 20 um of each other and fed from the net that feeds their leaf driver, so that they stand at about the leaf level. Leaf buffers whose registers stand more than 20 ps after their column's mean behind a buffer of the builder's long-wire repair are fed instead by one buffer of their branch buffer's type at their centroid, from the net above that branch, and delay stages after it bring them to the column's mean: in release 1.2 five leaf buffers at column 0's east end (58 registers) hung from such a repair buffer on a 213 um net, 40 ps after the column's mean at the tree step, and held the 53 latest clock pins of the block (599.5 ps at SS, flat). Each gated branch is brought to the ungated registers' mean by delay stages of about 18 ps at SS ahead of its gate, and a branch within 12 ps of the mean gets none.
 
-The tree's nets are routed with every other clock net on M4 to M7, and the global router gives the clock range to every clock net that drives no register, so it put the west branch on M4 in every top so far: 38% of the tree's wire lay on M4 and M5, and the west lanes' pins came 45 ps later at SS than the tree step had planned, where the spine's M6 still had more than 40 free tracks at its tightest GCell column and the tree needs 4 to 8. A trial routed the nets from the ``clk`` port to the lanes' pins and to the free branch's registers at the end of the tree step, alone on M6 and M7, before the signal nets (run record: Top clock tree routed first): the layer target was met (98.8%), but the routed top read flat setup -40.8 ps and lane skew 107.9 ps at SS, with insertion unchanged (669.4 ps), so the flow does not route the tree first.
+The trunk and the H-tree are routed at the end of the tree step, before any signal net. The nets on the path from the ``clk`` port to each lane's ``clk`` pin and to the free branch's registers, except the pin-access hops under 10 um, get global routes of their own on M6 and M7 and are then routed in detail alone, with the tree builder's double-spacing rule among themselves, and the cells on them are held in place from then on. Global routing leaves a routed net as it stands, and its repair reads the tree's routes back for the parasitics and leaves the tree's nets and cells as they are. The detailed routing of the signal nets keeps the tree's wires, and a one-track obstruction beside each M6 and M7 segment of them keeps signal wires off the next track; the obstructions are removed after routing and leave no shape in the layout. Routed among the signal nets, as up to release 1.2, the tree got the clock layer range of every clock net that drives no register, and global route put the west branch on M4 and the trunk and column taps on M5 (44.3% of the tree's wire on M6 and M7 in release 1.2). Routed first without spacing among its own nets, the west repeater's net and the west branch ran 125 um on adjacent tracks, and the branch to lanes 1 and 6 came 18 ps over its estimate (run record: Top clock tree routed first, section Tree routed first with one-track strips).
 
 The layer target is measured over the nets on the path from the ``clk`` port to each lane's ``clk`` pin, traced back from the lanes so that a repair buffer or a delay chain on the path counts. A net with less than 10 um of wire is pin access (the port's hop to the trunk buffer, the root gate's output beside the root node, and each leaf's 3 um hop to its lane's pin) and is left out. Every other net must have at least 80% of its wire on M6 and M7, which leaves room for the vias and short pieces on M1 to M5 at its pins.
 
-For detailed routing, the nets from the trunk buffer to the lanes' leaf buffers and the free branch's copies of them carry the tree builder's non-default rule of double spacing (the one it gives the column taps), so that the next track on each side stays free of signal wires; the port's hop to the trunk buffer and the leaves' 3 um hops to the lane pins keep the default rule. Without the rule the detailed router put bus wires at minimum spacing along 99 to 100% of the west branch's two nets, and their coupling made the routed branch 46 ps slower to lanes 1 and 6 than global route had estimated (run record: Top clock tree routed first, section Routed H-tree against its estimate).
+For detailed routing, the nets from the trunk buffer to the lanes' leaf buffers and the free branch's copies of them that the tree step did not route carry the tree builder's non-default rule of double spacing (the one it gives the column taps), so that the next track on each side stays free of signal wires; the port's hop to the trunk buffer and the leaves' 3 um hops to the lane pins keep the default rule. The nets that the tree step routed lose their rule for this routing, since the router reads a rule on a kept wire as a spacing demand at each pin connection that it cannot mend, and get it back afterwards. Without any rule the detailed router put bus wires at minimum spacing along 99 to 100% of the west branch's two nets, and their coupling made the routed branch 46 ps slower to lanes 1 and 6 than global route had estimated (run record: Top clock tree routed first, section Routed H-tree against its estimate).
 
 Inside the lane the tree builder makes the tree from the ``clk`` pin with SLVT buffers, BUFx16f at its H-tree levels, and x4 SLVT clock gates. Its latency balance puts delay buffers ahead of whole branches and overshoots, so the tree hook takes out every delay buffer whose branch's mean arrival lies more than half the buffer's delay after the registers' mean, latest branch first, and measures again after each removal. The SRAM clock pins hang on the tree through short buffer chains of their own, each fed from a tree net of its own clock, placed beside its pin and set to length in rounds that measure every chain before any is rebuilt; long clock wires are buffered, and the trim is repeated, at the start of every round, since both move the branches. At the tree step this gives the registers a mean of 281.2 ps, about 221 ps after the pin once the 60 ps of the lane SDC's driving cell are taken off, a spread of 34.5 ps, and every SRAM clock pin 43 to 55 ps before the mean (run record: Lane clock tree, section Delay buffer trim and BUFx16f levels).
 
@@ -258,26 +258,30 @@ The budget is measured with ``make top-clock-report`` at the tree step (placemen
      - trial with the tree routed first: tree step / global route / routed
      - build after release 1.1 (flow of f8d820e): tree step / global route / routed
      - release 1.2 run (abd3af2): tree step / global route / routed
+     - release 1.3 run (19a4381), tree routed first: tree step / global route / routed
    * - pin to the root gate's output
      - 130
      - 113.0 / 127.0 / 103.1
      - 113.0 / 110.9 / 100.1
      - 113.0 / 127.0 / 103.0
      - 113.0 / 127.1 / 103.3
+     - 113.0 / 115.4 / 103.2
    * - root gate to the lane pins
      - 185
      - 193.1 to 201.3 / 212.2 to 226.4 / 219.6 to 249.3
      - 193.1 to 201.3 / 197.5 to 206.5 / 222.7 to 262.6
      - 193.0 to 201.2 / 217.8 to 243.5 / 201.1 to 215.0
      - 193.1 to 200.6 / 206.6 to 228.5 / 191.1 to 202.3
+     - 193.1 to 200.6 / 201.2 to 209.3 / 190.8 to 197.8
    * - lane pin to the lane's registers' mean, and to its latest clock pin (routed, flat)
      - 240 (mean)
      - 244 (mean), 268.6 (latest, a tile bank's SRAM clock pin)
      - not measured (same lane)
      - 211.0 (mean), 232.5 (latest, a register)
      - as the build after release 1.1 (the same lane, byte for byte)
+     - as release 1.2 (the same lane, byte for byte)
 
-The sign-off run at 89e9718 read the same figures within 0.1 ps. In the release 1.1 run the latest clock pins at SS are ten top registers behind far-leaf buffers, a stage after their leaf level, which the balance of means at the tree step does not see (672.4 ps flat, 20 ps after the lanes' latest clock pin). In the build after release 1.1 the latest clock pin at SS is a register of ``u_lane1`` at 591.2 ps flat (late), and the top's latest register stands at 590.7 ps (run record: Build with the clock changes after release 1.1). Its H-tree routed faster than global route's estimate, which counts the default spacing's capacitance, and global route put more of the tree on M4. In the release 1.2 run (a new placement on the new lane LEF) the lanes' latest register is 578.2 ps flat (late), and the latest clock pins are 53 top registers of column 0 at up to 599.5 ps, behind one repair buffer of that column's register tree that the tree step's balance of means does not see (run record: Release 1.2 sign-off run, section Where the insertion goes).
+The sign-off run at 89e9718 read the same figures within 0.1 ps. In the release 1.1 run the latest clock pins at SS are ten top registers behind far-leaf buffers, a stage after their leaf level, which the balance of means at the tree step does not see (672.4 ps flat, 20 ps after the lanes' latest clock pin). In the build after release 1.1 the latest clock pin at SS is a register of ``u_lane1`` at 591.2 ps flat (late), and the top's latest register stands at 590.7 ps (run record: Build with the clock changes after release 1.1). Its H-tree routed faster than global route's estimate, which counts the default spacing's capacitance, and global route put more of the tree on M4. In the release 1.2 run (a new placement on the new lane LEF) the lanes' latest register is 578.2 ps flat (late), and the latest clock pins are 53 top registers of column 0 at up to 599.5 ps, behind one repair buffer of that column's register tree that the tree step's balance of means does not see (run record: Release 1.2 sign-off run, section Where the insertion goes). In the release 1.3 run, with the tree routed first and column 0's late leaves re-fed at the tree step, flat insertion at SS is 586.0 ps (late), at ``u_merge.g_lane[4].capture_data[153]`` behind the capture gate of ``u_merge.g_lane[4]`` and its delay stage; the lanes' latest register is 572.8 ps and column 0's former tail 553.5 ps at most (run record: Top clock tree, section Late leaves behind a repair buffer).
 
 - The top's spine registers for a column are clocked from the H-tree node that feeds that column's lanes, and the lane-facing ones are balanced to the lanes' port-register arrival within 30 ps.
 - Every register on a top port path lies within 47 ps (5% of the period) of the mean arrival at every corner.
@@ -299,6 +303,8 @@ Test
 ----
 
 The lane has four scan chains and the top eight, each top chain passing through one lane's four chains and a share of the top's own registers. Scan flops replace plain flops after synthesis, and chains are stitched by location. A top chain starts at the top register nearest its ``scan_in`` pin, runs through its share into the lane, and ends at the top register nearest its ``scan_out`` pin, so that both port paths stay short. ``scan_en`` reaches its loads through a buffer tree built by location after placement (leaf buffers over 40 um tiles, column buffers over 160 um tiles, one root). In ``func`` ``scan_en`` is held at 0 by case analysis. In ``shift`` it is left free with its port budget, so shift paths are timed and hold-repaired.
+
+The kit's scan flop (SDFH) carries, beside its setup checks on SI under the conditions SE and D, one setup check on SI with no condition, which the case value of ``scan_en`` cannot turn off. In ``func`` the top's constraints therefore make setup into the SI pins of the top's flops a false path. With ``scan_en`` at 0 each of those flops has SE constant 0, and its next state is D whatever SI holds, so no path into SI is captured in that mode. The top's check stage proves both on the placed top at each build (``flow/scripts/check_scan_case.tcl``; 10,572 flops in release 1.2's placement), and ``make top-scan-case-fails`` shows the proof failing on the constraints without their case analysis. Hold into SI stays timed in ``func``, and ``shift`` times setup and hold. Before this exception the hop from ``u_lane4/scan_out[3]`` to ``u_config.upper_chain_valid`` was the top's tightest internal setup path in ``func`` (+9.5 ps in the release 1.2 run, +7.8 ps flat). The lane's own constraints keep its SI checks in ``func``.
 
 Floorplan
 ---------

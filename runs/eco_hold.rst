@@ -107,3 +107,36 @@ On the final top of the sign-off run at 89e9718 (10 cells, 20 nets):
 The rules sit only on the upper levels of the tree (the taps, the gates' branches and the tree builder's inner nets); the 574 leaf nets beside the registers carry none, and the ECO's wires stand beside registers, so their nearest rule-carrying wire is 3.7 um away. The check does not read the wires' patches (167 on the 72 nets compared), which cannot change this result at 3.7 um.
 
 The ten ECO cells and their wires fall in 14 of the sign-off drc's windows (tiles of 9.97 x 9.90 um, 808 of the die's 4,040 drawn), all of which were run. No judged violation is reported in them; the markers there belong to the rules that the kit's own cells also break, as everywhere on the die.
+
+Slew on input ports and lane-launched hold
+------------------------------------------
+
+The first top with the tree routed first (the flow of commit 7d3f2e8, working build on the placement of the release 1.2 run) came out of the finish stage with one pin over the slew limit, ``wire22039/A`` at 329.5 ps at SS in both modes (``signoff run --only slack,clocks,electrical,lvs``: electrical FAIL, the rest PASS). ``wire22039`` is a BUFx12f of the design repair that stands 128 um from its input port ``feat_in_data[210]`` at the east edge, so its input net has no driver inside the block: the SDC's BUFx2 drives the port, and the slew step, which resizes the driver, found none and left the pin. The step now gives such a pin's own buffer the next size with less input capacitance (BUFx12f at 2.18 fF to BUFx10 at 1.12 fF), kept only where hold and setup at its pins stay above their keeps or their own figures. On the same top the step resized it and two BUFx3 drivers, and electrical passed (13 of 13 items).
+
+Flat timing of that top met hold at every corner, but at SS only by +0.15 ps, on ``u_lane4/res_data[198]`` into ``u_merge.g_lane[4].capture_data[198]``, and the 20 worst flat hold paths at SS and TT were all ``res_data`` of lanes 3 and 4 into the merge's capture registers. The stage, which times the top with the lanes as their views, read that path at +14.5 ps at SS and +11.2 ps at FF: the view's clock-to-output arc from the lane's ``clk`` pin is 297.8 ps at SS, against 286.5 ps through the lane's own tree and output stage flat. Those capture registers hang on the merge's capture gates of column 3, which the gated-branch balance gave one delay stage each at this tree step (12.6 and 12.1 ps early, just over its 12 ps tolerance, then 5 ps late). Pins whose worst hold path a lane launches are now held to 15 ps in the stage (``ECO_HOLD_LANE_MARGIN``), other pins to 3 ps as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finish stage on the same routed top
+     - capturing pins given a delay cell
+     - cells resized for slew
+     - pins over the slew limit
+     - hold after the stage, SS / FF (ps, lanes as views)
+   * - flow of commit 7d3f2e8
+     - 4
+     - 2
+     - 1 (``wire22039/A``, 329.5 ps)
+     - +6.83 / +3.29
+   * - with the lighter input buffer
+     - 4
+     - 3
+     - 0
+     - +6.83 / +3.29
+   * - and the 15 ps lane margin (commit 264d784)
+     - 43 (39 launched by a lane)
+     - 3
+     - 0
+     - +6.83 / +3.29
+
+The 43 cells routed clean in 605 s with 92 nets. The stage's database names top-level bit nets with their escapes (``res_data\[1338\]``), which the copy of the extraction did not find at first; the lookup now tries the name as it stands.

@@ -1,6 +1,19 @@
 Release history
 ===============
 
+Release 1.3 (commit 19a4381)
+----------------------------
+
+``make signoff`` in a clean clone with an empty build folder and the lock beside it, in three starts in the same folder (commits 7d3f2e8, 264d784 and 19a4381, the last two changing only the top's finish stage), gave SIGNOFF PASS at both levels in the third start; run record: Release 1.3 sign-off run.
+
+Changes against release 1.2 (commit abd3af2):
+
+- The trunk and H-tree are routed at the end of the tree step, alone on M6 and M7 with double spacing among their own nets, kept through global route (whose repair reads their routes) and detailed routing (one-track strips beside their wires) (1b07349). Tree layers 44.3% to 99.3%.
+- Column 0's late leaves behind a long-wire repair buffer are fed from above their branch and delayed to the column's mean (1b07349). Flat insertion at SS 599.5 to 586.0 ps.
+- The functional SDC makes setup into the top's scan inputs a false path, proved in the top's check stage (1b07349, 7d3f2e8).
+- The routed ECO mends slew on an input port's net with a lighter buffer, holds lane-launched hold paths to 15 ps and finds escaped bit-net names in its SPEF copy (264d784), and connects the supplies of the tree's dont_touch cells (19a4381).
+- ``make lane-budgets`` measures the lane budgets' per-port tables (264d784).
+
 Release 1.2 (commit abd3af2)
 ----------------------------
 

@@ -668,3 +668,58 @@ The releases, what changed between them and the sign-off runs before them are su
      - 0 router markers
      -
      - top_tree_route.rst (section Tree routed first with one-track strips): layers 99.3% (PASS), flat insertion 592.0 / 474.7 / 419.6 ps (PASS), lane skew 74.7 ps; routed root gate to lane pins 190.6 to 198.8 ps; two slew pins left
+   * - tree routed first in the flow, late leaves, first finish (working build)
+     - top
+     - 7d3f2e8 on the placement of the release 1.2 run (lane of that run)
+     - finish; signoff slack, clocks, electrical, lvs
+     - +10.71 flat (SS); top +11.2 (func SS, lanes as views)
+     -
+     - +0.15 flat (SS), +3.30 flat (FF)
+     - 0
+     - 0 router markers
+     -
+     - top_clock_tree.rst (section Late leaves behind a repair buffer), eco_hold.rst (section Slew on input ports and lane-launched hold): flat insertion 585.9 / 469.6 / 418.3 ps (PASS), lane skew 73.4 ps, tree layers 99.3% (PASS), hold buffers 2.2%; electrical FAIL on ``wire22039/A`` (329.5 ps)
+   * - the same with the routed ECO of commit 264d784 (working build)
+     - top
+     - 264d784 on the same routed top
+     - finish; flat timing func SS
+     - +10.71 flat (SS)
+     -
+     - +3.26 flat (SS)
+     - 0
+     - 0 router markers
+     -
+     - eco_hold.rst (section Slew on input ports and lane-launched hold): 43 delay cells (39 on lane-launched paths), 3 buffers resized for slew, routed clean; an intermediate finish with the lighter input buffer alone passed electrical (13 of 13)
+   * - release 1.3 sign-off run, first start
+     - both
+     - 7d3f2e8
+     - top finish; lane SIGNOFF PASS; stopped before the top's sign-off
+     - top +11.53 on the stage's own extraction (func SS, lanes as views)
+     -
+     - +3.29 (FF, the same)
+     - 0
+     - 0 router markers
+     -
+     - release_1_3.rst: the routed ECO left one pin over the slew limit, found on the working build a stage ahead
+   * - release 1.3 sign-off run, second start (finish stage of the top only)
+     - top
+     - 264d784
+     - top sign-off stopped after its grid check failed
+     - +10.71 flat (SS)
+     -
+     - +3.26 flat (SS), +3.30 flat (FF)
+     - 0
+     - 0 router markers
+     -
+     - release_1_3.rst: grid FAIL on 60 supply pins of the tree's dont_touch cells, IR ERROR for the same cause; 24 other checks passed
+   * - release 1.3 sign-off run, third start (finish stage of the top only)
+     - both
+     - 19a4381
+     - sign-off of both levels, own checks
+     - +10.71 flat (SS); top +11.3 (func SS, lanes as views); lane +14.3
+     -
+     - +3.26 flat (SS), +3.30 flat (FF); top +3.3, lane +0.6 (FF)
+     - 0
+     - 0 router markers
+     - die 398,618 (top), 41,673 (lane)
+     - release_1_3.rst: SIGNOFF PASS at both levels; 14 passed, 0 failed (flat insertion 586.0 ps at SS, tree layers 99.3%)

@@ -30,10 +30,10 @@ volcano_ppu,core_area_um2,386521
 volcano_ppu,die_area_um2,398618
 volcano_ppu,excepted_endpoints,10572
 volcano_ppu,exceptions,2
-volcano_ppu,hold_slack_ns,0.00369
+volcano_ppu,hold_slack_ns,0.003295
 volcano_ppu,period_ns,0.943
 volcano_ppu,power_mw,441.631
-volcano_ppu,setup_slack_ns,0.008917
+volcano_ppu,setup_slack_ns,0.011286
 volcano_ppu,synth_cells,27148
 volcano_ppu,timed_endpoints,53196
 volcano_ppu,wire_length_um,1.16167e+06

@@ -391,3 +391,44 @@ A gated branch now gets a stage only when it is more than 12 ps off, three quart
      - 1.8%
 
 The global route moved the subtrees below column taps 0, 1 and 3 by 27 to 41 ps against the flow's between these runs, with the tree step's figures the same apart from the far-leaf feeds, so only figures within one run compare there. In both trials the latest register after global routing hangs on ``clkbuf_leaf_21_column_tap_0_clk_regs``, whose far sinks moved to ``far_leaf_6``: the far buffer's 45 um wire now loads the parent net, which makes that leaf 6.0 ps later at the tree step. Not tried: a buffer beside the leaf driver for that wire, or a smaller last stage for the gated branches, most of which stand 5 to 9 ps early. Neither trial was routed.
+
+Late leaves behind a repair buffer
+----------------------------------
+
+In the release 1.2 run the 53 latest clock pins of the block (up to 599.5 ps at SS, flat) were top registers at the east end of column 0. At the tree step of that run (4_cts.odb, placement estimate, clock wires at M6's RC, a one-thread trace of the register tree below ``column_tap_0``) their five leaf buffers hung from ``wire28913``, a BUFx16f that the builder's repair of long clock wires had put on a 213 um net from the branch buffer ``clkbuf_1_1_0_column_tap_0_clk_regs`` (BUFx8 at x = 89 um), while the leaves stand at x = 193 to 239 um. Their registers (58) arrived 38.5 to 40.5 ps after the column's mean, while every other leaf of the four columns stood within 25 ps of its column's. The balance of means at the tree step did not see the tail, and no other column had a repair buffer in its register tree.
+
+The tree hook now finds leaf buffers more than 20 ps after their column's mean behind such a repair buffer, feeds them from one new buffer at their centroid, of the branch buffer's type and driven from the net above the branch, and then brings them to the column's mean with delay stages (``flow/scripts/top_cts_post.tcl``, section LATE LEAVES). A first build with a BUFx16f as the new buffer took them from 459.7 to 390.8 ps, 30 ps before the mean, since it skipped two slow stages; with the branch's BUFx8 they came to 402.2 ps and one delay stage took them to 436.1 ps, 7.8 ps after the column's mean of 428.3 ps (log lines ``clock tree: late leaves of wire28913``). The column's register mean then stood 6.5 ps before its lanes' port registers, within the 10 ps of the lane balance.
+
+Both builds below are the flow's tree step (eight threads) and global route on the placement of the release 1.2 run with its lane views; the trial of the tree routed first (second start, seven threads) shares them. Arrivals from ``make top-clock-summary`` at SS midway between the derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 run
+     - tree routed first (trial)
+     - tree routed first and late leaves (this flow)
+   * - tree step: top registers' mean / latest
+     - 518.7 / 563.3
+     - 518.7 / 563.3
+     - 518.0 / 548.5
+   * - tree step: lanes' port registers, latest
+     - 522.5
+     - 522.5
+     - 522.5
+   * - global route: top registers' mean / latest
+     - 566.0 / 643.7
+     - 541.9 / 605.2
+     - 540.9 / 572.3
+   * - global route: lanes' port registers, latest
+     - 564.5
+     - 533.6
+     - 533.6
+   * - hold buffers in global route's repair (its closing line)
+     - 293
+     - 351
+     - 347
+
+At the tree step the latest top registers are now those of two gated merge branches of ``u_merge.g_lane[4]`` in column 3 (``capture_gate``, ``head_gate``), which the gated-branch balance gave one delay stage each and left about 5 ps after the ungated mean. The global route of the tree-first trial and of this flow read the tree's own routes, and the release 1.2 run's global route counts the tree among the signal nets, so only the last two columns compare there: the late leaves took the top's latest register from 71.6 to 38.7 ps after the lanes' latest port register, for four hold buffers fewer.
+
+Routed in the release 1.3 run (same placement and tree step, commit 19a4381), flat timing at SS reads the former tail at 533.1 to 553.5 ps (``u_clock.column_rst_n[0]`` to ``[3]``, 596.5 ps in release 1.2), and the latest clock pin of the block is now ``u_merge.g_lane[4].capture_data[153]`` at 586.0 ps, late arrival, behind the capture gate of ``u_merge.g_lane[4]`` and its delay stage; the lanes' latest register is 572.8 ps (``u_lane4``) and the top's registers' mean 546.0 ps. Hold buffers are 2.2% of the top's cell area (``check-cells``, 2.4% in release 1.2). The gated-branch balance gave six branches a stage at this tree step against one in release 1.2, since the ungated mean rose by 1.1 ps (424.5 to 425.6 ps) and their errors crossed the 12 ps tolerance: the new buffer loads the register tree's root net of column 0. Those branches now stand about 5 ps after the mean, which set the latest pin above and the tightest flat hold paths (run record: Routed hold ECO, section Slew on input ports and lane-launched hold).

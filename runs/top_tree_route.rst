@@ -315,3 +315,32 @@ The second start's detailed routing ran first on four threads beside the release
 - flat, func: insertion 592.00 / 474.65 / 419.59 ps at SS / TT / FF (PASS), lane skew 74.68 / 71.16 / 71.11 ps, setup +2.22 / +117.80 / +164.07 ps (at SS the same func-timed scan hop into ``u_config.upper_chain_valid``), hold +6.02 / +4.20 / +3.30 ps; ``make flat-timing`` PASS. The top's latest register is 592.0 ps and the lanes' 573.8 ps.
 
 So the tree routed first, with double spacing among its own nets and one-track strips beside them, meets both clock targets of the specification on the release's placement, with flat setup at SS down to +2.22 ps. The shift mode was not run in flat timing, and the top was not put through a full ``signoff run``: the two slew pins that its threshold-flavour ECO left would need the routed ECO's slew step of commit abd3af2, which this build's flow (83fffc6 with the patch) lacks. ``signoff run signoff/volcano_ppu.toml --only slack,clocks,electrical -j 8`` on that top (22:44 to 22:51): slack PASS (setup +4.0 ps at SS on the scan hop ``u_lane4/scan_out[3]`` to ``u_config.upper_chain_valid``, the worst output +34.3 ps, hold +3.6 ps at FF on the input ``feat_in_data[461]``), clocks PASS (port skew 34.2 / 26.6 / 22.1 ps at SS / TT / FF against 47.15), electrical FAIL (one pin over the slew limit, ``wire30065/A`` at 323.3 ps against 320). The other sign-off checks were not run. It is the candidate for the next release.
+
+In the flow (release 1.3)
+-------------------------
+
+The trial's second start went into the flow in commit 1b07349 (``flow/scripts/top_tree_route.tcl`` at the end of the tree step, the segment reading in ``top_grt_repair.tcl``, the strips in ``top_route_pre.tcl`` and ``top_route_post.tcl``), with the tree hook's late-leaf feed (run record: Top clock tree, section Late leaves behind a repair buffer) and the routed ECO's later steps. The release 1.3 run built it at the flow's eight threads on the placement of release 1.2, byte for byte. Its tree route routed 16 of the 41 nets to the lanes and the free branch (12 with double spacing for their own route) and held 47 cells; the detailed route kept the 16 nets' wires beside 128 strips (3,803 um) and ended with no marker (``make top-clock-report`` on the release build, SS midway):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (ps at SS)
+     - trial, second start (7 threads to global route)
+     - release 1.3 run (8 threads)
+   * - pin to the root gate's output: tree step / global route / routed
+     - 113.0 / 115.4 / 103.2
+     - 113.0 / 115.4 / 103.2
+   * - root gate to the lane pins: tree step / global route / routed
+     - 193.1 to 200.6 / 201.2 to 209.3 / 190.6 to 198.8
+     - 193.1 to 200.6 / 201.2 to 209.3 / 190.8 to 197.8
+   * - trunk and H-tree on M6 and M7 (``check-shape``)
+     - 99.3%
+     - 99.3%
+   * - flat insertion at SS / TT / FF
+     - 592.0 / 474.7 / 419.6
+     - 586.0 / 469.6 / 418.3
+   * - flat lane skew at SS
+     - 74.7
+     - 73.4
+
+The global route and the routed tree match the trial within 1 ps, so the thread count moved nothing here. Insertion gained 6 ps over the trial from the late-leaf feed; the latest clock pin is now a merge capture register of column 3, not column 0's tail.
