@@ -115,7 +115,7 @@ Top ports
 Point input
 -----------
 
-A word is transferred in a cycle where ``pt_in_valid`` and ``pt_in_ready`` are both high. Once ``pt_in_valid`` is raised, the word and ``pt_in_cfg`` must be held until the transfer. ``pt_in_ready`` is low during reset, for up to 16 cycles after it, while a configuration word drains the lanes, and while the clock is stopped for idle power. When the root gate is closed, a rising ``pt_in_valid`` opens it, and ``pt_in_ready`` rises once the clock runs.
+A word is transferred in a cycle where ``pt_in_valid`` and ``pt_in_ready`` are both high. Once ``pt_in_valid`` is raised, the word and ``pt_in_cfg`` must be held until the transfer. ``pt_in_ready`` is low during reset, for up to 16 cycles after it, while a configuration word drains the lanes, once up to two more words wait behind it, and while the clock is stopped for idle power. When the root gate is closed, a rising ``pt_in_valid`` opens it, and ``pt_in_ready`` rises once the clock runs. A word offered while the root gate is closed waits three cycles with ``pt_in_ready`` low and is taken in its fourth.
 
 .. list-table:: Point word (``pt_in_cfg`` low)
    :header-rows: 1
@@ -170,14 +170,14 @@ A result is transferred in a cycle where ``res_out_valid`` and ``res_out_ready``
    * - 287:280
      - depth, min(255, W >> 15), 0 behind the camera
 
-Every point that is routed to a camera gives exactly one result from that camera's lane. Results leave in any order. A lane closes a batch at the latest 4,096 cycles after its first point, so a point's result is not held behind traffic for other lanes for longer than that and the time to paint its batch, while ``res_out_ready`` is high. The consumer writes each result to the slot (index, camera mod 2). A point in a sector overlap goes to two neighbouring cameras, whose numbers always differ in parity, so its two results never share a slot.
+Every point that is routed to a camera gives exactly one result from that camera's lane. Results leave in any order. A lane closes a batch at the latest 4,096 cycles after its first point reached the batch, or later where the lane's previous batch still waits for the scatter, so a point's result is not held behind traffic for other lanes for longer than that and the time to paint its batch, while ``res_out_ready`` is high. The consumer writes each result to the slot (index, camera mod 2). A point in a sector overlap goes to two neighbouring cameras, whose numbers always differ in parity, so its two results never share a slot.
 
 Tile request and feature stream
 -------------------------------
 
 A tile request is transferred in a cycle where ``treq_valid`` and ``treq_ready`` are both high, and ``treq_*`` hold until then. It asks for the 16 x 16 pixels of tile (``treq_tile_x``, ``treq_tile_y``) of camera ``treq_cam``.
 
-The feature source answers every request with exactly 128 beats on ``feat_in``, in request order, with no gap required between or within answers. Beat b of an answer carries tile row b / 8 and the pixels 2 (b mod 8) and 2 (b mod 8) + 1 of that row:
+The feature source answers every request with exactly 128 beats on ``feat_in``, in request order. The source may leave gaps between and within answers. The sustained rate assumes none within an answer. An answer begins in the cycle after its request's transfer at the earliest. Beat b of an answer carries tile row b / 8 and the pixels 2 (b mod 8) and 2 (b mod 8) + 1 of that row:
 
 .. list-table:: Feature beat
    :header-rows: 1
@@ -213,7 +213,7 @@ Where requests meet
      - answers arrive in request order, and each goes whole to the lane of its request
    * - ``res_out``
      - results of several lanes
-     - any order. Each column's merge stage always takes the result arriving from the west, and takes one of its two lanes in turn whenever it has room for both, so the west stream waits at most every other cycle and no lane waits without bound while ``res_out_ready`` is high
+     - any order. Each column's merge stage always takes the result arriving from the west, and takes one of its two lanes in turn whenever it has room for both, so the west stream waits at most every other cycle and no lane waits without bound while ``res_out_ready`` is high. The results of one lane leave in the order in which the lane paints them.
    * - configuration against points
      - a configuration word behind points
      - the word waits until every earlier point has its result, and no later point starts before the word is written
@@ -233,9 +233,9 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` low for at least 16 cycles resets the whole block: every lane, every credit, every pending request and the configuration registers. The reset travels a pipeline of 10 stages, so ``pt_in_ready`` is low from 2 cycles after ``rst_n`` falls, and ``treq_valid`` and ``res_out_valid`` from 10 cycles after it, until ``pt_in_ready`` rises. Feature beats are dropped over the same span. A word offered in the first cycle in which ``pt_in_ready`` is high is taken. Points, results and requests in flight when reset starts are lost.
+``rst_n`` low for at least 16 cycles resets the whole block: every lane, every credit, every pending request and the configuration registers. The reset travels a pipeline of 10 stages, so ``pt_in_ready`` is low from 2 cycles after ``rst_n`` falls, and ``treq_valid`` and ``res_out_valid`` from 10 cycles after it, until ``pt_in_ready`` rises. Feature beats are dropped over the same span. A word offered in the first cycle in which ``pt_in_ready`` is high is taken. Points, results and requests in flight when reset starts are lost. A word taken in the first two cycles of a reset is lost.
 
-At power-up the root gate's enable register holds no value until the free clock has sampled ``rst_n`` twice, so the gated clock's second edge is unknown. ``pt_in_ready`` is then low from the third cycle of the first reset, and the other outputs from the same cycles as above.
+At power-up the root gate's enable register holds no value until the free clock has sampled ``rst_n`` twice, so the gated clock's second edge is unknown. ``pt_in_ready`` is then low from the fourth cycle of the first reset, and the other outputs from the same cycles as above.
 
 Lane ports
 ----------

@@ -109,11 +109,11 @@ A batch closes when one of these happens:
 - it holds 128 points;
 - an inside point needs a new bin and all 8 are open. That point then opens the next batch;
 - a flush request is pending and every point that reached the lane before the flush is in the batch (see below);
-- 4,096 cycles have passed since its first point entered it.
+- 4,096 cycles have passed since its first point entered it. If the lane's previous batch still waits for the scatter then, the batch stays open and closes as soon as that batch has moved on.
 
 The age limit bounds how long a result can be held while traffic for other lanes keeps the input busy. A lane's 128 points take 2,048 cycles at the sustained rate, so the limit never acts on a busy lane. Eight bins let a batch spread over the tiles that one azimuth sector of a dense sweep meets, and keep the tag match to eight 13-bit compares.
 
-The bins of a batch are painted in the order in which they were opened, and the points of one bin in the order in which they arrived. The tile of each bin is requested exactly once. Outside points give their results as the batch is painted, with no tile load.
+The bins of a batch are painted in the order in which they were opened, after the batch's outside points, which go first in the order in which they arrived, and the points of one bin in the order in which they arrived. The tile of each bin is requested exactly once. Outside points give their results as the batch is painted, with no tile load.
 
 Flush
 -----
@@ -162,7 +162,7 @@ Lane registers
      - data[9:0]
      - 0
 
-A write to any other address is ignored. After reset the matrix is zero, so W is 0 and every point is outside with depth 0. The width and height registers hold 11 and 10 bits, but software must keep to the ranges in Projection, since a larger image gives tile numbers that do not fit their fields.
+A write to any other address is ignored. Data bits above a register's field are ignored. After reset the matrix is zero, so W is 0 and every point is outside with depth 0. The width and height registers hold 11 and 10 bits, but software must keep to the ranges in Projection, since a larger image gives tile numbers that do not fit their fields.
 
 Top registers
 -------------
@@ -179,7 +179,7 @@ Top registers
      - start data[7:0], end data[15:8]
      - start 32K, end 32K + 31
 
-A write to any other top address is ignored.
+A write to any other top address is ignored. Data bits above a register's field are ignored.
 
 Sizes and margins
 -----------------
@@ -194,7 +194,7 @@ Tile requests outstanding
    A fill holds the feature stream for 128 cycles. With up to four requests outstanding, 512 cycles of fills are queued, which hides a source that answers within 256 cycles, so one fill can follow the last with no idle beat.
 
 Sustained rate
-   A fill serves one bin. With 64 points a bin, 128 cycles of feature stream give 64 results, which is 500 points per 1,000 cycles across the block. With ``CHANNELS_PER_CYCLE`` at 4 a lane paints those 64 points in 512 cycles, so four busy lanes are needed for the rate and two reach 250 points per 1,000 cycles. Eight busy lanes can paint a point a cycle and keep four requests outstanding, so the stream stays the limit. At 8 channels a cycle two lanes would suffice while the source answered within about 114 cycles.
+   A fill serves one bin. With 64 points a bin, 128 cycles of feature stream give 64 results, which is 500 points per 1,000 cycles across the block. With ``CHANNELS_PER_CYCLE`` at 4 a lane paints those 64 points in 512 cycles, so four busy lanes are needed for the rate and two reach 250 points per 1,000 cycles. Eight busy lanes can paint a point a cycle and keep four requests outstanding, so the stream stays the limit. At 8 channels a cycle two lanes would suffice at a steady source latency of up to about 114 cycles.
 
 Flush timeout
    64 idle cycles exceed the longest gap in a sustained stream and are short against a 2,048-cycle batch.
@@ -293,7 +293,7 @@ Idle power
 
 The root gate stops the H-tree and every register behind it when there is no valid input and nothing is in flight. The wake-up registers and the gate's enable logic are the only registers on the free clock. ``pt_in_valid`` and ``rst_n`` are sampled at the west end by free-clock registers whose branch is built to the same latency as the gated port registers there, and the registered wake signal runs to the root. The free branch copies the gated path from the root gate to the column-0 register nearest the wake-up registers, cell for cell and place for place, so that it holds the same share of wire delay as the gated tree and tracks it across corners, and small buffers beside the registers make up the rest. The register of that wake signal (the gate's enable) takes its clock from the last stage of the free branch that arrives 250 ps or more ahead of the top's mean, so that its path to the gate at the trunk gains time, and it stands beside that stage (at the clock tree of the third routed top, 394 ps at the register's clock pin against a mean of 669 ps). The four columns of the top's tree are brought to the latest column by delay stages ahead of each early column's tap, measured at the lanes' port registers (the mean of the column's two lane ``clk`` pins plus the latency that the lane's views report); each column's own registers follow, since they are balanced to its lanes below the tap. Release 1.0 measured the columns at the top's registers instead, which had not been balanced to the lanes, and its stages delayed the western lanes by up to 69 ps (run record: Top clock tree, section Column means from the lanes, routed).
 
-- The gate closes once ``pt_in_valid`` has been low long enough for the idle flush, every lane's ``busy`` is low, every credit is home, no fill is outstanding and no result is held. ``pt_in_ready`` falls one cycle before the gate closes.
+- The gate closes once ``pt_in_valid`` has been low long enough for the idle flush, every lane's ``busy`` is low, every credit is home, no fill is outstanding and no result is held. ``pt_in_ready`` falls one cycle before the gate closes. How soon the gate closes after that is free.
 - A rising ``pt_in_valid`` opens the gate, and ``pt_in_ready`` rises once the clock runs again, so no transfer is taken while the clock is stopped.
 - A reset forces the gate on. While ``rst_n`` is low, and for the depth of the reset pipeline after it, the gate stays enabled and ``pt_in_ready`` stays low.
 
