@@ -329,3 +329,4 @@ Changes since the freeze:
 
 - The simulation-only checks of ``lane_result``, ``lane_sort`` and ``lane_prefetch`` wait until the lane's reset has been low once. Reason: the top's gate-level simulation in the sign-off run, which starts from random register states, failed every test on the ``lane_result`` check at its first clock edge, before any reset had reached the lane. The checks stand outside synthesis (``ifndef SYNTHESIS``), and the synthesised lane netlist is byte-for-byte the one before the change.
 - ``closed_tags`` and ``scatter_tags`` of ``lane_sort`` are declared packed. Reason: the sign-off rtl check of the routed lane of commit dbf830a could not pair 39 of the lane's 6,885 registers, because synthesis named the bits of the unpacked arrays differently from the RTL (``closed_tags[0..1][0..51]``). The function is unchanged.
+- ``lane_result`` delays the point's index, outside flag and depth by 5 - GROUPS cycles before taking them with the first group when the lane paints in fewer than 5 groups (``CHANNELS_PER_CYCLE`` of 8). Reason: the bench at 8 channels a cycle failed all twelve runs, because the interpolator's next start reloads those fields before the first group reaches the result unit, so each result of a back-to-back run carried the next point's fields. At the built value of 4 (8 groups) the added block is not elaborated, and the synthesised lane netlist is byte-for-byte the one before the change.

@@ -247,6 +247,8 @@ Building
 
 The bench is built with ``verilator --binary --timing``, compiling ``rtl/ppu_pkg.sv`` first, then the other ``rtl/*.sv``, ``sim/*.sv`` and ``tb/volcano_ppu_tb.sv``, and runs from the project's root, since it reads ``tests/cases`` with ``$readmemh``. Scratch builds go under ``build/bench``.
 
+The layout is built at ``CHANNELS_PER_CYCLE`` = 4, and the specification allows 4 to 8. ``make channels-bench`` (``scripts/channels_bench.sh``, in CI) copies the sources under ``build/channels/<N>``, changes only the package value to N, and runs this bench through the signoff command's bench check, for N from 4 to 8. All twelve runs pass at every value. ``make channels-bench-fails`` runs it at 8 on the result unit of commit 8ca9470, which took a point's index, depth and outside flag from the interpolator with its first group at every value; that copy fails all twelve runs (``workload`` at cycle 1940, a result of index 25 with another point's features).
+
 Verilator unrolls loops with constant bounds, which copies every helper into the stimulus. The bench therefore marks its loops ``unroll_disable``. Without it the generated C++ grows past 140 MB and does not compile in reasonable time. Functions are left to inline, since ``no_inline_task`` breaks the build when the C++ is split into several files.
 
 Mutants
@@ -365,7 +367,7 @@ Cell mix and layout shape
      - what is counted
    * - ``lane_``/``top_hold_buffer_area_pct``
      - below 10
-     - cells named ``hold<N>`` over the logic-cell area, without macros, taps, end caps, fillers and decaps
+     - cells named ``hold<N>`` (the flow's hold repair) and ``eco_hold_<N>`` (the routed hold ECO) over the logic-cell area, without macros, taps, end caps, fillers and decaps
    * - ``lane_``/``top_``/``all_slvt_cell_pct``
      - 28 at most
      - ``*_ASAP7_75t_SL`` logic cells, with the whole block as the top plus eight lanes
@@ -382,7 +384,7 @@ Cell mix and layout shape
      - M5 / M7
      - wires, vias and special wires of every net that is not a supply net
 
-Hold repair names its buffers ``hold<N>``. On the lane's clock-tree database the check finds 5,509 of them, the count in the repair log. A level with no hold buffer fails, because it has not been through hold repair, and a buffer renamed after repair is not counted. ``make check-physical-fails`` feeds each check a damaged copy: cells renamed ``hold<N>`` (12.0%), cells swapped to SLVT (35.0%, 32.4% for the block), three added tile banks (58.2%), a 30% wider die (1.80), ``u_lane1`` moved 6 um (15.97 um), ``u_lane7`` removed (a row of three), and a segment on M6 in a routed lane and on M8 in a routed top (a small routed design stands in for both, in ``build/h_phys``).
+Hold repair names its buffers ``hold<N>`` and the routed hold ECO its delay cells ``eco_hold_<N>``, and the check counts both and prints the ECO's share apart. On the lane's clock-tree database the check finds 5,509 ``hold<N>`` cells, the count in the repair log. A level with no hold cell fails, because it has not been through hold repair, and a cell renamed after repair is not counted. ``make check-physical-fails`` feeds each check a damaged copy: lane cells renamed ``hold<N>`` and top cells renamed ``eco_hold_<N>`` (12.0% each), cells swapped to SLVT (35.0%, 32.4% for the block), three added tile banks (58.2%), a 30% wider die (1.80), ``u_lane1`` moved 6 um (15.97 um), ``u_lane7`` removed (a row of three), and a segment on M6 in a routed lane and on M8 in a routed top (a small routed design stands in for both, in ``build/h_phys``).
 
 Scan shift
 ~~~~~~~~~~
@@ -427,7 +429,6 @@ Not covered
 - The order of results on ``res_out`` is left free by the interface. Only the turns of a column after a stall and the order around a configuration word are checked.
 - The ``treq`` round robin is checked with every lane requesting, not with a changing set of lanes.
 - Scan shift and ``scan_out`` are not exercised by this bench (``scan_en`` stays at 0); the scan shift simulation of the netlists covers them.
-- Channel counts other than ``CHANNELS_PER_CYCLE`` = 4 are not run.
 - Resets are tested at 16 cycles, the specification's minimum, and longer. Shorter resets, which the interface forbids, are not run.
 - The block has one reset, ``rst_n``, and the lanes' resets are stages of its pipeline, so a lane's reset is never asserted alone. The lane level runs this bench, so its runs see the lane reset only together with the top's.
 - The only transfers between the free clock and the gated clock are the wake-up and the reset pipeline. ``reset_sweep`` starts a reset in each cycle of a wake-up and around the closing of the root gate, and offers the first word in each cycle of the release. Four-state behaviour at power-up is checked on the netlists by the four-state simulation, not here.

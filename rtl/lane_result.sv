@@ -52,9 +52,9 @@ module lane_result (
 
     assign assembly_features[8 * FIRST +: 8 * COUNT] = features;
 
-    // The interpolator holds the point fields until its next start, which comes no earlier
-    // than this first group, so they are taken here.
-    if (g == 0) begin : g_meta
+    // With 5 groups or more the interpolator holds the point fields until the first group,
+    // since its next start comes no earlier, so they are taken here (POINT FIELDS below).
+    if (g == 0 && GROUPS >= 5) begin : g_meta
       always_ff @(posedge group_clk) begin
         assembly_meta <= {point_depth, point_outside, point_index};
       end
@@ -125,6 +125,27 @@ module lane_result (
 
   assign room = tokens != '0 || credit;
   assign busy = assembly_full || port_full || res_valid;
+
+  // POINT FIELDS
+  // The interpolator loads a point's fields at its start, and its first group leaves the output
+  // stage 5 cycles later. Starts come at least GROUPS cycles apart, so with fewer than 5 groups
+  // (CHANNELS_PER_CYCLE of 8) the next start reloads the fields first. They are then delayed here
+  // by 5 - GROUPS cycles, to the last cycle before that reload, and taken with the first group.
+  if (GROUPS < 5) begin : g_meta_delayed
+    localparam int DELAY = 5 - GROUPS;
+
+    logic [META_BITS-1:0] fields [DELAY];
+
+    always_ff @(posedge clk) begin
+      fields[0] <= {point_depth, point_outside, point_index};
+      for (int k = 1; k < DELAY; k++) begin
+        fields[k] <= fields[k - 1];
+      end
+      if (group_valid && group_index == '0) begin
+        assembly_meta <= fields[DELAY - 1];
+      end
+    end
+  end
 
   // CHECKS
   // Simulation only. From a random start the pipelined reset can read high before any reset

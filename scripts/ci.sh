@@ -38,6 +38,23 @@ for name in lane_function top_function; do
   if grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "$out/$name.log"; then passed+=("$name"); else failed+=("$name"); fi
 done
 
+# BENCH AT EVERY CHANNELS_PER_CYCLE
+# The specification allows 4 to 8 channels a cycle and the layout is built at 4: the bench runs on
+# a copy of the sources for each value (mk/channels.mk), all five side by side.
+channel_pids=()
+for channels in 4 5 6 7 8; do
+  CHANNELS_BENCH_JOBS=3 step "channels_$channels" make --no-print-directory "channels-bench-$channels" &
+  channel_pids+=($!)
+done
+wait "${channel_pids[@]}"
+for channels in 4 5 6 7 8; do
+  if grep -q "^CHANNELS $channels PASS" "$out/channels_$channels.log"; then
+    passed+=("channels_$channels")
+  else
+    failed+=("channels_$channels")
+  fi
+done
+
 # EARLY SIGN-OFF
 # The lane's run goes beside the top's synthesis and run. The top's views of the lane come from the
 # placed lane, and without them the early run takes the lane for a black box and judges less, so
