@@ -49,9 +49,11 @@ physical_demo = CHECK_SPOIL=$(2) CHECK_SPOIL_ODB=$(physical_input) \
   grep -q -E "^FAIL $(4): $(5)" $(physical_bad).log || \
   { cat $(physical_bad).log; echo "$(4) did not fail for its reason"; exit 1; }
 
+# Cells named as the flow's hold repair names them, and as the routed hold ECO names them.
 physical-fails-hold:
 	$(physical_need)
 	@$(call physical_demo,cells,hold,lane,lane_hold_buffer_area_pct,.* at or above 10%)
+	@$(call physical_demo,cells,eco_hold,top,top_hold_buffer_area_pct,.* at or above 10%)
 
 # The whole block holds eight copies of the damaged lane, so it fails as well.
 physical-fails-slvt:

@@ -23,9 +23,22 @@ proc physical_only {master} {
   return [regexp {^(CORE_WELLTAP|CORE_SPACER|CORE_ANTENNACELL|ENDCAP)} [$master getType]]
 }
 
-# Hold repair names its buffers hold<N>, and later resizing keeps the name.
+# Cells put in for hold. The flow's hold repair (at the tree step and at global route) names its
+# buffers hold<N>, and the routed hold ECO (flow/scripts/eco_hold.tcl) names its delay cells
+# eco_hold_<N>; later resizing keeps both names. Both count towards the hold-buffer area.
+proc hold_kind {inst} {
+  set name [$inst getName]
+  if {[regexp {(^|/)hold[0-9]+$} $name]} {
+    return repair
+  }
+  if {[regexp {(^|/)eco_hold_[0-9]+$} $name]} {
+    return eco
+  }
+  return ""
+}
+
 proc hold_buffer {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+  return [expr {[hold_kind $inst] ne ""}]
 }
 
 proc judge {name figure limit pass reason} {
@@ -41,7 +54,8 @@ proc judge {name figure limit pass reason} {
 # CELL COUNTS
 # Logic cells only: macros and physical-only cells stay out of every count and area.
 proc tally {block} {
-  set counts [dict create cells 0 slvt 0 area 0.0 hold 0 hold_area 0.0 lanes 0]
+  set counts [dict create cells 0 slvt 0 area 0.0 hold 0 hold_area 0.0 eco_hold 0 eco_hold_area 0.0 \
+    lanes 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq "ppu_lane"} {
@@ -57,6 +71,10 @@ proc tally {block} {
     if {[hold_buffer $inst]} {
       dict incr counts hold
       dict set counts hold_area [expr {[dict get $counts hold_area] + $area}]
+      if {[hold_kind $inst] eq "eco"} {
+        dict incr counts eco_hold
+        dict set counts eco_hold_area [expr {[dict get $counts eco_hold_area] + $area}]
+      }
     }
   }
   return $counts
@@ -69,10 +87,11 @@ proc square_microns {block area} {
 # BAD INPUTS
 # With CHECK_SPOIL set, the database in CHECK_SPOIL_ODB is damaged and written to CHECK_SPOIL_OUT,
 # and nothing is checked. slvt swaps logic cells to their SLVT twins until 35% of them are SLVT.
-# hold renames logic cells hold<N> until they make 12% of the standard-cell area.
+# hold renames logic cells hold<N>, and eco_hold renames them eco_hold_<N>, until the hold cells
+# make 12% of the standard-cell area.
 if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) ne ""} {
-  if {$::env(CHECK_SPOIL) ni {slvt hold}} {
-    error "CHECK_SPOIL $::env(CHECK_SPOIL) is neither slvt nor hold"
+  if {$::env(CHECK_SPOIL) ni {slvt hold eco_hold}} {
+    error "CHECK_SPOIL $::env(CHECK_SPOIL) is none of slvt, hold and eco_hold"
   }
   set block [open_block CHECK_SPOIL_ODB]
   set db [$block getDataBase]
@@ -94,13 +113,14 @@ if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) ne ""} {
           incr slvt
         }
       }
-      hold {
+      hold - eco_hold {
         if {$hold_area >= 0.12 * $area} break
         if {[hold_buffer $inst]} continue
-        while {[$block findInst hold$serial] ne "NULL"} {
+        set prefix [expr {$::env(CHECK_SPOIL) eq "hold" ? "hold" : "eco_hold_"}]
+        while {[$block findInst $prefix$serial] ne "NULL"} {
           incr serial
         }
-        $inst rename hold$serial
+        $inst rename $prefix$serial
         set hold_area [expr {$hold_area + [$master getWidth] * double([$master getHeight])}]
       }
     }
@@ -123,9 +143,11 @@ foreach level {lane top} {
   set counts [set ${level}_counts]
   set cells [dict get $counts cells]
   set area [dict get $counts area]
-  puts [format "%s: %s, %d logic cells of %.1f um2, %d SLVT, %d hold buffers of %.1f um2" \
+  puts [format "%s: %s, %d logic cells of %.1f um2, %d SLVT, %d hold cells of %.1f um2\
+    (of them %d routed ECO cells of %.1f um2)" \
     $level [$block getName] $cells [square_microns $block $area] [dict get $counts slvt] \
-    [dict get $counts hold] [square_microns $block [dict get $counts hold_area]]]
+    [dict get $counts hold] [square_microns $block [dict get $counts hold_area]] \
+    [dict get $counts eco_hold] [square_microns $block [dict get $counts eco_hold_area]]]
   if {$cells == 0} {
     puts "FAIL ${level}_cells: the database holds no logic cells"
     incr failures
@@ -137,7 +159,7 @@ foreach level {lane top} {
   set share [expr {100.0 * [dict get $counts hold_area] / $area}]
   if {[dict get $counts hold] == 0} {
     judge ${level}_hold_buffer_area_pct [format %.1f $share] [format %g $HOLD_LIMIT] 0 \
-      "no hold buffers (hold<N>) in the database, so hold repair has not run on it"
+      "no hold cells (hold<N>, eco_hold_<N>) in the database, so hold repair has not run on it"
   } else {
     judge ${level}_hold_buffer_area_pct [format %.1f $share] [format %g $HOLD_LIMIT] \
       [expr {$share < $HOLD_LIMIT}] [format "%.1f%% of the standard-cell area is at or above %g%%" \
