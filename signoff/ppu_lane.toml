@@ -1,6 +1,8 @@
 include = "signoff/ppu_lane.limits.toml"
 design = "designs/ppu_lane.json"
-patience = 3
+# The tools run about twice as long on a 2.0 GHz machine of this kind (the lane's detailed route of
+# the release 1.4 run), so every time-out is doubled against the first setting of 3.
+patience = 6
 
 [files]
 synth = "build/ppu_lane/results/asap7/ppu_lane/base/1_2_yosys.v"

@@ -1,6 +1,8 @@
 include = "signoff/volcano_ppu.limits.toml"
 design = "design.json"
-patience = 4
+# The tools run about twice as long on a 2.0 GHz machine of this kind (the lane's detailed route of
+# the release 1.4 run), so every time-out is doubled against the first setting of 4.
+patience = 8
 
 # CI names views of the placed lane here with -D lane_views=..., since it does not route the lane.
 [vars]
