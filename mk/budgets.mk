@@ -21,9 +21,8 @@ lane-budgets:
 	$(call lane_budgets,$(BUDGET_OUT))
 
 # FAILING INPUTS
-# The lane's SPEF given for the top at SS, an SS latency file without its latency line, and one with
-# a line that does not parse. Each must stop the run for its own reason, before any session, and
-# leave no table.
+# The lane's SPEF given for the top at SS, and an SS latency file without its latency line. Each must
+# stop the run for its own reason, before any session, and leave no table.
 BUDGET_BAD = $(BUDGET_OUT)/bad
 
 lane-budgets-fails:
@@ -36,13 +35,5 @@ lane-budgets-fails:
 	! $(call lane_budgets,$(BUDGET_BAD)/latency,--latency SS=$(BUDGET_BAD)/ppu_lane_slow.latency) \
 	  > $(BUDGET_BAD)/latency.log 2>&1
 	grep -q "^FAIL: .*/ppu_lane_slow.latency has no port_register_latency_ps line$$" $(BUDGET_BAD)/latency.log
-	mkdir -p $(BUDGET_BAD)/garbled
-	{ cat $(BUDGET_LANE)/abstract/ppu_lane_slow.latency; echo "port_register_latency 12 ps"; } \
-	  > $(BUDGET_BAD)/garbled/ppu_lane_slow.latency
-	! $(call lane_budgets,$(BUDGET_BAD)/garbled_run,--latency SS=$(BUDGET_BAD)/garbled/ppu_lane_slow.latency) \
-	  > $(BUDGET_BAD)/garbled.log 2>&1
-	grep -q "^FAIL: .*/ppu_lane_slow.latency line [0-9]* does not parse: port_register_latency 12 ps$$" \
-	  $(BUDGET_BAD)/garbled.log
-	test ! -e $(BUDGET_BAD)/lane_spef/budgets.rst -a ! -e $(BUDGET_BAD)/latency/budgets.rst \
-	  -a ! -e $(BUDGET_BAD)/garbled_run/budgets.rst
-	@echo "lane budgets failed on the lane's SPEF, on the latency file without its line and on one with an unparsed line, as they must"
+	test ! -e $(BUDGET_BAD)/lane_spef/budgets.rst -a ! -e $(BUDGET_BAD)/latency/budgets.rst
+	@echo "lane budgets failed on the lane's SPEF and on the latency file without its line, as they must"

@@ -68,9 +68,9 @@ Open (none of these is a miss of a check; `signoff/pending` holds no row):
 
 The build needs the tools of the machine image: Yosys 0.69 (with `read_slang`), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), OpenSTA, Verilator 5.046, Icarus Verilog 13, KLayout and the ASAP7 platform of the flow. Sign-off is the installed `signoff` command, which the project needs and does not copy, and only SIGNOFF PASS counts as signed off. `build/` may be a link to a cache folder, and a fresh checkout creates it as a plain folder. Every stage is redone when the content of its inputs changes, and each level reads `config.mk` up to placement, `backend.mk` for the clock tree and (the lane) `route.mk` for routing.
 
-- `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane, and the top's early run on its synthesised netlist, which is synthesised against views written from the placed lane (their timing is not the routed lane's). It ends with a line `N passed, N failed`. The top's flow needs the routed lane's views, so it is left out of CI.
+- `make test` runs what CI runs (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane, and the top's early run on its synthesised netlist, which is synthesised against views written from the placed lane (their timing is not the routed lane's), and the bench at every `CHANNELS_PER_CYCLE` from 4 to 8 (`make channels-bench`: a copy of the sources with only the package value changed, run by the signoff command's bench check; the layout is built at 4). It ends with a line `N passed, N failed`. The top's flow needs the routed lane's views, so it is left out of CI.
 - `make` (`make all`) builds both levels to GDS with their hand-off views. `make signoff` (`scripts/signoff.sh`) builds the lane to GDS and its views, then runs the lane's `signoff run` beside the top's build, then the top's `signoff run` beside the project's own checks, the views and the pictures, and ends with `N passed, N failed`. The flow runs on eight threads (`NUM_CORES`), the lane's run on six and the top's on ten. One top sign-off run needs 8.5 to 11 GB, and two at once with the own checks exceeded this machine's 47 GB once.
-- `make lane-final`, `make lane-abstract`, `make top-final` build the levels, and `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing`, `power-ratio` and `check-views` run the own checks, each with a `-fails` target that feeds it a bad input. `make pictures` draws each level's floorplan with cell density and its clock tree, and `make pin-map` writes the pin table of the integration notes from the top's DEF. Reports, each with a failing input, are `make top-clock-report`, `make spine-tracks`, `make eco-clock-spacing`, `make stage-plan` (the H-tree's stage delay from the Liberty and the layer RC) and `make lane-budgets` (the lane budgets' per-port tables from a lane and a top build). The top's check stage also proves the functional SDC's exception on the scan inputs (`flow/scripts/check_scan_case.tcl`), and `make top-scan-case-fails` feeds that proof the SDC without its case analysis. `make lane-tree-trial`, `make lane-clock-summary`, `make top-tree-trial`, `make top-tree-trial-grt` and `make top-clock-summary` run and measure trials of the tree step on copies of a level's placement under `build/`, and they are reports, not checks.
+- `make lane-final`, `make lane-abstract`, `make top-final` build the levels, and `make fourstate`, `scan-shift-lane`, `scan-shift-top`, `check-cells`, `check-shape`, `flat-timing`, `power-ratio` and `check-views` run the own checks, each with a `-fails` target that feeds it a bad input. `make pictures` draws each level's floorplan with cell density and its clock tree, and `make pin-map` writes the pin table of the integration notes from the top's DEF. Reports, each with a failing input, are `make top-clock-report`, `make spine-tracks`, `make eco-clock-spacing`, `make stage-plan` (the H-tree's stage delay from the Liberty and the layer RC) and `make lane-budgets` (the lane budgets' per-port tables from a lane and a top build), and `make channels-bench-fails` runs the bench at 8 channels a cycle on the result unit of commit 8ca9470, which must fail. The top's check stage also proves the functional SDC's exception on the scan inputs (`flow/scripts/check_scan_case.tcl`), and `make top-scan-case-fails` feeds that proof the SDC without its case analysis. `make lane-tree-trial`, `make lane-clock-summary`, `make top-tree-trial`, `make top-tree-trial-grt` and `make top-clock-summary` run and measure trials of the tree step on copies of a level's placement under `build/`, and they are reports, not checks.
 - `make views` writes each level's hand-off views to `build/<level>/views/`. They are the GDS, the netlist, the LEF, Liberty at SS, TT and FF (each written in a session of its own from an SDC without driving cells, with the port-register latency), SPEF for each corner (the platform has one extraction model, so the three are the same) and the SDC of each mode. `make check-views` reads each LEF back against its GDS and times one input and one output path of each Liberty against the routed netlist.
 - Each level's finish stage runs the metal-free ECO by threshold flavour after the fill step (`flow/scripts/eco_vt.tcl`, settings in `mk/eco.mk`), and the top's then runs the routed ECO (`flow/scripts/eco_hold.tcl`, run records Metal-free ECO by threshold flavour and Routed hold ECO) on sign-off's functional SDC: cells of paths under 5 ps of setup to a faster flavour, drivers of pins over the slew limit to the next larger buffer (a pin on an input port's net gets its own buffer a size lighter), and delay cells before capturing pins under 3 ps of hold, or 15 ps where a lane launches the pin's worst hold path, with the changed nets routed again. It also connects the supplies of the tree's cells, which the global-route repair marks dont_touch. `make top-eco-hold-trial` runs the latter on a copy of a finished top. `make lane-eco` and `make top-eco` run an older ECO stage with repair and incremental routing that is not part of `make`, because on the routed lane of dbf830a it left 1,066 router markers after one repair pass (run record ECO on the routed lane, trials).
 
