@@ -1,6 +1,14 @@
 Release history
 ===============
 
+After release 1.3 (not a release)
+---------------------------------
+
+- The result unit takes the point's fields with the first group at every ``CHANNELS_PER_CYCLE`` from 4 to 8 (9c65057); the lane netlist at the built value of 4 is unchanged. CI runs the bench at each value.
+- ``check-cells`` counts the routed hold ECO's delay cells as hold cells (ef2d0a5).
+- Interface and specification corrected and completed at eleven places (52262c6).
+- Run record Sign-off run at aaf64b3: on a new machine with an empty build folder, ``ppu_lane`` SIGNOFF PASS (29 checks) with release 1.3's figures; the top's build was stopped before its sign-off, since the flow runs about 2.5 times slower there.
+
 Release 1.3 (commit 19a4381)
 ----------------------------
 

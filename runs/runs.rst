@@ -723,3 +723,25 @@ The releases, what changed between them and the sign-off runs before them are su
      - 0 router markers
      - die 398,618 (top), 41,673 (lane)
      - release_1_3.rst: SIGNOFF PASS at both levels; 14 passed, 0 failed (flat insertion 586.0 ps at SS, tree layers 99.3%)
+   * - sign-off run at aaf64b3 (new machine, empty build folder)
+     - lane
+     - aaf64b3 (lane built at ef2d0a5)
+     - lane sign-off
+     - +14.3 (func SS)
+     -
+     - +0.6 (FF)
+     - 0
+     - 0 router markers
+     - die 41,673
+     - run record Sign-off run at aaf64b3: SIGNOFF PASS with release 1.3's figures; synthesised netlist byte for byte that of 8ca9470
+   * - sign-off run at aaf64b3 (new machine, empty build folder)
+     - top
+     - aaf64b3
+     - build stopped before sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - run record Sign-off run at aaf64b3: the flow runs about 2.5 times slower on this machine, so the top's build could not reach sign-off in the session

@@ -6,6 +6,8 @@ Volcano-PPU is the lidar-to-camera point painting subsystem of an automotive sen
 
 **Release 1.3 (commit 19a4381) is signed off at both levels.** In its `make signoff` from an empty build folder, `ppu_lane` gave SIGNOFF PASS with 29 checks and `volcano_ppu` with 30, and the project's own checks ended `14 passed, 0 failed`. Both clock targets are met: flat clock insertion at SS is 586.0 ps against 595, and the trunk and H-tree run 99.3% on M6 and M7 against 80% in every net.
 
+**After release 1.3** the result unit carries each point's own index, depth and outside flag at 8 channels a cycle, where results had the next point's (commit 9c65057). At the built value of 4 the change is not elaborated and the synthesised lane netlist is byte for byte release 1.3's. On a new machine, with no build folder kept, the lane was built again from RTL at commit aaf64b3 and gave SIGNOFF PASS with release 1.3's figures; the top's build at that commit was stopped before its sign-off, because this machine runs the flow about 2.5 times slower than the one of release 1.3 (run record: Sign-off run at aaf64b3). The top's sign-off at the current RTL is therefore open.
+
 ## Targets and measured results
 
 Every figure in this table comes from the release 1.3 sign-off run (commit 19a4381, run record Release 1.3 sign-off run). Flat timing reads both levels' final netlists with their extracted SPEF. Every SRAM-based timing and power figure rests on the fakeram views, which are typical only, and is an estimate.
@@ -21,7 +23,7 @@ Every figure in this table comes from the release 1.3 sign-off run (commit 19a43
 | skew across all lanes, flat | 100 ps | 73.4 / 69.4 / 69.2 ps | `make flat-timing` | 19a4381 |
 | lane tree | 240 ps from the pin to the port registers at SS | 208.9 ps (SS), 168.8 (TT), 148.6 (FF) | lane views | 19a4381 |
 | port skew (sign-off clocks check) | 47 ps | lane 19.0 / 21.0 / 23.7 ps, top 40.8 / 30.7 / 24.9 ps at SS / TT / FF | `signoff run` | 19a4381 |
-| hold-buffer area | under 10% at each level | lane 4.2%, top 2.2% | `make check-cells` | 19a4381 |
+| hold-buffer area | under 10% at each level | lane 4.2% (every hold cell, 0 of them from the routed ECO; run at aaf64b3), top 2.2% (release 1.3's count of hold repair's cells alone, without the routed ECO's 43 delay cells; the count with them has not run on a routed top) | `make check-cells` | 19a4381, aaf64b3 |
 | SLVT share | 28% at most | lane 10.6%, top 5.5%, whole block 10.2% | `make check-cells` | 19a4381 |
 | slew | 320 ps (Liberty) | none over at either level (top's worst 319.6 ps at SS) | `signoff run` | 19a4381 |
 | lane outline | 52%, about 1.4:1, die at most 41,800 um2 | 52.2%, 1.40, 41,673 um2 | `make check-shape`, lane `signoff run` | 19a4381 |
@@ -36,6 +38,18 @@ Every figure in this table comes from the release 1.3 sign-off run (commit 19a43
 | routing markers | none | lane 0, top 0 (detailed route and the routed ECO) | flow | 19a4381 |
 | idle power ratio | 15% | 1.05% (standard cells 1.67 mW idle; SRAM 238.4 mW busy, estimate) | `make power-ratio` | 19a4381 |
 | power on the workload | | lane 51.9 mW, block 442.2 mW (estimate: SRAM views) | `signoff run` | 19a4381 |
+
+## After release 1.3
+
+Commits 52262c6 to aaf64b3 and the records after them:
+
+- `lane_result` delays the point's index, outside flag and depth by 5 - GROUPS cycles and takes them with the first group when the lane paints in fewer than 5 groups (`CHANNELS_PER_CYCLE` of 8); the interpolator's next start reloaded them one cycle before the first group came. The specification's RTL freeze section names the change. At the built value of 4 the block is not elaborated: the synthesised lane netlist is byte for byte that of 8ca9470, and the lane's sign-off at aaf64b3 compared the new RTL with the routed netlist (its rtl check: every output and 6,881 of 6,885 registers' next states proved equal, the other 4 matched in 64 random runs of 20,000 cycles).
+- CI runs the bench at every `CHANNELS_PER_CYCLE` from 4 to 8 (`make channels-bench`); all twelve runs pass at each value, and `make channels-bench-fails` shows the bench at 8 failing all twelve runs on the result unit of 8ca9470.
+- `check-cells` counts the routed hold ECO's delay cells (`eco_hold_<N>`) with hold repair's `hold<N>` cells, and its failing input renames cells either way.
+- Interface and specification: the first reset's `pt_in_ready` figure (from the fourth cycle), the configuration drain, the age limit behind a waiting batch, result order within a lane, the place of outside points in the paint order, gaps in the feature stream and the earliest answer, the wake-up time, data bits above a register's field, words taken early in a reset, and the two-lane rate's latency figure.
+- The sign-off configurations' patience is doubled (time-outs only).
+
+Runs at aaf64b3 (run record: Sign-off run at aaf64b3): lane SIGNOFF PASS with 29 checks, setup +14.3 ps, hold +0.6 ps, IR 0.54%, drc pass, mutants 28/30 and 19/20, as in release 1.3; lane scan shift 4 of 4 and four-state simulation pass; `make test` 11 passed, 0 failed on a clean clone of ef2d0a5 with an empty HOME. Not run at these commits: the top's build past its tree step, the top's sign-off, flat timing, `check-cells` and `check-shape` on a routed top, scan shift of the top, the power ratio, the views and the pictures. The figures in the targets table are release 1.3's unless the row names aaf64b3.
 
 ## Release 1.3 and status
 
@@ -55,14 +69,15 @@ Closed:
 - Sign-off of both levels with the lock compared, with drc, LVS, equivalence, the gate-level bench, clocks, slack, grid and IR drop among the checks.
 - Flat timing in func and shift: setup and hold met at every corner, lane skew within 100 ps and insertion within 595 ps at every corner. `check-shape`: the trunk and H-tree at 99.3% on M6 and M7.
 - Hand-off views read back by `make check-views`, the pin map and the pictures of both levels. The own checks gave `14 passed, 0 failed` in `make signoff`, with scan shift (top 8 of 8 chains, lane 4 of 4), four-state simulation, `check-cells`, `check-shape`, `flat-timing` (func and shift) and the idle power ratio (1.05%) among the passes.
-- `make test` gave 6 passed, 0 failed on a clean clone of 19a4381 with an empty HOME (CI dry run beside the release run, on three cores); the commits after 19a4381 change records and documents only.
+- `make test` gave 6 passed, 0 failed on a clean clone of 19a4381 with an empty HOME (CI dry run beside the release run, on three cores); the commits from 19a4381 to 8ca9470 changed records and documents only.
 
 Open (none of these is a miss of a check; `signoff/pending` holds no row):
 
-- No row is left in `signoff/pending`: every check of both levels' sign-off and every own check passed in the release run.
+- The top's build and sign-off at the current RTL, and the own checks that read a routed top, have not run since release 1.3 (see After release 1.3). Among them is the top's hold-cell figure with the routed ECO's cells counted.
+- No row is left in `signoff/pending`: every check of both levels' sign-off and every own check passed in the release 1.3 run.
 - The lane's worst hold at FF is +0.6 ps (the input `cfg_in_data[36]`, whose hold budget is 0), and flat hold at SS is +3.3 ps (`res_data` of `u_lane4` into the merge's capture registers, which the routed ECO holds to 15 ps with the lanes' views). Both are thin.
 - The gated-branch balance at the tree step gave six branches a delay stage in this build (one in release 1.2), which left them about 5 ps after the ungated mean; they hold the latest clock pin (586.0 ps) and the tightest flat hold paths. The lane's functional SDC still times setup into its own scan inputs, as the top's did before this release.
-- The RTL was frozen at commit 993baea and has changed twice since, each time with its reason in the specification (section RTL freeze).
+- The RTL was frozen at commit 993baea and has changed three times since, each time with its reason in the specification (section RTL freeze).
 
 ## Building and testing
 
