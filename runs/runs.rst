@@ -737,11 +737,11 @@ The releases, what changed between them and the sign-off runs before them are su
    * - sign-off run at aaf64b3 (new machine, empty build folder)
      - top
      - aaf64b3
-     - build stopped before sign-off
+     - detailed route (stopped in its second pass)
+     - +9.99 (global route)
+     -
+     - +5.01 (global route)
+     - 0
      -
      -
-     -
-     -
-     -
-     -
-     - run record Sign-off run at aaf64b3: the flow runs about 2.5 times slower on this machine, so the top's build could not reach sign-off in the session
+     - run record Sign-off run at aaf64b3: tree step and global route as in release 1.3 (347 hold buffers); the flow runs about 2.5 times slower on this machine, so the top's build could not reach sign-off in the session

@@ -57,7 +57,7 @@ Steps
      - 21:11
      - stopped
      - not finished
-     - synthesis and floorplan 21:11 to 21:15, placement to 21:41, check stage (with the scan-case proof) to 21:48; the tree step, global route, detailed route and finish stage are listed in the closing section below
+     - synthesis and floorplan 21:11 to 21:15, placement to 21:41, check stage (with the scan-case proof) to 21:48; tree step 26.9 min to 22:14 (column means 512.6 / 512.2 / 517.6 / 519.6 ps at the lanes' port registers, no column stage, as in release 1.3); global route 17.1 min to 22:32 (347 hold buffers, setup +9.99 and hold +5.01 ps at its end, as in release 1.3); detailed route from 22:32, in its second pass (17,325 violations after the first) when the run was stopped at the end of the session, so the finish stage did not run
    * - signoff_top and the own checks on the routed top
      -
      -
@@ -75,4 +75,5 @@ CI dry runs
 -----------
 
 - ``.ci/run`` on a clean clone of ef2d0a5 with an empty HOME, pinned to six cores beside the lane's build: ``11 passed, 0 failed`` in 37 minutes, among them ``channels_4`` to ``channels_8`` (the bench at each ``CHANNELS_PER_CYCLE``, all twelve runs passing at each).
+- The same on a clean clone of aaf64b3 (the sign-off configurations' doubled patience), pinned to seven cores beside the top's build: ``11 passed, 0 failed`` in 33 minutes. The commits after aaf64b3 change records only.
 - ``make channels-bench-fails`` (working checkout, one thread): the bench at 8 on the result unit of commit 8ca9470 failed all twelve runs (``workload`` at cycle 1940: a result of index 25 with another point's features), as it must.

@@ -49,7 +49,7 @@ Commits 52262c6 to aaf64b3 and the records after them:
 - Interface and specification: the first reset's `pt_in_ready` figure (from the fourth cycle), the configuration drain, the age limit behind a waiting batch, result order within a lane, the place of outside points in the paint order, gaps in the feature stream and the earliest answer, the wake-up time, data bits above a register's field, words taken early in a reset, and the two-lane rate's latency figure.
 - The sign-off configurations' patience is doubled (time-outs only).
 
-Runs at aaf64b3 (run record: Sign-off run at aaf64b3): lane SIGNOFF PASS with 29 checks, setup +14.3 ps, hold +0.6 ps, IR 0.54%, drc pass, mutants 28/30 and 19/20, as in release 1.3; lane scan shift 4 of 4 and four-state simulation pass; `make test` 11 passed, 0 failed on a clean clone of ef2d0a5 with an empty HOME. Not run at these commits: the top's build past its tree step, the top's sign-off, flat timing, `check-cells` and `check-shape` on a routed top, scan shift of the top, the power ratio, the views and the pictures. The figures in the targets table are release 1.3's unless the row names aaf64b3.
+Runs at aaf64b3 (run record: Sign-off run at aaf64b3): lane SIGNOFF PASS with 29 checks, setup +14.3 ps, hold +0.6 ps, IR 0.54%, drc pass, mutants 28/30 and 19/20, as in release 1.3; lane scan shift 4 of 4 and four-state simulation pass; `make test` 11 passed, 0 failed on clean clones of ef2d0a5 and aaf64b3 with an empty HOME (the commits after aaf64b3 change records only). The top's rebuild repeated release 1.3's tree step and global route figure for figure (column means, 347 hold buffers, setup +9.99 and hold +5.01 ps) and was stopped in its detailed route. Not run at these commits: the top's detailed route and finish stage, the top's sign-off, flat timing, `check-cells` and `check-shape` on a routed top, scan shift of the top, the power ratio, the views and the pictures. The figures in the targets table are release 1.3's unless the row names aaf64b3.
 
 ## Release 1.3 and status
 
