@@ -40,7 +40,7 @@ The lane's side is one register and a short wire, while the outside can hold a f
 Inside use, from the lane's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views are those of the release 1.3 run (commit 19a4381; the lane is that of release 1.2, byte for byte), measured with ``make lane-budgets`` on the release build (runs, Lane budgets of release 1.3, generated). For an input the inside use is the setup at the lane's pin in its Liberty view plus the port-register latency (below), and for an output it is the clock to output at 4 fF less that latency, with no transition at the pins. Both exclude the 30 ps uncertainty, so the room inside is 347 ps. The worst bit of each group is given. The views give no arc to ``pt_data[36]`` to ``pt_data[43]``, which are left out.
+The views are those of the release 1.3 run (commit 19a4381; the lane is that of release 1.2, byte for byte), measured with ``make lane-budgets`` on the release build (runs, Lane budgets of release 1.3, generated). The same script on the release 1.4 build (commit bd5b1d1) wrote the same tables line for line (run record Release 1.4 sign-off run, section After the run). For an input the inside use is the setup at the lane's pin in its Liberty view plus the port-register latency (below), and for an output it is the clock to output at 4 fF less that latency, with no transition at the pins. Both exclude the 30 ps uncertainty, so the room inside is 347 ps. The worst bit of each group is given. The views give no arc to ``pt_data[36]`` to ``pt_data[43]``, which are left out.
 
 .. list-table::
    :header-rows: 1

@@ -39,7 +39,7 @@ Every signal pin stands on the die edge, 0.5 um long. The point input, reset and
 
 The clock pin stands on M7 at the centre of the north edge, over the middle channel between the lane columns. The top 16 um of that channel keeps its rows for the trunk's first buffer, and every other channel row is blocked.
 
-The table below is generated from the DEF of the fourth routed top (flow of commit 1cbcaa1); ``make pin-map`` on the builds of release 1.0 (commit c5dc179) and of the sign-off run at a07fabb writes the same table, and ``scripts/pin_map.py`` on the final DEFs of the release 1.2 run (abd3af2) and of the release 1.3 run (19a4381) does too.
+The table below is generated from the DEF of the fourth routed top (flow of commit 1cbcaa1); ``make pin-map`` on the builds of release 1.0 (commit c5dc179) and of the sign-off run at a07fabb writes the same table, and ``scripts/pin_map.py`` on the final DEFs of the release 1.2 run (abd3af2) and of the release 1.4 run (bd5b1d1) does too.
 
 .. include:: pin_map.rst
 
@@ -70,19 +70,19 @@ The insertion delay is the latest register arrival from the ``clk`` pin, with th
      - 73.4
      - 509.5
      - 67.9
-     - flat timing and top sign-off, release 1.3 run (19a4381)
+     - flat timing and top sign-off, release 1.4 run (bd5b1d1)
    * - TT
      - 469.6
      - 69.4
      - 402.6
      - 46.7
-     - flat timing and top sign-off, release 1.3 run (19a4381)
+     - flat timing and top sign-off, release 1.4 run (bd5b1d1)
    * - FF
      - 418.3
      - 69.2
      - 346.1
      - 42.1
-     - flat timing and top sign-off, release 1.3 run (19a4381)
+     - flat timing and top sign-off, release 1.4 run (bd5b1d1)
 
 The insertion and the lane skew meet their limits at every corner. The latest clock pin at SS is a merge capture register of column 3 (586.0 ps), and the lanes' registers end at 572.8 ps. Release 1.2 read 599.5 ps and 78.1 ps at SS, release 1.1 672.4 ps and 97.3 ps, release 1.0 730.3 ps and 135.3 ps (specification, Clocking). The mean register arrival is the block's own sign-off figure, which times the lanes by their views; every register on a port path lies within 47 ps of it at every corner (40.8 / 30.7 / 24.9 ps at SS / TT / FF, the worst ``u_input.pt_in_ready``). The chip's registers that talk to the block's ports should be clocked at about the block's mean arrival, since the budgets below count from it. The clock-pin slew column is the flat figure; sign-off reads 43.5 ps at TT, within 60 ps.
 
@@ -141,11 +141,11 @@ The block has eight chains. Chain k runs from ``scan_in[k]`` through a share of 
    * - 0 to 3
      - 8,043 (1,321, 6,721, 1)
      - inverted
-     - scan shift, release 1.3 run (19a4381)
+     - scan shift, release 1.4 run (bd5b1d1)
    * - 4 to 7
      - 8,042 (1,320, 6,721, 1)
      - true
-     - scan shift, release 1.3 run (19a4381)
+     - scan shift, release 1.4 run (bd5b1d1)
 
 ``scan_en`` must be held at 0 in functional operation, where the constraints hold it by case analysis. In ``shift`` it is timed as an ordinary input with the shift budget and reaches its loads through a buffer tree. Its paths are timed only against the 10 ns shift clock, so a test program should leave at least 10 ns between a change of ``scan_en`` and the next clock edge. ``scan_en`` is also the test enable of every clock gate in the block, which lets the gated registers shift.
 
@@ -170,14 +170,14 @@ The 3% static IR-drop limit of each rail is shared as 1.0% inside the lane and 2
      - 1.0%
      - 0.54% (3.8 mV)
      - 0.50% (3.5 mV)
-     - lane sign-off, release 1.3 run (19a4381)
+     - lane sign-off, release 1.4 run (bd5b1d1)
    * - top
      - 2.0%
      - 1.97% (13.8 mV)
      - 1.90% (13.3 mV)
-     - top sign-off, release 1.3 run (19a4381)
+     - top sign-off, release 1.4 run (bd5b1d1)
 
-The block draws 442.2 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, release 1.3 run (19a4381); release 1.2 read the same, release 1.1 441.5 mW). The figure rests on the memory power estimate below.
+The block draws 442.2 mW on the bench's sustained workload, most of it in the lanes' memories (top sign-off, release 1.4 run (bd5b1d1); releases 1.2 and 1.3 read the same, release 1.1 441.5 mW). The figure rests on the memory power estimate below.
 
 Feature source
 --------------
@@ -197,7 +197,7 @@ Results leave on ``res_out`` in any order. The consumer must write each result t
 Timing
 ------
 
-Every port path of the block meets its setup and hold budgets at every corner, and every path inside it meets setup and hold. The inputs ``pt_in_cfg`` and ``feat_in_data[229]``, which missed hold by 5.8 and 3.6 ps in the sign-off run at a07fabb, pass through a delay cell of the routed hold ECO before their input registers; their hold budget stays 0. In release 1.3 the routed ECO put delay cells before 39 capture pins whose worst hold path a lane launches, which it holds to 15 ps with the lanes' views because flat timing reads those paths up to 14 ps worse, and sized three buffers for the slew limit, one of them on the input port ``feat_in_data[210]``.
+Every port path of the block meets its setup and hold budgets at every corner, and every path inside it meets setup and hold. The inputs ``pt_in_cfg`` and ``feat_in_data[229]``, which missed hold by 5.8 and 3.6 ps in the sign-off run at a07fabb, pass through a delay cell of the routed hold ECO before their input registers; their hold budget stays 0. The routed ECO puts delay cells before 39 capture pins whose worst hold path a lane launches (release 1.4 run), which it holds to 15 ps with the lanes' views because flat timing reads those paths up to 14 ps worse, and sizes three buffers for the slew limit, one of them on the input port ``feat_in_data[210]``.
 
 .. list-table::
    :header-rows: 1
@@ -209,27 +209,27 @@ Every port path of the block meets its setup and hold budgets at every corner, a
    * - setup, ``func``, SS, lanes as views
      - +11.3
      - the input ``feat_in_data[315]``; the output ``treq_valid`` +12.0
-     - top sign-off, release 1.3 run (19a4381)
+     - top sign-off, release 1.4 run (bd5b1d1)
    * - hold, FF, lanes as views
      - +3.3
      - a scan hop into ``u_merge.g_lane[2].capture_data[37]``
-     - top sign-off, release 1.3 run (19a4381)
+     - top sign-off, release 1.4 run (bd5b1d1)
    * - hold, TT / SS, lanes as views
      - +6.6 / +6.9
      - ``u_merge.g_lane[7].capture_data[114]`` to ``u_point_bus.data_stage[1][29]``
-     - top sign-off, release 1.3 run (19a4381)
+     - top sign-off, release 1.4 run (bd5b1d1)
    * - setup, ``func``, SS / TT / FF, flat
      - +10.7 / +96.4 / +125.3
      -
-     - flat timing, release 1.3 run (19a4381)
+     - flat timing, release 1.4 run (bd5b1d1)
    * - hold, SS / TT / FF, flat
      - +3.3 / +4.6 / +3.3
      -
-     - flat timing, release 1.3 run (19a4381)
+     - flat timing, release 1.4 run (bd5b1d1)
    * - setup, ``shift``, SS, lanes as views
      - +3,930.1
      -
-     - top sign-off, release 1.3 run (19a4381)
+     - top sign-off, release 1.4 run (bd5b1d1)
 
 In release 1.1 (not in release 1.2) the routed hold ECO timed its delay cells on the extraction taken before they existed, so its log carries 72 STA-1651 warnings, eight for each of its nine cells, each naming a register whose D pin had moved to the cell's output. On those nets the ECO saw no wire from the old driver to the new cell and none after it: it read the hold of ``u_fill_bus.g_lane[7].valid_stage[1]`` at FF as +3.82 ps and kept an HB1xp67 there, where the sign-off of the same run reads +2.9 ps, the worst hold above. Sign-off extracts the final layout itself, and its SPEF connects all nine nets as routed, so the sign-off figures stand. From the build after release 1.1 the ECO reads a copy of the extraction in which each moved pin's wire ends at the new cell's input; re-timed on the release 1.1 database that copy gave the nine hold figures within 1 ps of the final extraction, and the release 1.2 run's ECO log has no STA-1651 warning.
 
@@ -239,10 +239,10 @@ Estimates
 The fakeram views are typical only, and their power is a placeholder. Every figure that rests on them is an estimate:
 
 - the timing of every path through a memory at every corner, where the views stand in with derates of 0.90 and 1.10, twice those of the cells (lane sign-off and flat timing);
-- the memory clock lead in each lane, every SRAM clock pin 43 to 55 ps ahead of the registers' mean at the tree step (lane clock tree, section Delay buffer trim and BUFx16f levels; the lane of release 1.3 is that lane);
+- the memory clock lead in each lane, every SRAM clock pin 43 to 55 ps ahead of the registers' mean at the tree step (lane clock tree, section Delay buffer trim and BUFx16f levels; the lanes of releases 1.3 and 1.4 are that lane);
 - the block's power and each lane's, of which the memories take 39.3 mW of the lane's 51.9 mW on the workload (lane sign-off, release 1.3 run (19a4381));
 - the IR drop at both levels, since the lanes' draw sets it;
-- the memory part of the idle power ratio (238.4 mW busy on the final netlists, release 1.3 run (19a4381), as in releases 1.0 to 1.2).
+- the memory part of the idle power ratio (238.4 mW busy on the final netlists, release 1.4 run (bd5b1d1), as in releases 1.0 to 1.3).
 
 The sign-off configuration also carries the specification's estimate of 1.5 mW for each tile bank and 1.0 mW for each point memory.
 

@@ -1,13 +1,17 @@
 Release history
 ===============
 
-After release 1.3 (not a release)
----------------------------------
+Release 1.4 (commit bd5b1d1)
+----------------------------
 
-- The result unit takes the point's fields with the first group at every ``CHANNELS_PER_CYCLE`` from 4 to 8 (9c65057); the lane netlist at the built value of 4 is unchanged. CI runs the bench at each value.
-- ``check-cells`` counts the routed hold ECO's delay cells as hold cells (ef2d0a5).
-- Interface and specification corrected and completed at eleven places (52262c6).
-- Run record Sign-off run at aaf64b3: on a new machine with an empty build folder, ``ppu_lane`` SIGNOFF PASS (29 checks) with release 1.3's figures; the top's build was stopped before its sign-off, since the flow runs about 2.5 times slower there.
+``make signoff`` in a clean clone with the lock beside it gave SIGNOFF PASS at both levels (``ppu_lane`` 29 checks, ``volcano_ppu`` 30) and ``14 passed, 0 failed`` over the project's own checks. Its build folder came from the sign-off run at aaf64b3, which had started empty on this machine and built the lane and the top's stages up to global route from the same flow inputs; the release run found their content stamps equal and built the top's detailed route and finish stage. Steps and figures are in run record Release 1.4 sign-off run, and every figure that both runs recorded equals release 1.3's.
+
+Changes against release 1.3 (commit 19a4381):
+
+- The result unit takes the point's fields with the first group at every ``CHANNELS_PER_CYCLE`` from 4 to 8 (9c65057); at 8 each result of a back-to-back run had carried the next point's index, depth and outside flag. The lane netlist at the built value of 4 is byte for byte release 1.3's. CI runs the bench at each value, and ``make channels-bench-fails`` runs it at 8 on the result unit before the change.
+- ``check-cells`` counts the routed hold ECO's delay cells as hold cells (ef2d0a5): the top's figure is 2.3% with its 43 ECO cells, against 2.2% counted without them in release 1.3.
+- Interface and specification corrected and completed at eleven places (52262c6); the sign-off configurations' time-outs doubled (c2c5222).
+- Run record Sign-off run at aaf64b3: the first start of the build folder, on a new machine that runs the flow about 2.5 times slower; ``ppu_lane`` SIGNOFF PASS there, the top stopped in detailed route.
 
 Release 1.3 (commit 19a4381)
 ----------------------------

@@ -745,3 +745,14 @@ The releases, what changed between them and the sign-off runs before them are su
      -
      -
      - run record Sign-off run at aaf64b3: tree step and global route as in release 1.3 (347 hold buffers); the flow runs about 2.5 times slower on this machine, so the top's build could not reach sign-off in the session
+   * - release 1.4 sign-off run (build folder of the run at aaf64b3; top's detailed route and finish stage built)
+     - both
+     - bd5b1d1
+     - sign-off of both levels, own checks
+     - +10.71 flat (SS); top +11.3 (func SS, lanes as views); lane +14.3
+     -
+     - +3.26 flat (SS), +3.30 flat (FF); top +3.3, lane +0.6 (FF)
+     - 0
+     - 0 router markers
+     - die 398,618 (top), 41,673 (lane)
+     - run record Release 1.4 sign-off run: SIGNOFF PASS at both levels; 14 passed, 0 failed (flat insertion 586.0 ps at SS, tree layers 99.3%, top hold cells 2.3% with the routed ECO's 43)

@@ -3,6 +3,8 @@ Sign-off run at aaf64b3 (lane signed off, top not finished)
 
 ``make signoff`` in a clean clone at ``/work/rel14``, beside the working checkout so that the lock is compared, with ``build/`` a link to an empty folder, pinned to 14 of the 15 cores. The flow ran on eight threads, the lane's ``signoff run`` on six beside the top's build (``scripts/signoff.sh``). Times are UTC on 2026-12-28.
 
+The top's build and both levels' sign-off went on in this build folder at commit bd5b1d1 (run record Release 1.4 sign-off run).
+
 This machine is new: the build folders of release 1.3 were not on it, so both levels were built from RTL. Its cores are 2.0 GHz Xeons, and every stage took about 2 to 3 times as long as in the release 1.3 run at the same thread count (the lane's detailed route 85.5 minutes against 32.0). At that pace the top's build would end about 00:50 and its sign-off about two hours later, after the end of the working session, so the run was stopped in the top's build and the top's sign-off and the own checks that read the routed top were not run.
 
 How the folder was filled
