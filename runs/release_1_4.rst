@@ -85,5 +85,6 @@ After the run
 -------------
 
 - ``scripts/lane_budgets.py`` on the release build (lane views and latency files of the lane build, the top's final netlist with ``6_final.spef`` for SS and FF, since the views folder did not exist yet; ``make lane-budgets`` looks for the views' SPEF) wrote per-port tables equal line for line to run record Lane budgets of release 1.3, generated, apart from its header's paths, so that record and the lane budgets stand for release 1.4 too.
+- ``scripts/pin_map.py`` on the top's final DEF (as ``make pin-map`` runs it, with the output in a scratch folder): the same table as the integration notes' pin map, line for line.
 - CI dry run (``.ci/run`` on a clean clone of bd5b1d1 with an empty HOME, six cores, 01:33 to 02:13): ``11 passed, 0 failed``.
 - Not compared: the final netlists, DEF and GDS with release 1.3's, which are not on this machine. The figures above equal release 1.3's wherever both runs recorded one.

@@ -53,7 +53,7 @@ Closed:
 - Specification, interface, integration notes, lane budgets (per-port tables measured by `scripts/lane_budgets.py` on the release build, line for line those of release 1.3), design review and verification plan. Twelve bench runs pass at every `CHANNELS_PER_CYCLE` from 4 to 8, among them `reset_sweep`, and `workload` gives 500 points per 1,000 cycles.
 - Sign-off of both levels with the lock compared, with drc, LVS, equivalence, the RTL against the routed netlists, the gate-level bench, clocks, slack, grid and IR drop among the checks.
 - Flat timing in func and shift: setup and hold met at every corner, lane skew within 100 ps and insertion within 595 ps at every corner. `check-shape`: the trunk and H-tree at 99.3% on M6 and M7. `check-cells`: hold cells of hold repair and of the routed ECO under 10% at each level.
-- Hand-off views read back by `make check-views`, and the pictures of both levels; the pin map of the integration notes was not written again from this run's DEF. The own checks gave `14 passed, 0 failed` in `make signoff`, with scan shift (top 8 of 8 chains, lane 4 of 4), four-state simulation, `check-cells`, `check-shape`, `flat-timing` (func and shift) and the idle power ratio (1.05%) among the passes.
+- Hand-off views read back by `make check-views`, the pictures of both levels, and the pin map (`scripts/pin_map.py` on this run's final DEF writes the integration notes' table unchanged). The own checks gave `14 passed, 0 failed` in `make signoff`, with scan shift (top 8 of 8 chains, lane 4 of 4), four-state simulation, `check-cells`, `check-shape`, `flat-timing` (func and shift) and the idle power ratio (1.05%) among the passes.
 - `make test` gave 11 passed, 0 failed on a clean clone of bd5b1d1 with an empty HOME (CI dry run beside the release run, on six cores, 40 minutes).
 
 Open (none of these is a miss of a check; `signoff/pending` holds no row):
