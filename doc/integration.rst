@@ -39,7 +39,7 @@ Every signal pin stands on the die edge, 0.5 um long. The point input, reset and
 
 The clock pin stands on M7 at the centre of the north edge, over the middle channel between the lane columns. The top 16 um of that channel keeps its rows for the trunk's first buffer, and every other channel row is blocked.
 
-The table below is generated from the DEF of the fourth routed top (flow of commit 1cbcaa1); ``make pin-map`` on the builds of release 1.0 (commit c5dc179) and of the sign-off run at a07fabb writes the same table, and ``scripts/pin_map.py`` on the final DEFs of the release 1.2 run (abd3af2) and of the release 1.4 run (bd5b1d1) does too.
+The table below is generated from the DEF of the fourth routed top (flow of commit 1cbcaa1); ``make pin-map`` on the builds of release 1.0 (commit c5dc179) and of the sign-off run at a07fabb writes the same table, and ``scripts/pin_map.py`` on the final DEFs of the release 1.2 run (abd3af2), the release 1.3 run (19a4381) and the release 1.4 run (bd5b1d1) does too.
 
 .. include:: pin_map.rst
 
